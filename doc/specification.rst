@@ -1,0 +1,166 @@
+ERLANGEN-CABAC specification
+============================
+
+ERLANGEN-CABAC (``cabac_enc``) is the entropy-coding block of a cloud-gaming H.264 and
+HEVC encoder. The chip carries four of them, one per encode pipeline. Each block holds
+``NUM_ENGINES`` slice engines that code low-delay P slices with CABAC, and a row rate
+controller that sets the QP of every 64-line row so that each frame fits one frame of
+buffer at the channel rate. An intra column sweeps across the picture over successive
+frames in place of I-frames, and its CTUs get a QP offset of their own.
+
+The block is flat, in ASAP7, with ``core_clk`` at 850 MHz and ``ctl_clk`` at 425 MHz.
+Engines 2 and up, with their SRAMs, sit on VDD_SW, which the board switches off for
+sessions of 1080p and below. What the ports show is specified in the interface
+document, and the review of this plan is kept in the design review table.
+
+Data flow
+---------
+
+Mode decision sends one 64-bit record stream per engine on the west edge. Each engine
+turns its records into bins, codes them and sends emulation-prevented bytes as 32-bit
+words on the east edge. Row complexity arrives on ``cx_*`` ahead of each row; at each
+row end the engine's bit count goes to the rate controller, whose QP for the next row
+leaves on ``qp_*`` within 12 cycles.
+
+.. list-table:: Main units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Domain
+     - Contents
+   * - ``slice_engine`` (each)
+     - ``core_clk``, root gate
+     - VDD (0, 1), VDD_SW (2 and up)
+     - skid buffer, SE FIFO (``fakeregfile_64x64``), binarizer, context store
+       (``fakeregfile_128x64``), coder, low register, bit writer, byte packer, output
+       buffer
+   * - ``rate_ctrl``
+     - ``core_clk``, root gate
+     - VDD
+     - row statistics (``fakeram_256x64``), QP pipeline, virtual buffers
+   * - ``init_table``
+     - ``core_clk``, root gate
+     - VDD
+     - context init table (``fakeram_256x64``), circular broadcast
+   * - ``axi_regs``
+     - ``ctl_clk``
+     - VDD
+     - AXI4-Lite slave, register file
+   * - ``core_access``, ``power_ctrl``
+     - ``core_clk``
+     - VDD
+     - core side of register accesses, switched-domain control
+   * - ``iso_clamp`` (engines 2 and up)
+     - none
+     - VDD
+     - AND gates that hold the switched engines' outputs at 0
+
+Slice engine
+------------
+
+The engine is a seven-stage pipeline:
+
+#. The FIFO: port register, skid buffer, the 64-entry SE FIFO and a two-entry prefetch,
+   so one record a cycle leaves it.
+#. The binarizer turns a record into bin groups, one a cycle. A group is at most one
+   context-coded or terminate bin followed by up to four bypass bins of the same record.
+   Bypass bins are packed across the element boundaries inside a record (sign runs, the
+   levels of a LEVELS record).
+#. Context address: the context position becomes an SRAM word (position / 9) and lane
+   (position mod 9), the read is issued, and the word address is compared with the two
+   writes in flight.
+#. The coder selects the word (SRAM or one of the two in-flight merged words, by the
+   registered select), the lane, and updates range and state in one cycle. The updated
+   state is written back with a 7-bit mask.
+#. The low register takes a registered copy of the coder's decisions one stage later,
+   so the carry chain stays out of the range loop.
+#. The bit writer resolves carries and outstanding bits. It holds the binarizer through
+   a registered accept signal while it drains a long run.
+#. The byte packer forms bytes, inserts emulation prevention bytes and packs 32-bit
+   words into the output FIFO, which feeds the two-entry output buffer.
+
+Context initialization runs at every slice start from the init table's circular
+broadcast: an engine joins at any address, takes 256 consecutive words and computes four
+states a cycle. Because four states can straddle two SRAM words (85 of the 256 table
+words do), states are collected in a 63-bit word register and each SRAM word is written
+once, the joining word in two masked parts.
+
+Clocks
+------
+
+``ctl_clk`` is a synchronous divide-by-two of ``core_clk``'s source, so paths between
+the two clocks are timed as ordinary synchronous paths of one ``core_clk`` period and no
+synchronizer is used. The core side knows the phase from a ``ctl_clk`` toggle flop
+sampled in ``core_clk``. The two clock trees are balanced against each other, because
+skew between them is real skew on those paths.
+
+``core_clk`` enters at the north centre and feeds root clock gates: one per engine
+(inside the VDD_SW region for engines 2 and up), one for the rate controller and one for
+the init table. Each root gate's enable is ORed with the core reset inside the gate
+wrapper, so a synchronous reset is clocked in even when the enable flops start unknown.
+A small ungated branch clocks each engine's port register and FIFO write side. Synthesis
+adds register-level gates below the roots. Every gate's test enable is ``scan_en``. The
+root gates carry the idle power target: with no input between frames only the ungated
+branches and the control domain toggle.
+
+Resets are synchronous and active low, one per clock domain. Their behaviour alone is
+given in the interface document. Modes:
+
+============== ================================== =========================================
+Mode           Clocks                             Case analysis
+============== ================================== =========================================
+func           core 1176 ps, ctl 2352 ps          ``scan_en`` = 0, ``test_mode`` = 0
+func_sw_off    as func                            as func, clamp enable = 1 at the kept gate
+shift          both 10 ns                         ``scan_en`` = 1, ``test_mode`` = 1
+============== ================================== =========================================
+
+Power domains
+-------------
+
+VDD_SW holds engines 2 and up, their four SRAMs and their root gates. Everything else is
+on VDD, and VSS is shared. Every signal from VDD_SW into VDD logic or a port passes an
+AND gate in VDD (``iso_clamp``) that holds it at 0 while isolated. The clamp enable is
+the isolation bit gated by ``test_mode`` low, because the isolation flop is itself on a
+scan chain. Signals from VDD into VDD_SW need no clamp. Power control holds the domain
+in reset whenever isolation is on, so an engine never takes a record that its clamped
+ready hides. Scan chains are formed separately for VDD ``core_clk``, VDD ``ctl_clk`` and
+VDD_SW ``core_clk`` flops.
+
+Timing budgets
+--------------
+
+At the slow corner (SS, 0.63 V, 100 C) the 1176 ps period less 35 ps of setup
+uncertainty leaves 1141 ps. With a 5% late derate on cells and nets, a flop's
+clock-to-output and setup of about 70 ps together, about 1,020 ps of logic remain per
+stage.
+
+========================= ============== ================================================
+Path                      Outside        Inside the block
+========================= ============== ================================================
+``se_*``, ``cx_*`` in     470 ps         671 ps to the first flop, which is at the pin
+``se_ready``, ``qp_*`` out 470 ps        671 ps from the last flop
+``bs_*`` out              590 ps         551 ps from the last flop
+``bs_ready`` in           590 ps         551 ps to the output buffer's load enable
+AXI4-Lite                 1060 ps        1,292 ps of the 2352 ps period
+SRAM read data            --             218 ps clock-to-output plus 10% (typical-only
+                                         view) is 240 ps, leaving about 780 ps for the
+                                         coder's word select, lane select and range
+                                         update
+========================= ============== ================================================
+
+IR drop budget
+--------------
+
+The limit is 3% at 1.25 times the peak workload, with SRAM power of 2.0, 1.5 and
+2.5 mW per 128x64, 64x64 and 256x64. Drop is linear in current, so sign-off holds the
+1x workload to 2.4%, with 1.6, 1.2 and 2.0 mW per macro: 6.4 + 4.8 + 4.0 = 15.2 mW of
+SRAM, of which 5.6 mW is on VDD_SW. The kit's SRAM views charge placeholder power of
+their own, so a flow script writes run-time copies without power groups for the drop
+analysis.
+
+The power grid has M1 and M2 rails, straps on M5 and M6 and a mesh on M8 and M9 fed from
+a 50 um bump array. The array's phase puts one bump row through the middle of the
+VDD_SW region, whose bumps carry VDD_SW and VSS; the rows above carry VDD and VSS in a
+checkerboard, and VSS gets half of all bumps. The region has its own grid on every
+layer, joined to the shared VSS in metal.
