@@ -102,7 +102,12 @@ Kind   Name         Function
 ====== ============ ===============================================================
 
 Any other kind is a record error: the record is dropped and the engine's error
-interrupt bit is set.
+interrupt bit is set. So is a record whose fields break a limit given below:
+binarization 7, an FL length of 0 or above 16, a TU with ``cmax`` 0, a value above
+``cmax`` or a bypass ``cmax`` above 32, a UEGk ``cmax`` of 0, a table number above 3,
+or a LEVELS count of 0. Bits beyond a field's stated use are ignored (the bypass bit
+of EGk, UEGk, TERM and TABLE records, RAW bits above the count, FL value bits above the
+length).
 
 SLICE_START
 ~~~~~~~~~~~
@@ -111,7 +116,7 @@ SLICE_START
 Bits    Field       Meaning
 ======= =========== ==============================================================
 59      codec       0 H.264, 1 HEVC (reported in status only)
-58:53   slice_qp    SliceQP used by context initialization (clipped to 0..51)
+58:53   slice_qp    SliceQP used by context initialization (52 to 63 count as 51)
 52:51   stream      rate-control stream of the slice (0..3)
 ======= =========== ==============================================================
 
@@ -131,7 +136,8 @@ Bits    Field       Meaning
 ======= =========== ==============================================================
 
 Bits coded after a CTU_START with refresh 1 and before the next CTU_START count as
-refresh-column bits of the row as well as row bits.
+refresh-column bits of the row as well as row bits. The refresh flag is cleared by
+SLICE_START and by reset.
 
 RAW
 ~~~
@@ -191,7 +197,7 @@ UEGk, UEGk signed
    Prefix: TU of ``min(|value|, cmax)`` with cMax ``cmax``, context coded. Suffix, if
    ``|value| >= cmax``: EGk of ``|value| - cmax``, bypass coded. Signed: a sign bin
    (1 for negative) follows when ``value`` is not zero, bypass coded
-   (ITU-T H.264 clause 9.3.2.3).
+   (ITU-T H.264 clause 9.3.2.3). A signed value of 0x8000 has magnitude 32768.
 
 TERM
    One terminate bin equal to ``value[0]`` (``end_of_slice_flag``,
@@ -244,15 +250,17 @@ value v below ``4 << k`` is coded as ``v >> k`` ones, a zero and the k low bits 
 a larger value is coded as four ones and the (k+1)-th order Exp-Golomb code of
 ``v - (4 << k)``. After each level,
 ``k = min(k + (baseLevel + v > 3 * (1 << k) ? 1 : 0), 4)``, across records of the
-same sub-block (ITU-T H.265 clauses 9.3.3.11 and 9.3.3.2).
+same sub-block (ITU-T H.265 clauses 9.3.3.11 and 9.3.3.2). Only a record with
+``first`` = 1 and reset set k to 0; a dropped record leaves it unchanged.
 
 ROW_END and SLICE_END
 ~~~~~~~~~~~~~~~~~~~~~
 
 ROW_END carries the row in bits [59:54]. The engine reports to the rate controller the
 row bit count: the number of renormalization shifts of context-coded and terminate bins
-plus the number of bypass bins coded since the engine's previous ROW_END. The stream is
-the one of the current slice.
+(the seven shifts of a slice's flush included) plus the number of bypass bins coded
+since the engine's previous ROW_END or reset. SLICE_START does not clear the count. The
+stream is the one of the current slice, or of the last slice after a SLICE_END.
 
 SLICE_END codes a terminate bin of 1 and the flush of ITU-T H.264 clause 9.3.4.5, whose
 last bit is the stop bit, then zero bits up to a byte boundary. The last word of the
@@ -275,7 +283,8 @@ Coding
 
 The arithmetic coder, context initialization, state transitions and renormalization
 follow ITU-T H.264 clause 9.3.4 (identical to ITU-T H.265 clause 9.3.4.3), including the
-suppressed first bit and outstanding bits. A context state is 7 bits: pStateIdx in
+suppressed first bit and outstanding bits. The suppressed bit is the coder's first
+output bit after SLICE_START, whatever RAW bits came before it. A context state is 7 bits: pStateIdx in
 [5:0] and valMps in bit 6. Initialization uses the (m, n) pair at the context's table
 position: ``preCtxState = Clip3(1, 126, ((m * Clip3(0, 51, SliceQP)) >> 4) + n)``,
 ``valMps = preCtxState > 63``, ``pStateIdx = valMps ? preCtxState - 64 : 63 - preCtxState``.
@@ -326,14 +335,15 @@ Settings
 
 Each stream has the settings below (registers ``RC_*``). The controller latches them when
 it accepts the complexity of row 0, so a frame is coded with the settings that it started
-with.
+with: every row of a frame, its buffer update and its QP use the settings latched at
+that frame's row 0. A row count R of 1 is not supported.
 
 ========= ================================================================
 Setting   Meaning
 ========= ================================================================
 T         RC_TARGET: channel bits per row (channel rate / frame rate / rows)
 B         RC_BUFFER: buffer size in bits, one frame at the channel rate
-R         RC_ROWS: rows per frame (1..34)
+R         RC_ROWS: rows per frame (2..34)
 qp_init   QP of every row of the first frame, before buffer correction
 qp_min    lowest QP
 qp_max    highest QP
@@ -345,7 +355,8 @@ Algorithm
 
 All arithmetic is on integers. ``log2q(x)`` is ``8 * floor(log2(x))`` plus the three
 bits that follow the leading one of x (zero-filled below bit 0), for x >= 1, and 0 for
-x = 0. ``>>>`` is an arithmetic shift.
+x = 0, and a complexity of 0 counts as 1. ``>>>`` is an arithmetic shift. V is not
+saturated.
 
 At the row bit count b of row r of stream s, with refresh-column bits f:
 
@@ -364,7 +375,8 @@ statistics entry of (s, r') from the previous frame (b_p, f_p, qp_p, clog_p):
 #. The buffer term t is +8 for ``V >= B - (B >> 3)``, +4 for ``V >= (B >> 1) + (B >> 2)``,
    +2 for ``V >= (B >> 1) + (B >> 3)``, +1 for ``V >= B >> 1``, -2 for ``V < B >> 3``,
    -1 for ``V < B >> 2``, and 0 otherwise (first match in that order).
-#. ``QP = Clip3(qp_min, qp_max, base + t)``.
+#. ``QP = Clip3(qp_min, qp_max, base + t)``, which gives qp_min if qp_min exceeds
+   qp_max. The buffer term also applies to the first frame after a restart.
 #. The refresh offset is ``Clip3(-4, 7, (3 * (log2q(f_p) - log2q(F)) + 2) >>> 2)`` once
    a frame has completed, and 0 before.
 
