@@ -1,0 +1,24 @@
+if {![info exists constraints_dir]} {
+    set constraints_dir [file dirname [info script]]
+}
+
+# The layout flow times the functional clocks with scan_en free, so that the shift paths through the
+# scan flops get hold repair. The sign-off modes hold scan_en by case analysis.
+set core_period 1176
+set ctl_period 2352
+source $constraints_dir/clocks.tcl
+
+# Test mode is static in every mode and reaches the outputs only through the clamp enables. Held free, its
+# port-to-port paths would need 590 ps in and 590 ps out within one core period.
+set_case_analysis 0 [get_ports test_mode]
+
+source $constraints_dir/boundary.tcl
+
+# PORT BUDGETS
+set west_budget 470
+set east_budget 590
+set axi_budget 1060
+set other_budget 590
+source $constraints_dir/ports_core.tcl
+source $constraints_dir/ports_ctl.tcl
+source $constraints_dir/ports_test.tcl
