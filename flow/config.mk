@@ -1,0 +1,68 @@
+export DESIGN_NAME = cabac_enc
+export DESIGN_NICKNAME = cabac_enc
+export PLATFORM = asap7
+
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# LIBRARIES
+# LVT is the base and gives registers, clock buffers, taps and fillers. SLVT is for paths that need it.
+# RVT stays loaded for the clock gates and clamps that the RTL instantiates by name.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
+VIEW_DIR = $(PROJECT_DIR)/build/views
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(firstword $(wildcard $(VIEW_DIR)/$(macro).lib) $(PLATFORM_DIR)/lib/NLDM/$(macro).lib))
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform sets its own list after this file, so this one overrides it. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* SDFL* ICG*
+
+# FLOORPLAN
+# The outline follows the netlist's area, so no utilization or die is set here.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/io_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/grid_finish.tcl
+export TARGET_UTILIZATION = 0.53
+export DIE_MARGIN = 2.16
+export REGION_SHARE = 0.38
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+export MACRO_KEEPOUT = 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export REMOVE_ABC_BUFFERS = 0
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/region_groups.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_groups.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_supply.tcl
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final drop analysis on the mesh.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# TIMING REPAIR
+# The constraints carry the 8 ps hold uncertainty already, so the repair keeps only a little more.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100

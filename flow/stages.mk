@@ -1,0 +1,6 @@
+$(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) \
+    $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/power_region.tcl $(FLOW_DIR)/region_rows.tcl
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(FLOW_DIR)/bumps.py $(FLOW_DIR)/region_supply.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)

@@ -1,0 +1,21 @@
+Runs
+====
+
+Layout runs, oldest first. Setup is at the slow corner and hold at the fast corner, in ps, with ideal
+clocks until a tree exists. Overflow is from a global route. Area is the standard cells' (taps included),
+without the 3,464 um2 of SRAM. A dash means the figure was not taken or does not exist at that stage.
+
+=======================================  =====  =====  =====  ========  ========  ===  ========
+Run                                      Stage  WNS    TNS    Hold WNS  Overflow  DRC  Area um2
+=======================================  =====  =====  =====  ========  ========  ===  ========
+``layout_grid_stack`` (placeholder)      grid   --     --     --        --        --   --
+``layout_floorplan_vt`` (placeholder)    place  --     --     --        --        --   --
+``layout_region_buffers`` (placeholder)  place  0      0      -13.9     --        --   8,556
+``layout_ir_estimate``, two VDD bumps    place  0      0      -15.9     --        --   9,293
+``layout_first_placement``, SI on D      place  -0.4   -0.4   -15.6     0         --   9,284
+``layout_scan_inputs``, SI tied          place  -29.4  -49.2  -15.6     --        --   --
+``layout_scan_inputs``, SI on QN         place  -0.9   -0.9   -12.1     0         --   9,283
+``layout_cts_trial``, hold margin 20 ps  cts    0      0      --        --        --   10,505
+``layout_cts_trial``, hold margin 5 ps   cts    0      0      0         --        --   10,398
+``layout_second_netlist``                place  0      0      -12.2     0         --   8,938
+=======================================  =====  =====  =====  ========  ========  ===  ========

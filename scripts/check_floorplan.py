@@ -1,0 +1,357 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the layout settings to the block's floorplan targets."""
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION_BAND = (50.0, 57.0)
+REGION_SHARE_BAND = (0.33, 0.43)
+REGION_END = 0.7
+PIN_CHANNEL = 5.0
+FACING_CHANNEL = 15.0
+BOUNDARY_CLEARANCE = 5.0
+SKETCH_WIDTH = 161.0
+POSITION_TOLERANCE = 0.05
+ORIENT = {"R0": "N", "MY": "FN"}
+
+# Rows of macros from west to east. A group is one macro or a back-to-back pair, at its west edge in a
+# core 161 um wide.
+PLAN = {
+    "north": [(15.0, [("fifo0", "R0"), ("fifo1", "MY")]), (40.0, [("row", "MY")]),
+              (75.0, [("ctx0", "R0"), ("ctx1", "MY")]), (110.0, [("init", "R0")])],
+    "south": [(15.0, [("fifo3", "R0"), ("fifo2", "MY")]), (75.0, [("ctx3", "R0"), ("ctx2", "MY")])],
+}
+
+
+class Floorplan:
+    def __init__(self):
+        self.failures = []
+        self.passes = 0
+
+    def check(self, condition, message):
+        if condition:
+            self.passes += 1
+        else:
+            self.failures.append(message)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"the DEF has no {name} section")
+    return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(value) / units for value in re.search(
+        r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((int(x) / units, int(y) / units, int(count_x) * int(step_x) / units, int(step_y) / units))
+
+    components = {}
+    for statement in section(text, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|COVER|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
+        if place:
+            status, x, y, orient = place.groups()
+            components[name] = (master, int(x) / units, int(y) / units, orient)
+        else:
+            components[name] = (master, None, None, None)
+
+    pins = {}
+    for statement in section(text, "PINS"):
+        name = statement.split()[1]
+        use = re.search(r"\+ USE (\S+)", statement)
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|COVER|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        pins[name] = (use.group(1) if use else "SIGNAL", layer.group(1) if layer else None,
+                      (int(place.group(2)) / units, int(place.group(3)) / units) if place else None)
+
+    regions = {}
+    for statement in section(text, "REGIONS"):
+        match = re.match(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?TYPE (\S+)", statement, re.S)
+        name, x0, y0, x1, y1, kind = match.groups()
+        regions[name] = ([int(value) / units for value in (x0, y0, x1, y1)], kind)
+
+    groups = {}
+    for statement in section(text, "GROUPS"):
+        words = statement.split()
+        members = []
+        for word in words[2:]:
+            if word == "+":
+                break
+            members.append(word)
+        groups[words[1]] = members
+
+    blockages = []
+    for statement in section(text, "BLOCKAGES"):
+        if not statement.startswith("- PLACEMENT"):
+            continue
+        match = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        box = [int(value) / units for value in match.groups()]
+        blockages.append((box, "+ SOFT" in statement))
+
+    return units, die, rows, components, pins, regions, groups, blockages
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^export (\w+)\s*\??=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def role_of(name, master):
+    path = plain(name)
+    engine = re.match(r"g_engine\[(\d+)\]\.u_engine\.", path)
+    if master == "fakeregfile_64x64" and engine:
+        return f"fifo{engine.group(1)}"
+    if master == "fakeregfile_128x64" and engine:
+        return f"ctx{engine.group(1)}"
+    if master == "fakeram_256x64" and path.startswith("u_rate_ctrl."):
+        return "row"
+    if master == "fakeram_256x64" and path.startswith("u_init_table."):
+        return "init"
+    return None
+
+
+def inside(box, outer, slack=0.0):
+    return (box[0] >= outer[0] - slack and box[1] >= outer[1] - slack
+            and box[2] <= outer[2] + slack and box[3] <= outer[3] + slack)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms/asap7/lef"))
+    args = parser.parse_args()
+
+    try:
+        units, die, rows, components, pins, regions, groups, blockages = read_def(args.def_file)
+        settings = read_config(args.config)
+        lefs = sorted(Path(args.lef_dir).glob("asap7sc7p5t_28_*_1x_*.lef")) + [
+            Path(args.lef_dir) / f"{macro}.lef" for macro in ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64")]
+        sizes = read_lef_sizes(lefs)
+    except (OSError, ValueError, AttributeError) as error:
+        sys.exit(f"check_floorplan: cannot read the inputs: {error}")
+    if not rows:
+        sys.exit("check_floorplan: the DEF has no rows")
+    missing = sorted({master for master, *_ in components.values() if master not in sizes})
+    if missing:
+        sys.exit(f"check_floorplan: no LEF size for {', '.join(missing[:5])}")
+
+    result = Floorplan()
+    site_width = 0.054
+    row_height = rows[0][3] if rows[0][3] else 0.27
+    core = [min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + 0.27]
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+
+    def box_of(name):
+        master, x, y, orient = components[name]
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return [x, y, x + width, y + height]
+
+    # SETTINGS
+    result.check(settings.get("MIN_ROUTING_LAYER") == "M1" and settings.get("MAX_ROUTING_LAYER") == "M7",
+                 f"routing layers {settings.get('MIN_ROUTING_LAYER')}..{settings.get('MAX_ROUTING_LAYER')}, "
+                 "not M1..M7")
+
+    # PLACEMENT AND SCAN
+    unplaced = [name for name, value in components.items() if value[1] is None]
+    result.check(not unplaced, f"{len(unplaced)} instances unplaced, such as {unplaced[:3]}")
+    plain_flops = [name for name, value in components.items() if re.match(r"DFF[HL]QN", value[0])]
+    scan_flops = sum(1 for value in components.values() if re.match(r"SDF[HL]x", value[0]))
+    result.check(not plain_flops, f"{len(plain_flops)} flops without scan, such as {plain_flops[:3]}")
+    result.check(scan_flops > 0, "no scan flop found")
+
+    # UTILIZATION
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in components.values())
+    utilization = 100.0 * cell_area / (core_width * core_height)
+    result.check(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
+                 f"utilization {utilization:.1f}% outside {UTILIZATION_BAND[0]}..{UTILIZATION_BAND[1]}%")
+
+    # REGION
+    region_box = None
+    if "VDD_SW" not in regions:
+        result.check(False, "no VDD_SW region")
+    else:
+        region_box, kind = regions["VDD_SW"]
+        result.check(kind == "FENCE", f"VDD_SW region is {kind}, not exclusive")
+        result.check(abs(region_box[0] - core[0]) < 0.01 and abs(region_box[2] - core[2]) < 0.01,
+                     "VDD_SW region does not span the core's width")
+        result.check(abs(region_box[1] - (core[1] - REGION_END)) < 0.01,
+                     "VDD_SW region does not start 0.7 um below the core's south edge")
+        rows_inside = (region_box[3] - region_box[1] - 2 * REGION_END) / row_height
+        result.check(abs(rows_inside - round(rows_inside)) < 0.01,
+                     f"VDD_SW region height is not whole rows plus 0.7 um at each end ({rows_inside:.3f} rows)")
+        share = (region_box[3] - core[1]) / core_height
+        result.check(REGION_SHARE_BAND[0] <= share <= REGION_SHARE_BAND[1],
+                     f"VDD_SW region takes {share:.2f} of the core height")
+        members = set(groups.get("VDD_SW", []))
+        result.check(bool(members), "the VDD_SW group has no members")
+        strays = []
+        for name, (master, x, y, orient) in components.items():
+            if x is None or master.startswith("TAPCELL") or master.startswith("FILL"):
+                continue
+            path = plain(name)
+            engine = re.match(r"g_engine\[(\d+)\]\.u_engine\.", path)
+            switched = name in members or (engine is not None and int(engine.group(1)) >= 2)
+            if engine is not None and int(engine.group(1)) >= 2 and name not in members:
+                strays.append(f"{path} not in the VDD_SW group")
+            elif switched and not inside(box_of(name), region_box, 0.001):
+                strays.append(f"{path} outside the region")
+            elif not switched and overlaps(box_of(name), region_box) and sizes[master][1] <= 0.27:
+                strays.append(f"{path} inside the region but not in VDD_SW")
+        result.check(not strays, f"{len(strays)} cells in the wrong domain, such as {strays[:3]}")
+
+    # MACROS
+    macros = {}
+    for name, (master, x, y, orient) in components.items():
+        if master.startswith("fake"):
+            if x is None:
+                result.check(False, f"macro {plain(name)} is not placed")
+                continue
+            role = role_of(name, master)
+            result.check(role is not None and role not in macros, f"macro {plain(name)} has no place in the plan")
+            if role:
+                macros[role] = name
+    scale = core_width / SKETCH_WIDTH
+    keepout = float(settings.get("MACRO_KEEPOUT", "1.0"))
+    hard = [box for box, soft in blockages if not soft]
+    soft = [box for box, is_soft in blockages if is_soft]
+    macro_east = core[0]
+    for edge, groups_in_row in PLAN.items():
+        previous = None
+        for sketch_x, members in groups_in_row:
+            for index, (role, orient) in enumerate(members):
+                if role not in macros:
+                    result.check(False, f"no macro for {role}")
+                    continue
+                name = macros[role]
+                box = box_of(name)
+                macro_east = max(macro_east, box[2])
+                result.check(components[name][3] == ORIENT[orient],
+                             f"{role} is {components[name][3]}, not {ORIENT[orient]}")
+                result.check(abs(round((box[0] - core[0]) / site_width) * site_width - (box[0] - core[0])) < 0.0005,
+                             f"{role} at x {box[0]:.3f} um is off the site grid")
+                if edge == "north":
+                    result.check(box[3] <= core[3] + 0.0005 and core[3] - box[3] < 0.1,
+                                 f"{role} is not flush with the north core edge")
+                    if region_box:
+                        result.check(box[1] >= region_box[3] + BOUNDARY_CLEARANCE,
+                                     f"{role} is within 5 um of the domain boundary")
+                else:
+                    result.check(abs(box[1] - core[1]) < 0.0005, f"{role} is not flush with the south core edge")
+                    if region_box:
+                        result.check(box[3] <= region_box[3] - BOUNDARY_CLEARANCE,
+                                     f"{role} is within 5 um of the domain boundary")
+                if index == 0:
+                    target = core[0] + sketch_x * scale
+                    result.check(abs(box[0] - target) <= POSITION_TOLERANCE * core_width,
+                                 f"{role} at x {box[0]:.2f} um, planned near {target:.2f} um")
+                if previous is not None:
+                    previous_box, previous_orient = previous
+                    gap = box[0] - previous_box[2]
+                    if index > 0:
+                        result.check(-0.0005 < gap < site_width, f"{role} does not stand back to back with its pair")
+                    else:
+                        needed = FACING_CHANNEL if previous_orient == "MY" and orient == "R0" else PIN_CHANNEL
+                        result.check(gap >= needed - 0.0005, f"channel west of {role} is {gap:.2f} um, under {needed}")
+                elif box[0] - core[0] < PIN_CHANNEL:
+                    result.check(False, f"{role} leaves under 5 um to the west core edge")
+                previous = (box, orient)
+
+                # Keep-out ring and the pin-access strip in front of the pin edge.
+                ring = [box[0] - keepout, box[1] - keepout, box[2] + keepout, box[3] + keepout]
+                result.check(any(inside(ring, blockage, 0.001) for blockage in hard),
+                             f"{role} has no {keepout} um keep-out")
+                strip = ([box[2], box[1], box[2] + PIN_CHANNEL, box[3]] if orient == "MY"
+                         else [box[0] - PIN_CHANNEL, box[1], box[0], box[3]])
+                result.check(any(inside(strip, blockage, 0.001) for blockage in soft),
+                             f"{role} has no pin-access channel in front of its pins")
+        if previous and core[2] - previous[0][2] < PIN_CHANNEL:
+            result.check(False, f"the {edge} macros leave under 5 um to the east core edge")
+
+    intruders = []
+    for name, (master, x, y, orient) in components.items():
+        if x is None or master.startswith("fake"):
+            continue
+        for role, macro in macros.items():
+            box = box_of(macro)
+            ring = [box[0] - keepout + 0.001, box[1] - keepout + 0.001, box[2] + keepout - 0.001, box[3] + keepout - 0.001]
+            if overlaps(box_of(name), ring):
+                intruders.append(f"{plain(name)} in the keep-out of {role}")
+                break
+    result.check(not intruders, f"{len(intruders)} cells in macro keep-outs, such as {intruders[:3]}")
+
+    # PINS
+    region_top = region_box[3] if region_box else core[1]
+    wrong = []
+    for name, (use, layer, place) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        if place is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y = place
+        west, east = x <= die[0] + 0.1, x >= die[2] - 0.1
+        north = y >= die[3] - 0.1
+        if re.match(r"(se|cx|qp)_", name):
+            good = west and layer in ("M4", "M6") and y > region_top
+        elif name.startswith("bs_"):
+            good = east and layer in ("M4", "M6") and y > region_top
+        else:
+            good = north and layer in ("M5", "M7") and x >= macro_east
+        if (west or east) and y <= region_top:
+            good = False
+        if not good:
+            wrong.append(f"{name} on {layer} at ({x:.2f}, {y:.2f})")
+    result.check(not wrong, f"{len(wrong)} pins off their edge, such as {wrong[:3]}")
+
+    print(f"check_floorplan: core {core_width:.2f} x {core_height:.2f} um, utilization {utilization:.1f}%, "
+          f"{scan_flops} scan flops, {len(macros)} macros, {len(pins)} pins")
+    for failure in result.failures:
+        print(f"FAIL {failure}")
+    print(f"{result.passes} passed, {len(result.failures)} failed")
+    sys.exit(1 if result.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
