@@ -1,0 +1,99 @@
+# LAYOUT
+# The flow's stages run on laypnr with the synthesized netlist. Each stage keeps its database under
+# build/layout, and a make call reruns only stages whose inputs changed.
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_WORK := $(abspath build/layout)
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/cabac_enc/base
+LAYOUT_NETLIST ?= build/synth/cabac_enc.v
+LAYOUT_SDC ?= constraints/flow.sdc
+LAYOUT_CONFIG := $(abspath flow/config.mk)
+
+# The netlist and SDC are staged by hand, and -o keeps the flow from running its own synthesis on them.
+# flow/stages.mk, read after the flow's Makefile, makes the project's hooks prerequisites of the stages
+# that source them, so that an edit reruns that stage and every later one.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) \
+    -f $(FLOW_HOME)/Makefile -f $(abspath flow/stages.mk) \
+    DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
+    OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=8 \
+    SYNTH_NETLIST_FILES=$(LAYOUT_RESULTS)/1_2_yosys.v \
+    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# A new netlist or SDC removes the first database, so every later stage follows.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
+	mkdir -p $(@D)
+	printf 'set constraints_dir %s\nsource %s\n' $(abspath $(dir $(LAYOUT_SDC))) $(abspath $(LAYOUT_SDC)) > $@
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+
+LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(SRAM_VIEWS)
+
+.PHONY: layout-floorplan layout-place layout-cts layout-route layout-finish
+layout-floorplan: $(LAYOUT_INPUTS)
+	$(LAYOUT_MAKE) floorplan
+
+layout-place: $(LAYOUT_WORK)/cabac_enc_placed.def
+
+# The flow decides which of its stages are out of date, so it is always asked; the placed database's
+# time then tells the reports below whether they must follow.
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_INPUTS) layout-always
+	$(LAYOUT_MAKE) place
+
+$(LAYOUT_WORK)/cabac_enc_placed.def: $(LAYOUT_RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ /usr/local/bin/laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+.PHONY: layout-always
+layout-always:
+
+layout-cts: $(LAYOUT_INPUTS)
+	$(LAYOUT_MAKE) cts
+
+layout-route: $(LAYOUT_INPUTS)
+	$(LAYOUT_MAKE) route
+
+layout-finish: $(LAYOUT_INPUTS)
+	$(LAYOUT_MAKE) finish
+
+# Any other target of the flow, e.g. make layout-run LAYOUT_TARGET=gui_floorplan
+.PHONY: layout-run
+layout-run: $(LAYOUT_INPUTS)
+	$(LAYOUT_MAKE) $(LAYOUT_TARGET)
+
+# FLOORPLAN CHECK
+.PHONY: layout-check
+layout-check: layout-place
+	python3 scripts/check_floorplan.py $(LAYOUT_WORK)/cabac_enc_placed.def --config flow/config.mk
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed DEF, in a folder of its own.
+.PHONY: layout-early
+layout-early: layout-place
+	signoff run signoff/cabac_enc.toml -j 8 --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(LAYOUT_WORK)/signoff_early
+
+# PICTURE
+# laypnr draws nothing, so OpenROAD's GUI renders the placed DEF offscreen.
+.PHONY: layout-image
+layout-image: $(LAYOUT_WORK)/cabac_enc_placed.png
+
+$(LAYOUT_WORK)/cabac_enc_placed.png: $(LAYOUT_WORK)/cabac_enc_placed.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    $(LAYOUT_MAKE) run OPENROAD_EXE=$(shell command -v openroad) OPENROAD_ARGS=-gui \
+	    RUN_SCRIPT=$(abspath flow/layout_image.tcl)
+
+# DROP ESTIMATE
+.PHONY: layout-ir
+layout-ir: $(LAYOUT_WORK)/ir_estimate.rpt
+
+$(LAYOUT_WORK)/ir_estimate.rpt: $(LAYOUT_RESULTS)/3_place.odb flow/ir_estimate.tcl flow/layer_rc.tcl
+	IR_REPORT=$@ IR_ACTIVITY=0.2 $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/ir_estimate.tcl)
+
+# PLACED TIMING
+# Each corner in a session of its own.
+.PHONY: layout-timing
+layout-timing: $(LAYOUT_WORK)/placed_timing_slow.rpt $(LAYOUT_WORK)/placed_timing_fast.rpt
+
+$(LAYOUT_WORK)/placed_timing_%.rpt: $(LAYOUT_RESULTS)/3_place.odb flow/placed_timing.tcl
+	TIMING_CORNER=$* TIMING_REPORT=$@ $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/placed_timing.tcl)
