@@ -55,3 +55,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after the floorplan and the chains are stitched after global placement"
+
+# MUTANTS
+# The SRAM models find a same-address read and write by simulation time, which the mutant flow's
+# reading of the RTL drops, so they are simulated as written.
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "behavioural macro model; its collision check uses simulation time"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "behavioural macro model; its collision check uses simulation time"
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "behavioural macro model, not design logic"
