@@ -78,6 +78,18 @@ module byte_packer (
   logic [1:0]  zeros_next;
   logic [1:0]  prevention_count;
 
+  // A case picks the byte slot. An indexed part-select with a variable base becomes a shift
+  // by a negative amount in Yosys's netlist, and Verilator reads that shift as zero.
+  function automatic logic [23:0] put_byte(input logic [23:0] bytes, input logic [1:0] slot,
+                                           input logic [7:0] value);
+    case (slot)
+      2'd0: bytes[23:16] = value;
+      2'd1: bytes[15:8] = value;
+      2'd2: bytes[7:0] = value;
+    endcase
+    return bytes;
+  endfunction
+
   always_comb begin
     logic [7:0] value;
     out_bytes = 24'd0;
@@ -88,12 +100,12 @@ module byte_packer (
       value = index == 0 ? first_byte : second_byte;
       if (index < byte_count) begin
         if (zeros_next == 2'd2 && value <= 8'd3) begin
-          out_bytes[23 - 8 * out_count -: 8] = 8'h03;
+          out_bytes = put_byte(out_bytes, out_count, 8'h03);
           out_count = out_count + 2'd1;
           prevention_count = prevention_count + 2'd1;
           zeros_next = 2'd0;
         end
-        out_bytes[23 - 8 * out_count -: 8] = value;
+        out_bytes = put_byte(out_bytes, out_count, value);
         out_count = out_count + 2'd1;
         if (value == 8'd0) begin
           zeros_next = zeros_next == 2'd2 ? 2'd2 : zeros_next + 2'd1;

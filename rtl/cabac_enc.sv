@@ -320,6 +320,7 @@ module cabac_enc #(
       logic [WIDTH-1:0] raw;
       logic [WIDTH-1:0] clamped;
       logic             test_off;
+      logic             isolate;
       logic             clamp_enable;
       logic             pass;
 
@@ -336,8 +337,11 @@ module cabac_enc #(
         .Y (test_off)
       );
 
+      // The core reset clamps at its first edge, one cycle before power control's register follows it.
+      assign isolate = power_isolation | ~engine_reset_n_q[e];
+
       AND2x2_ASAP7_75t_L u_enable_gate (
-        .A (power_isolation),
+        .A (isolate),
         .B (test_off),
         .Y (clamp_enable)
       );

@@ -1,4 +1,4 @@
-// Core side of the register path: acts on requests from the control domain and returns responses and interrupt events.
+// Core side of the register path and of the interrupt events.
 module core_access #(
   parameter int NUM_ENGINES = 4
 ) (
