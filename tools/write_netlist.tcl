@@ -1,0 +1,2 @@
+read_db $::env(ODB_FILE)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VERILOG_FILE)
