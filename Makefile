@@ -1,0 +1,65 @@
+.DELETE_ON_ERROR:
+.PHONY: all sram-views synth floorplan place signoff-early
+
+all: place
+
+SRAM_MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
+SRAM_VIEWS = $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lib)
+
+# The synthesis and layout includes in tools/ hold the tool commands.
+include $(wildcard tools/*.mk)
+
+# SRAM VIEWS
+# Run-time copies of the kit's SRAM views without their placeholder power.
+sram-views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS) &: scripts/sram_views.py
+	python3 scripts/sram_views.py --out build/views
+
+# LAYOUT
+floorplan: layout-floorplan
+place: layout-place
+
+# SIGN-OFF
+signoff-early: synth
+	signoff run signoff/cabac_enc.toml --early $(SYNTH_DIR)/cabac_enc.v
+
+# CONTINUOUS INTEGRATION
+# The function checks, the model's tests, then synthesis and the flow through placement, held to the
+# floorplan targets, the constraints' early sign-off and equivalence with the RTL.
+CI_DIR = build/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-model ci-layout
+ci: ci-model ci-function ci-layout
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-function:
+	signoff lock
+	signoff run signoff/cabac_enc.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 8
+
+ci-layout: synth layout-place layout-check layout-eqcheck
+	signoff run signoff/cabac_enc.toml --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(CI_DIR)/early -j 8
+
+# PICTURE FOR THE README
+doc/images/cabac_enc_placed.png: $(LAYOUT_WORK)/cabac_enc_placed.png
+	convert $< -resize 640x -colors 64 $@
+
+# OWN CHECKS
+# Unknowns after reset, the UPF read into OpenROAD, the power-off netlist simulation and the layout
+# held to the UPF.
+.PHONY: reset-xcheck upf-read power-off-sim upf-layout
+reset-xcheck: synth
+	python3 scripts/reset_xcheck.py
+
+upf-read: synth
+	UPF_NETLIST=$(SYNTH_DIR)/cabac_enc.v UPF_FILE=power/cabac_enc.upf UPF_OUT=build/verif/upf/openroad.upf \
+	    openroad -no_init -exit scripts/upf_read.tcl
+
+power-off-sim: synth
+	python3 scripts/power_off_sim.py
+
+upf-layout: layout-place
+	python3 scripts/check_upf_layout.py
