@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir
@@ -53,7 +52,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
 
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/hints
 write_hints $out_dir/hints
 
 # RESULTS
