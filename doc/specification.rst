@@ -115,6 +115,40 @@ func_sw_off    as func                            as func, clamp enable = 1 at t
 shift          both 10 ns                         ``scan_en`` = 1, ``test_mode`` = 1
 ============== ================================== =========================================
 
+Floorplan
+---------
+
+Data flows west to east through every engine. Record and complexity pins sit on the west edge,
+bitstream pins on the east edge, and AXI, clock, reset and test pins on the north edge east of
+the macros. Engines 0 and 1 with the shared logic fill the VDD part above the VDD_SW region, which
+spans the whole south edge and holds engines 2 and 3. No pin lies on the region's part of the
+west and east edges: the switched engines' pins sit just north of the boundary, where their
+clamps and port buffers are placed in VDD.
+
+The outline follows from the synthesized netlist. With every flop counted at its scan twin's area,
+the cells take 8,638 um2 and the ten macros 3,464 um2; at the starting utilization of 53% the core
+is 22,834 um2, which at 1.4:1 gives the sizes below (first full synthesis, commit ``0cba7cb``).
+
+=================== ======================== =========================================
+Item                Size                     Derivation
+=================== ======================== =========================================
+core                178.8 x 127.7 um         (cells + macros) / 0.53 at 1.4:1, whole rows
+die                 183.1 x 133.9 um         2.16 um margin, 4.05 um on the north edge
+                                             so that three bump rows fit
+VDD_SW region       178.8 x 48.7 um          38% of the core height, whole rows plus
+                                             0.7 um at each end
+bumps               12 at a 50 um pitch      4 VDD, 2 VDD_SW, 6 VSS
+=================== ======================== =========================================
+
+Macros stand back to back in pairs flush with the north or south core edge, because rows under
+14 um beside a macro get no tap cells. Every macro's pins (all on one edge, on M4) face its own
+engine's logic, with a channel of at least 5 um for pin access and hold buffers, and 15 um where
+two pin edges face each other. The context store pairs line up in one column with the init table
+just east of it, so the init broadcast reaches all four engines within about 40 um and crosses
+the domain boundary once. No macro lies within 5 um of the boundary, which is kept for clamps,
+the broadcast crossing and the region's grid edge. Macros block M1 to M4 only, so buses cross
+them on M5 to M7.
+
 Power domains
 -------------
 
