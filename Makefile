@@ -63,3 +63,16 @@ power-off-sim: synth
 
 upf-layout: layout-place
 	python3 scripts/check_upf_layout.py
+
+# LAYOUT STAGE CHECKS
+# Scan shift through every chain, the idle-to-full power ratio and the clock tree report. Each reads the newest
+# stage database that the flow has left, and none of them runs the flow.
+.PHONY: scan-shift power-ratio clock-report
+scan-shift:
+	python3 scripts/scan_shift_sim.py
+
+power-ratio: $(SRAM_VIEWS)
+	python3 scripts/power_ratio.py
+
+clock-report: $(SRAM_VIEWS)
+	python3 scripts/clock_report.py
