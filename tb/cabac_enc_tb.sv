@@ -159,6 +159,7 @@ module cabac_enc_tb;
   int se_gap_percent [ENGINES];
   longint se_start_cycle [ENGINES];
   bit se_tail_hold [ENGINES];
+  int se_stop [ENGINES];           // record index at which the driver waits
   int se_total [ENGINES];
   int cx_index [STREAMS];
   int cx_total [STREAMS];
@@ -174,6 +175,8 @@ module cabac_enc_tb;
   bit axi_ready_random = 0;
   bit row_sync = 0;
   bit at_row_end [ENGINES];
+  bit cx_frame_ahead = 0;          // row-0 complexities go out at the row end before the last QP of a frame
+  bit bs_hold [ENGINES];
   bit row_release [ENGINES];
 
   // MONITOR STATE
@@ -626,7 +629,7 @@ module cabac_enc_tb;
   function automatic bit blocked_record(input int e);
     logic [63:0] record;
     record = se_record[e][se_index[e]];
-    if (cycle < se_start_cycle[e])
+    if (cycle < se_start_cycle[e] || se_index[e] == se_stop[e])
       return 1;
     if (se_tail_hold[e] && se_count[e] - se_index[e] <= 100)
       return 1;
@@ -636,6 +639,19 @@ module cabac_enc_tb;
     end
     if (!row_release[e] && se_gap_percent[e] > 0 && $urandom_range(99) < se_gap_percent[e])
       return 1;
+    return 0;
+  endfunction
+
+  // The complexity of row 0 of a later frame may go out once the stream's engine has taken the ROW_END that lets
+  // the controller issue the last QP of the current frame, so that it reaches the controller with that QP.
+  function automatic bit frame_start_early(input int s);
+    int k;
+    k = cx_index[s];
+    if (!cx_frame_ahead || k == 0 || cx_record[s][k][29:24] != 0 || qp_seen[s] + 1 < k)
+      return 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (engine_stream[e] == s && row_end_taken[e] >= k - 1)
+        return 1;
     return 0;
   endfunction
 
@@ -676,7 +692,7 @@ module cabac_enc_tb;
         !(cx_gap_percent > 0 && $urandom_range(99) < cx_gap_percent))
       for (int k = 0; k < STREAMS; k++) begin
         s = (cx_next_stream + k) % STREAMS;
-        if (cx_index[s] < cx_count[s] && qp_seen[s] >= cx_index[s] &&
+        if (cx_index[s] < cx_count[s] && (qp_seen[s] >= cx_index[s] || frame_start_early(s)) &&
             (settings_ready || cx_record[s][cx_index[s]][29:24] != 0)) begin
           cx_valid = 1'b1;
           cx_data = cx_record[s][cx_index[s]];
@@ -707,6 +723,8 @@ module cabac_enc_tb;
           default: bs_ready[e] = $urandom_range(9) == 0;
         endcase
       end
+      if (bs_hold[e])
+        bs_ready[e] = 1'b0;
     end
 
     // AXI READY
@@ -1176,6 +1194,91 @@ module cabac_enc_tb;
     cx_enable = 1;
   endtask
 
+  // BUFFER LEVELS
+  // In a one-frame case whose slices hold whole rows and end just before a ROW_END, the extra bits of a slice are
+  // eight times its bytes less the row bits of its rows, so V and the overflow bits follow from the case files.
+  task automatic check_buffer_levels();
+    longint level [STREAMS];
+    longint extra [STREAMS];
+    longint target;
+    longint counted;
+    longint bytes;
+    logic [3:0] overflow;
+    logic [63:0] record;
+    logic [3:0] kind;
+    logic [63:0] entry;
+    int stream;
+    int owner [STREAMS];
+    int word;
+    bit in_slice;
+    bit closing;
+    for (int s = 0; s < STREAMS; s++) begin
+      level[s] = 0;
+      extra[s] = 0;
+      owner[s] = -1;
+    end
+    overflow = '0;
+    if (frames != 1)
+      report_error($sformatf("buffer levels: case has %0d frames, the check needs one", frames));
+    for (int e = 0; e < ENGINES; e++) begin
+      stream = 0;
+      word = 0;
+      in_slice = 0;
+      closing = 0;
+      counted = 0;
+      for (int i = 0; i < se_count[e]; i++) begin
+        record = se_record[e][i];
+        kind = record[63:60];
+        if (kind == 4'h1) begin
+          if (i > 0 && se_record[e][i - 1][63:60] != 4'h6)
+            report_error($sformatf("buffer levels: engine %0d record %0d starts a slice inside a row", e, i));
+          stream = record[52:51];
+          if (owner[stream] >= 0 && owner[stream] != e)
+            report_error($sformatf("buffer levels: stream %0d is coded by engines %0d and %0d", stream,
+                                   owner[stream], e));
+          owner[stream] = e;
+          in_slice = 1;
+          counted = 0;
+        end else if (kind == 4'h7) begin
+          if (i + 1 >= se_count[e] || se_record[e][i + 1][63:60] != 4'h6)
+            report_error($sformatf("buffer levels: engine %0d record %0d ends a slice inside a row", e, i));
+          closing = 1;
+        end else if (kind == 4'h6) begin
+          entry = stats_expect[64 * stream + record[59:54]];
+          if (entry === UNWRITTEN)
+            report_error($sformatf("buffer levels: no statistics entry for stream %0d row %0d", stream,
+                                   record[59:54]));
+          if (in_slice)
+            counted += entry[23:0];
+          if (closing) begin
+            bytes = 0;
+            while (word < bs_count[e]) begin
+              bytes += bs_expect[e][word][33:32] + 1;
+              word++;
+              if (bs_expect[e][word - 1][34])
+                break;
+            end
+            extra[stream] += 8 * bytes - counted;
+            if (extra[stream] > 24'hFF_FFFF)
+              extra[stream] = 24'hFF_FFFF;
+            in_slice = 0;
+            closing = 0;
+          end
+          target = rc_setting[stream][0][23:0];
+          level[stream] = level[stream] + entry[23:0] + extra[stream] - target;
+          if (level[stream] < 0)
+            level[stream] = 0;
+          extra[stream] = 0;
+          if (level[stream] > longint'(rc_setting[stream][1][23:0]))
+            overflow[stream] = 1'b1;
+        end
+      end
+    end
+    for (int s = 0; s < STREAMS; s++)
+      expect_read(rc_address(s, 5), 32'(level[s]), $sformatf("RC_STATUS of stream %0d at the end", s));
+    expect_read(ADDR_IRQ, {28'd0, overflow}, "IRQ overflow bits at the end", OKAY, 32'h0000_000F);
+  endtask
+
   // An engine's rate is its bin count from meta.hex over a window that opens at the first record accepted 256 or
   // more cycles after its SLICE_START (no bin is coded before the 256-word init broadcast has ended) and closes at
   // the acceptance of its last bitstream word.
@@ -1225,6 +1328,8 @@ module cabac_enc_tb;
     $display("FIGURE workload_end_ns %0.3f", (real'(last_end) - 0.5) * period_ns);
     if (lowest < 1.5)
       report_error($sformatf("lowest engine rate %0.3f bins per cycle is below 1.5", lowest));
+    wait_cycles(100);
+    check_buffer_levels();
   endtask
 
   task automatic wait_ctl_edge_sample();
@@ -1233,10 +1338,54 @@ module cabac_enc_tb;
       @(sampled);
   endtask
 
+  // PINNED QP
+  // The second frame of each stream has settings that fix its QPs. Streams 0 and 3 take qp_min above qp_max, which
+  // gives qp_min. Streams 1 and 2 take a qp_max more than six below every QP of the first frame, which base + t
+  // cannot go under (correction -4, buffer term -2), so they give qp_max. The row-0 complexity of the second frame
+  // goes out early and reaches the controller while the last QP of the first frame is still computed with the
+  // first frame's settings.
+  task automatic pin_second_frame();
+    logic [5:0] qp_min [STREAMS];
+    logic [5:0] qp_max [STREAMS];
+    logic [5:0] pinned;
+    logic [31:0] setting;
+    int rows;
+    qp_min = '{6'd53, 6'd0, 6'd0, 6'd60};
+    qp_max = '{6'd0, 6'd21, 6'd10, 6'd0};
+    if (frames != 2)
+      report_error($sformatf("pinned QP: case has %0d frames, the check needs two", frames));
+    for (int s = 0; s < STREAMS; s++)
+      while (qp_seen[s] < 1)
+        @(falling);
+    for (int s = 0; s < STREAMS; s++) begin
+      setting = {10'd0, qp_max[s], 2'd0, qp_min[s], 2'd0, rc_setting[s][3][5:0]};
+      expect_write(rc_address(s, 3), setting, $sformatf("RC_QP of stream %0d for the second frame", s));
+      rc_setting[s][3] = setting;
+    end
+    for (int e = 0; e < ENGINES; e++)
+      if (row_end_taken[e] != 0)
+        report_error($sformatf("pinned QP: engine %0d took a ROW_END before the settings were written", e));
+    for (int s = 0; s < STREAMS; s++) begin
+      rows = rc_setting[s][2][5:0];
+      pinned = qp_min[s] > qp_max[s] ? qp_min[s] : qp_max[s];
+      for (int i = 0; i < rows && i < qp_count[s]; i++)
+        if (qp_min[s] <= qp_max[s] && int'(qp_expect[s][i][9:4]) - 6 <= int'(qp_max[s]))
+          report_error($sformatf("pinned QP: stream %0d row %0d has QP %0d in the first frame, too low for qp_max %0d",
+                                 s, i, qp_expect[s][i][9:4], qp_max[s]));
+      for (int i = rows; i < qp_count[s]; i++)
+        qp_expect[s][i][9:4] = pinned;
+      for (int r = 0; r < 64; r++)
+        if (stats_expect[64 * s + r] !== UNWRITTEN)
+          stats_expect[64 * s + r][53:48] = pinned;
+    end
+  endtask
+
   task automatic run_mixed();
     check_settings();
+    cx_frame_ahead = 1;
     enable_engines('1);
     cx_enable = 1;
+    pin_second_frame();
     wait_part_done();
 
     // RECORD ERRORS
@@ -1655,6 +1804,185 @@ module cabac_enc_tb;
     back_to_back_stats();
   endtask
 
+  // REFERENCE CODER
+  // Slices built by the bench hold RAW bits and bypass bins only, so the range stays at 510 and the expected bits
+  // follow from the bypass, terminate and flush procedures of ITU-T H.264, clauses 9.3.4.4 and 9.3.4.5.
+  bit ref_bits [$];
+  int ref_low;
+  int ref_outstanding;
+  bit ref_first;
+
+  function automatic void ref_put_bit(input bit value);
+    if (ref_first)
+      ref_first = 0;
+    else
+      ref_bits.push_back(value);
+    for (; ref_outstanding > 0; ref_outstanding--)
+      ref_bits.push_back(!value);
+  endfunction
+
+  function automatic void ref_bypass(input bit value);
+    ref_low = 2 * ref_low + (value ? 510 : 0);
+    if (ref_low >= 1024) begin
+      ref_put_bit(1);
+      ref_low -= 1024;
+    end else if (ref_low < 512)
+      ref_put_bit(0);
+    else begin
+      ref_low -= 512;
+      ref_outstanding++;
+    end
+  endfunction
+
+  // Terminate bin 1, the flush with its stop bit, and zero bits up to a byte boundary.
+  function automatic void ref_slice_end();
+    int range;
+    ref_low += 508;
+    range = 2;
+    while (range < 256) begin
+      if (ref_low < 256)
+        ref_put_bit(0);
+      else if (ref_low >= 512) begin
+        ref_low -= 512;
+        ref_put_bit(1);
+      end else begin
+        ref_low -= 256;
+        ref_outstanding++;
+      end
+      range *= 2;
+      ref_low *= 2;
+    end
+    ref_put_bit(ref_low[9]);
+    ref_bits.push_back(ref_low[8]);
+    ref_bits.push_back(1'b1);
+    while (ref_bits.size() % 8 != 0)
+      ref_bits.push_back(1'b0);
+  endfunction
+
+  // Bytes with emulation prevention, then words, appended to the engine's expected words.
+  function automatic void ref_words(input int e);
+    logic [7:0] value;
+    logic [7:0] data [$];
+    int zeros;
+    int count;
+    logic [31:0] packed_word;
+    zeros = 0;
+    for (int i = 0; i < ref_bits.size(); i += 8) begin
+      for (int b = 0; b < 8; b++)
+        value[7 - b] = ref_bits[i + b];
+      if (zeros == 2 && value <= 8'd3) begin
+        data.push_back(8'h03);
+        zeros = 0;
+      end
+      data.push_back(value);
+      zeros = value == 8'd0 ? (zeros == 2 ? 2 : zeros + 1) : 0;
+    end
+    for (int i = 0; i < data.size(); i += 4) begin
+      count = data.size() - i < 4 ? data.size() - i : 4;
+      packed_word = '0;
+      for (int k = 0; k < count; k++)
+        packed_word[31 - 8 * k -: 8] = data[i + k];
+      bs_expect[e][bs_count[e]] = {i + 4 >= data.size(), 2'(count - 1), packed_word};
+      bs_count[e]++;
+    end
+  endfunction
+
+  function automatic void add_record(input int e, input logic [63:0] record);
+    se_record[e][se_count[e]] = record;
+    se_count[e]++;
+  endfunction
+
+  // BUILT SLICES
+  // Each engine gets a slice of 24 RAW records and then bypass bins with a run of at least 40 outstanding bits that
+  // a carry resolves. Its output is held back from the slice start on. The first eight RAW records fill the output
+  // path, and the other sixteen follow back to back once the bit writer has stopped, which fills the group queue.
+  function automatic void build_slice(input int e);
+    logic [31:0] raw;
+    bit bin_list [$];
+    bit value;
+    bit carried;
+    int length;
+    logic [15:0] field;
+    ref_bits.delete();
+    ref_low = 0;
+    ref_outstanding = 0;
+    ref_first = 1;
+    add_record(e, {4'h1, 1'(e % 2), 6'd30, 2'(engine_stream[e]), 51'd0});
+    for (int i = 0; i < 24; i++) begin
+      raw = $urandom;
+      add_record(e, {4'h3, 23'd0, 5'd31, raw});
+      for (int b = 31; b >= 0; b--)
+        ref_bits.push_back(raw[b]);
+    end
+    add_record(e, {4'h2, 60'd0});
+
+    // BYPASS BINS
+    for (int i = 0; i < 40; i++) begin
+      value = 1'($urandom_range(1));
+      bin_list.push_back(value);
+      ref_bypass(value);
+    end
+    carried = 0;
+    for (int i = 0; i < 400 && !carried; i++) begin
+      if (ref_outstanding >= 40 && ref_low >= 257) begin
+        value = 1'b1;
+        carried = 1;
+      end else
+        value = ref_low < 256;
+      bin_list.push_back(value);
+      ref_bypass(value);
+    end
+    if (!carried)
+      stop_failed($sformatf("built slice of engine %0d: no carry after a long run of outstanding bits", e));
+    for (int i = 0; i < 24; i++) begin
+      value = 1'($urandom_range(1));
+      bin_list.push_back(value);
+      ref_bypass(value);
+    end
+    for (int i = 0; i < bin_list.size(); i += 16) begin
+      length = bin_list.size() - i < 16 ? bin_list.size() - i : 16;
+      field = '0;
+      for (int k = 0; k < length; k++)
+        field[length - 1 - k] = bin_list[i + k];
+      add_record(e, {4'h4, 3'd0, 1'b1, 29'd0, 8'(length), 3'd0, field});
+    end
+    add_record(e, {4'h7, 60'd0});
+    ref_slice_end();
+    ref_words(e);
+  endfunction
+
+  task automatic run_built_slices();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit initializing;
+    for (int e = 0; e < ENGINES; e++) begin
+      se_stop[e] = se_count[e] + 9;
+      bs_hold[e] = 1;
+      build_slice(e);
+    end
+    for (int e = 0; e < ENGINES; e++)
+      while (se_index[e] < se_stop[e])
+        @(falling);
+    for (int poll = 0; poll < 100; poll++) begin
+      axi_read(ADDR_ENGINES, data, resp);
+      initializing = 0;
+      for (int e = 0; e < ENGINES; e++)
+        if (data[4 * e + 1 +: 2] !== 2'b10)
+          initializing = 1;
+      if (resp === OKAY && !initializing)
+        break;
+      wait_cycles(10);
+    end
+    if (initializing)
+      report_error($sformatf("built slices: engines still initializing (ENGINES %h)", data));
+    wait_cycles(100);
+    for (int e = 0; e < ENGINES; e++)
+      se_stop[e] = -1;
+    wait_cycles(100);
+    for (int e = 0; e < ENGINES; e++)
+      bs_hold[e] = 0;
+  endtask
+
   task automatic run_idle();
     enable_engines('1);
     cx_enable = 1;
@@ -1665,6 +1993,8 @@ module cabac_enc_tb;
     $display("FIGURE idle_start_ns %0.3f", $realtime);
     wait_cycles(IDLE_WINDOW);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
+
+    run_built_slices();
   endtask
 
   // MAIN
@@ -1693,11 +2023,13 @@ module cabac_enc_tb;
       se_gap_percent[e] = 0;
       se_start_cycle[e] = 0;
       se_tail_hold[e] = 0;
+      se_stop[e] = -1;
       se_total[e] = 0;
       bs_total[e] = 0;
       bs_pattern[e] = 0;
       bs_pattern_left[e] = 0;
       bs_word_prev[e] = '0;
+      bs_hold[e] = 0;
       engine_stream[e] = e;
       row_end_cycle[e] = 0;
       window_slice[e] = -1;
