@@ -25,10 +25,10 @@ signoff-early: synth
 	signoff run signoff/cabac_enc.toml --early $(SYNTH_DIR)/cabac_enc.v
 
 # CONTINUOUS INTEGRATION
-# The function checks, the model's tests, then synthesis and the flow through placement, held to the
-# floorplan targets, the constraints' early sign-off and equivalence with the RTL.
+# The model's tests, the lock, the bench with its coverage and mutants, then synthesis and the flow
+# through placement, held to the floorplan targets, equivalence with the RTL and the early sign-off.
 CI_DIR = build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-model ci-layout
 ci: ci-model ci-function ci-layout

@@ -142,7 +142,8 @@ testbench run or flow step that covers it. Testbench runs are named by their
      - At each slice end the engine reports the bits it sent beyond its bins' count, and
        the controller adds them to the stream's buffer at its next row end. The row count
        and its 12-cycle path stay unchanged.
-     - ``rows_2160``; the model's closed-loop buffer test with and without the extra bits
+     - ``rows_2160``; ``workload`` (each stream's buffer fullness read back); the model's
+       closed-loop buffer test with and without the extra bits
    * - DR-17
      - One init table image cannot serve an H.264 slice and an HEVC slice (or two
        ``cabac_init_idc`` values) at once if records use each standard's own context
