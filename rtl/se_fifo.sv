@@ -1,4 +1,4 @@
-// Record FIFO: port register, 64-entry register file and a two-entry read prefetch.
+// Record FIFO: 64-entry register file and a two-entry read prefetch.
 module se_fifo (
   input  logic        write_clk,
   input  logic        read_clk,
@@ -17,31 +17,23 @@ module se_fifo (
 );
 
   // WRITE SIDE
-  logic        port_valid;
-  logic [63:0] port_data;
+  // The skid buffer ahead of the FIFO already holds the port register, so records go straight into
+  // the register file.
   logic [6:0]  write_pointer;
   logic [6:0]  read_pointer;
   logic        full;
   logic        write_now;
 
   assign full = (write_pointer[5:0] == read_pointer[5:0]) && (write_pointer[6] != read_pointer[6]);
-  assign write_now = port_valid && !full;
-  assign in_ready = !port_valid || write_now;
+  assign write_now = in_valid && !full;
+  assign in_ready = !full;
 
   always_ff @(posedge write_clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
       write_pointer <= 7'd0;
     end
     else begin
-      port_valid <= (in_valid && in_ready) || (port_valid && !write_now);
       write_pointer <= write_pointer + {6'd0, write_now};
-    end
-  end
-
-  always_ff @(posedge write_clk) begin
-    if (in_valid && in_ready) begin
-      port_data <= in_data;
     end
   end
 
@@ -93,7 +85,7 @@ module se_fifo (
     .write_clk     (write_clk),
     .write_enable  (write_now),
     .write_address (write_pointer[5:0]),
-    .write_data    (port_data),
+    .write_data    (in_data),
     .read_clk      (read_clk),
     .read_enable   (issue),
     .read_address  (read_pointer[5:0]),
@@ -102,7 +94,7 @@ module se_fifo (
 
   // STATUS
   assign read_active = stored || in_flight || (count != 2'd0);
-  assign empty = !port_valid && !read_active;
+  assign empty = !read_active;
 
   // INVARIANTS
   no_same_address: assert property (@(posedge read_clk) disable iff (!rst_n)
