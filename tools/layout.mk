@@ -8,13 +8,17 @@ LAYOUT_NETLIST ?= build/synth/cabac_enc.v
 LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_CONFIG := $(abspath flow/config.mk)
 
+# The tree builder trades skew for slack unless it is bounded. 40 ps keeps the registers on port paths
+# within what sign-off allows around the mean arrival.
+LAYOUT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40
+
 # The netlist and SDC are staged by hand, and -o keeps the flow from running its own synthesis on them.
 # flow/stages.mk, read after the flow's Makefile, makes the project's hooks prerequisites of the stages
 # that source them, so that an edit reruns that stage and every later one.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) \
     -f $(FLOW_HOME)/Makefile -f $(abspath flow/stages.mk) \
     DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
-    OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=8 \
+    OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=8 CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
     SYNTH_NETLIST_FILES=$(LAYOUT_RESULTS)/1_2_yosys.v \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -97,3 +101,37 @@ layout-timing: $(LAYOUT_WORK)/placed_timing_slow.rpt $(LAYOUT_WORK)/placed_timin
 
 $(LAYOUT_WORK)/placed_timing_%.rpt: $(LAYOUT_RESULTS)/3_place.odb flow/placed_timing.tcl
 	TIMING_CORNER=$* TIMING_REPORT=$@ $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/placed_timing.tcl)
+
+# ROUTED PICTURE
+.PHONY: layout-image-routed
+layout-image-routed: $(LAYOUT_WORK)/cabac_enc_routed.png
+
+$(LAYOUT_WORK)/cabac_enc_routed.png: $(LAYOUT_RESULTS)/6_final.def flow/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    $(LAYOUT_MAKE) run OPENROAD_EXE=$(shell command -v openroad) OPENROAD_ARGS=-gui \
+	    RUN_SCRIPT=$(abspath flow/routed_image.tcl)
+
+# FEED POINTS
+# The bump pins of the routed database, as feed points for the sign-off drop analysis.
+.PHONY: layout-power-sources
+layout-power-sources: $(LAYOUT_WORK)/power_sources.toml
+
+$(LAYOUT_WORK)/power_sources.toml: $(LAYOUT_RESULTS)/6_final.odb flow/power_sources.tcl
+	POWER_SOURCES=$@ $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/power_sources.tcl)
+
+# ECO
+# A repair round on the routed and filled database, with extracted parasitics, in a flow variant of its
+# own. The router's markers of the last route are rerouted too. The variant then gets its own final
+# report and GDS.
+ECO_RESULTS := $(LAYOUT_WORK)/results/asap7/cabac_enc/eco
+ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
+
+.PHONY: layout-eco
+layout-eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_1_fill.odb flow/eco.tcl flow/region_groups.tcl flow/region_supply.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(LAYOUT_RESULTS)/6_1_fill.odb $(LAYOUT_RESULTS)/6_1_fill.sdc $(LAYOUT_RESULTS)/bumps.csv $(ECO_RESULTS)/
+	ECO_ROUTE_DRC=$(LAYOUT_WORK)/reports/asap7/cabac_enc/base/5_route_drc.rpt \
+	    $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+	$(ECO_MAKE) do-6_report do-gds
