@@ -44,7 +44,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 export REMOVE_ABC_BUFFERS = 0
 
 # ROUTING LAYERS
-export MIN_ROUTING_LAYER = M1
+# Signals reach M1 pins through vias from M2. Wires on M1 itself left corner spacing markers at AOI221 pins
+# in every route.
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
@@ -53,13 +55,29 @@ export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/region_groups.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_groups.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_supply.tcl
 
+# SCAN
+# Chains are formed by domain and location after global placement.
+export SCAN_CHAINS = 16
+
+# CLOCK TREE
+# The tree step's own repair would time the ports against the ideal clock, so repair runs in the hook
+# after the constraints are read again.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEVELS = 2
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final drop analysis on the mesh.
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 
 # TIMING REPAIR
 # The constraints carry the 8 ps hold uncertainty already, so the repair keeps only a little more.

@@ -63,6 +63,40 @@ proc pins_east {orient} {
     expr {$orient eq "MY"}
 }
 
+# PIN ACCESS
+# The SRAM pins are 24 nm stubs on M4 at the macro edge. Where an M5 track runs over a pin or just beside
+# it, the router reaches neighbouring pins on that one track and leaves end-of-line and spacing markers
+# (ctx1 and ctx2 left 880 at their pin edge, and tracks 2 and 6 nm outside the edge left a few). A group is
+# moved by whole sites, and the gap within a pair set, until every M5 track keeps 8 nm clear of the pins.
+set m5_grid NULL
+foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] eq "M5"} {
+        set m5_grid $grid
+    }
+}
+if {$m5_grid eq "NULL"} {
+    error "no M5 track grid"
+}
+set m5_origin [ord::dbu_to_microns [lindex [$m5_grid getGridPatternX 0] 0]]
+set m5_step [ord::dbu_to_microns [lindex [$m5_grid getGridPatternX 0] 2]]
+set pin_depth 0.024
+set track_clearance 0.008
+
+proc track_free {members x gap} {
+    upvar macros macros m5_origin origin m5_step step pin_depth depth track_clearance clearance
+    foreach member $members {
+        lassign $member role orient
+        set width [ord::dbu_to_microns [[[dict get $macros $role] getMaster] getWidth]]
+        set low [expr {([pins_east $orient] ? $x + $width - $depth : $x) - $clearance}]
+        set track [expr {$origin + ceil(($low - $origin) / $step - 1e-6) * $step}]
+        if {$track <= $low + $depth + 2 * $clearance + 1e-6} {
+            return 0
+        }
+        set x [expr {$x + $width + $gap}]
+    }
+    return 1
+}
+
 # PLACEMENT
 set placed {}
 dict for {edge groups} $plan {
@@ -74,6 +108,23 @@ dict for {edge groups} $plan {
         set gap [expr {$last_pins_east && ![pins_east $first_orient] ? $facing_channel : $pin_channel}]
         set x [expr {max($core_x0 + [lindex $group 0] * $scale, $last_east + $gap)}]
         set x [snap $x $site_width $core_x0]
+        # A pair stands back to back, 20 to 53 nm apart, so that the two macros' obstructions keep the 18 nm
+        # spacing of M1 to M3 and the gap stays under a site. On the next site boundary they stood 10 nm apart,
+        # which the router flags.
+        set placed_ok 0
+        for {set shift 0} {$shift < 8 && !$placed_ok} {incr shift} {
+            for {set step 20} {$step <= 53} {incr step} {
+                set pair_gap [expr {0.001 * $step}]
+                if {[track_free $members [expr {$x + $shift * $site_width}] $pair_gap]} {
+                    set placed_ok 1
+                    break
+                }
+            }
+        }
+        if {!$placed_ok} {
+            error "no site near [lindex $group 0] um keeps the pins of $members clear of the M5 tracks"
+        }
+        set x [expr {$x + ($shift - 1) * $site_width}]
         foreach member $members {
             lassign $member role orient
             if {![dict exists $macros $role]} {
@@ -96,8 +147,7 @@ dict for {edge groups} $plan {
             }
             $inst setPlacementStatus FIRM
             lappend placed [list $role $inst $edge]
-            # A pair stands back to back, its second macro on the next site boundary.
-            set x [snap [expr {$x + $width}] $site_width $core_x0]
+            set x [expr {$x + $width + $pair_gap}]
             set last_pins_east [pins_east $orient]
         }
         set last_east $x

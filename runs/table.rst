@@ -18,4 +18,15 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``layout_cts_trial``, hold margin 20 ps  cts    0      0      --        --        --   10,505
 ``layout_cts_trial``, hold margin 5 ps   cts    0      0      0         --        --   10,398
 ``layout_second_netlist``                place  0      0      -12.2     0         --   8,938
+``layout_clock_tree``, SRAM on leaves    cts    +19.1  0      +5.2      --        --   --
+``layout_clock_tree``, SRAM 2 levels up  cts    +18.4  0      +5.2      --        --   --
+``layout_route_pins``, pairs on sites    route  +30.3  0      +7.0      0         905  9,763
+``layout_route_pins``, no M5 over pins   route  --     --     --        0         14   --
+``layout_route_pins``, pairs 24 nm       final  +42.8  0      +0.1      0         0    9,763
+``layout_clock_tree``, sign-off timing   sign   +55.0  0      +0.5      --        --   --
+``layout_route_pins``, SRAM buffers      route  --     --     --        0         7    --
+``layout_route_pins``, 8 nm, from M2     final  +17.7  0      +5.1      0         0    9,661
+``layout_signoff``, first full run       sign   +28.0  0      +5.1      --        0    9,661
+``layout_signoff``, final netlist        final  +14.8  0      +3.6      0         0    9,502
+``layout_signoff``, final run            sign   +20.9  0      +4.6      --        0    9,502
 =======================================  =====  =====  =====  ========  ========  ===  ========
