@@ -76,3 +76,12 @@ power-ratio: $(SRAM_VIEWS)
 
 clock-report: $(SRAM_VIEWS)
 	python3 scripts/clock_report.py
+
+# SIGN-OFF
+# From a clean checkout to GDS, then the sign-off command on the routed layout in every mode and the
+# project's own checks. Failures here are the next work.
+.PHONY: signoff signoff-own
+signoff: layout-finish
+	signoff run signoff/cabac_enc.toml -j 8; status=$$?; $(MAKE) signoff-own && exit $$status
+
+signoff-own: reset-xcheck power-off-sim upf-read upf-layout scan-shift power-ratio clock-report
