@@ -44,7 +44,7 @@ ci-layout: synth layout-place layout-check layout-eqcheck
 	signoff run signoff/cabac_enc.toml --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(CI_DIR)/early -j 8
 
 # PICTURE FOR THE README
-doc/images/cabac_enc_placed.png: $(LAYOUT_WORK)/cabac_enc_placed.png
+doc/images/cabac_enc_routed.png: $(LAYOUT_WORK)/cabac_enc_routed.png
 	convert $< -resize 640x -colors 64 $@
 
 # OWN CHECKS
