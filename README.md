@@ -38,6 +38,12 @@ unused variable after that run). The project's own checks below pass on the same
 
 Figures of paths through the SRAMs rest on their typical-only timing views and are estimates.
 
+At placement, before the clock tree, the CI build of commit `0cba7cb` (`make ci`, then
+`make layout-timing layout-ir`) gave setup WNS -26.3 ps at SS with ideal clocks (within the 59 ps
+allowed there), 51,505 cells at synthesis with four engines, SLVT 4.7% of the placed cells,
+utilization 54.3%, and a static drop estimate on the placed grid of 0.92% (VDD), 1.10% (VDD_SW)
+and 1.18% (VSS), fed at the bump pads.
+
 ## RTL freeze
 
 The RTL is frozen at commit `371c9df`. The last change removed the SE FIFO's second port register,
