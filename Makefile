@@ -61,6 +61,11 @@ upf-read: synth
 power-off-sim: synth
 	python3 scripts/power_off_sim.py
 
+# The routed netlist takes its switched cells from the DEF beside it.
+.PHONY: power-off-sim-routed
+power-off-sim-routed:
+	python3 scripts/power_off_sim.py --netlist $(LAYOUT_RESULTS)/6_final.v --work build/verif/power_off_routed
+
 upf-layout: layout-place
 	python3 scripts/check_upf_layout.py
 
@@ -84,4 +89,5 @@ clock-report: $(SRAM_VIEWS)
 signoff: layout-finish
 	signoff run signoff/cabac_enc.toml -j 8; status=$$?; $(MAKE) signoff-own && exit $$status
 
-signoff-own: reset-xcheck power-off-sim upf-read upf-layout scan-shift power-ratio clock-report
+signoff-own: reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
+    clock-report

@@ -8,6 +8,7 @@ from power_sim import ROOT, prepare, rtl_files, simulate
 parser = argparse.ArgumentParser(description="Netlist simulation with VDD_SW off: no unknown past the clamps, "
                                              "engines 0 and 1 coding, engines 2 and 3 after power-up.")
 parser.add_argument("--netlist", default="build/synth/cabac_enc.v", help="synthesized or routed netlist")
+parser.add_argument("--def", dest="def_file", help="DEF of a placed netlist; default: the .def beside it")
 parser.add_argument("--design", help="run on the RTL of this file list instead of a netlist")
 parser.add_argument("--case", default="tests/cases/power")
 parser.add_argument("--work", default="build/verif/power_off")
@@ -22,8 +23,16 @@ else:
 if not os.path.exists(os.path.join(ROOT, args.case, "meta.hex")):
     sys.exit("power_off_sim: no case in %s" % args.case)
 
+layout = None
+if kind == "netlist":
+    layout = args.def_file or os.path.splitext(args.netlist)[0] + ".def"
+    if not os.path.exists(os.path.join(ROOT, layout)):
+        if args.def_file:
+            sys.exit("power_off_sim: no DEF %s" % args.def_file)
+        layout = None
+
 work = os.path.join(args.work, kind)
-design = prepare(kind, sources, work)
+design = prepare(kind, sources, work, layout)
 passed, line, details = simulate(design, "tests/power_off_tb.sv", "power_off_tb", work, kind,
                                  ["+case=" + args.case], "POWER OFF PASS")
 print(line)
@@ -32,4 +41,5 @@ for detail in details:
 if not passed:
     print("POWER OFF FAIL")
     sys.exit(1)
-print("POWER OFF PASS (%s, %s)" % (sources[0] if kind == "netlist" else "RTL", args.case))
+view = "RTL" if kind == "rtl" else " ".join([sources[0]] + ([layout] if layout else []))
+print("POWER OFF PASS (%s, %s)" % (view, args.case))

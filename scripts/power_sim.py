@@ -26,8 +26,9 @@ def rtl_files(design):
     return files
 
 
-def prepare(kind, sources, work):
-    """Write the cell models and the power domain include of one design view into work."""
+def prepare(kind, sources, work, layout=None):
+    """Write the cell models and the power domain include of one design view into work; a placed netlist
+    takes its switched cells from its DEF (layout)."""
     os.makedirs(os.path.join(ROOT, work), exist_ok=True)
     cells = os.path.join(work, "cells.v")
     run_step([sys.executable, "scripts/cell_models.py", *sources, "--out", cells])
@@ -37,7 +38,7 @@ def prepare(kind, sources, work):
         design = list(sources)
     else:
         run_step([sys.executable, "scripts/power_domain.py", "--netlist", sources[0], "--models", cells,
-                  *MACRO_MODELS, *include])
+                  *MACRO_MODELS, *include, *(["--def", layout] if layout else [])])
         design = [sources[0]]
     return design + MACRO_MODELS + [cells]
 
