@@ -12,7 +12,8 @@ switches off.
 The routed layout passes the sign-off command in all three modes (func, func_sw_off, shift):
 `signoff run signoff/cabac_enc.toml` gave **SIGNOFF PASS**, 28 checks passed, on the layout built
 from commit `371c9df`'s RTL with the flow of commit `e628d87` (whose clock tree hook lost one
-unused variable after that run). The project's own checks below pass on the same layout.
+unused variable after that run). The project's own checks below pass on the same layout, except the power-off
+simulation of the routed netlist (see What is open).
 
 ## Targets and results
 
@@ -28,6 +29,7 @@ unused variable after that run). The project's own checks below pass on the same
 | Outline (frozen) | about 1.4:1 | core 177.8 x 127.2 um (22,607 um2), die 182.1 x 133.7 um (24,336 um2) | sign-off placement |
 | Static IR drop at 1x (3% at 1.25x), fed at the bump pads | at most 2.4% on each rail | VDD 0.73%, VDD_SW 0.80%, VSS 0.93% | sign-off, ir |
 | SRAM power in the drop analysis | 15.2 mW | 15.23 mW | sign-off, `macro_power_mw` |
+| Power-off netlist simulation | no unknown past the clamps, all engines bit-exact | passes on the synthesized netlist; stops on 5 nets of the routed one | `make power-off-sim`, `make power-off-sim-routed` |
 | Idle standard-cell power | at most 15% of full load | 14.10% (1.68 mW idle, 11.91 mW workload) | `make power-ratio` on the routed netlist |
 | Clock skew, flops | bounded | 31.9 ps (sign-off); 33.0 ps slow, 24.0 ps fast | sign-off clocks, `make clock-report` |
 | Clock insertion, SRAM clock pins included | balanced trees | core 265.5 ps, ctl 286.3 ps mean at slow (+20.8 ps); SRAM pins 223 to 324 ps | `make clock-report` |
@@ -53,9 +55,14 @@ starting utilization the frozen RTL gives the outline above: core 177.768 x 127.
 
 ## What is open
 
-- The power-off netlist simulation passes on the synthesized netlist. On the routed netlist its
-  domain split, which goes by instance name, does not yet take the repair and clock buffers that
-  the layout placed in the VDD_SW region, so it stops before simulating.
+- The power-off netlist simulation passes on the synthesized netlist (engines 0 and 1 bit-exact
+  with VDD_SW off, engines 2 and 3 after power-up and context re-init, no unknown past the
+  clamps). On the routed netlist it stops on five nets (`signoff/pending`): repair resized four
+  clamp cells away from the UPF's clamp cell, and placed one always-on inverter (`rebuffer390`)
+  just outside the VDD_SW region on an engine-2 net that feeds only engine-2 cells. The layout
+  check against the UPF finds switched cells by name and did not see that inverter. The flow
+  must keep repair off the clamps and keep buffers of switched nets inside the region; the
+  layout has not been rebuilt since.
 - Typical low-delay P streams code at about 1.13 bins per cycle, because 77% of their bins are
   context coded and the engine codes one context bin per cycle. The target covers the
   residual-heavy stream only (see the specification, Throughput).
