@@ -91,3 +91,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_engine_bins_per_cycle"
 min = 1.5
+
+# Outline fixed at RTL freeze by the 53% starting utilization: die 182.088 x 133.650 um.
+[[goal]]
+figure = "die_area_um2"
+min = 24335.0
+max = 24337.0
