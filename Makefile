@@ -26,7 +26,8 @@ signoff-early: synth
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the lock, the bench with its coverage and mutants, then synthesis and the flow
-# through placement, held to the floorplan targets, equivalence with the RTL and the early sign-off.
+# through placement, held to the floorplan targets and the UPF, equivalence with the RTL and the early
+# sign-off.
 CI_DIR = build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -40,7 +41,7 @@ ci-function:
 	signoff lock
 	signoff run signoff/cabac_enc.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 8
 
-ci-layout: synth layout-place layout-check layout-eqcheck
+ci-layout: synth layout-place layout-check upf-layout-placed layout-eqcheck
 	signoff run signoff/cabac_enc.toml --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(CI_DIR)/early -j 8
 
 # PICTURE FOR THE README
@@ -66,8 +67,14 @@ power-off-sim: synth
 power-off-sim-routed:
 	python3 scripts/power_off_sim.py --netlist $(LAYOUT_RESULTS)/6_final.v --work build/verif/power_off_routed
 
-upf-layout: layout-place
-	python3 scripts/check_upf_layout.py
+# Each cell's domain is read from the layout (its place against the region and its supply pins), on the
+# routed DEF for sign-off and on the placed one in CI.
+.PHONY: upf-layout-placed
+upf-layout:
+	python3 scripts/check_upf_layout.py --def $(LAYOUT_RESULTS)/6_final.def --netlist $(SYNTH_DIR)/cabac_enc.v
+
+upf-layout-placed: layout-place
+	python3 scripts/check_upf_layout.py --def $(LAYOUT_WORK)/cabac_enc_placed.def --netlist $(SYNTH_DIR)/cabac_enc.v
 
 # LAYOUT STAGE CHECKS
 # Scan shift through every chain, the idle-to-full power ratio and the clock tree report. Each reads the newest

@@ -1,3 +1,13 @@
+# Cells of the synthesized netlist are marked before the floorplan's timing repair adds any, so that the
+# region hooks can give each added cell the domain of its connections rather than of its name.
+foreach inst [[ord::get_db_block] getInsts] {
+    odb::dbBoolProperty_create $inst netlist 1
+}
+
+# The clamps are marked before the floorplan's timing repair, the first that could resize them.
+source $::env(FLOW_DIR)/clamps.tcl
+mark_clamps
+
 # The floorplan's timing repair runs before the flow sets its dont_use list, and would swap to any Vt.
 set_dont_use $::env(DONT_USE_CELLS)
 

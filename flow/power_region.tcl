@@ -36,12 +36,15 @@ foreach row [$block getRows] {
 }
 
 # MEMBERS
-# Engines 2 and up, found by their instance path; the clamp wrappers beside them stay on VDD. Cells of the
-# netlist are marked, so that cells added later by repair can be told apart and given a domain.
+# Engines 2 and up, found by their instance path; the clamp wrappers beside them stay on VDD. Only cells of
+# the netlist (marked before the floorplan's repair) are placed by name; the cells that repair has added
+# since are given the domain of their connections by the region hook below.
 set members 0
 set macros 0
 foreach inst [$block getInsts] {
-    odb::dbBoolProperty_create $inst netlist 1
+    if {[odb::dbBoolProperty_find $inst netlist] eq "NULL"} {
+        continue
+    }
     set name [string map {\\ ""} [$inst getName]]
     if {![regexp {^g_engine\[(\d+)\]\.u_engine\.} $name -> engine] || $engine < 2} {
         continue

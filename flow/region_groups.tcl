@@ -20,7 +20,7 @@ set changed 1
 while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-        if {[netlist_cell $inst] || [switched $inst $group] || [[$inst getMaster] getType] ne "CORE"} {
+        if {[netlist_cell $inst] || [switched $inst $group] || ![string match CORE* [[$inst getMaster] getType]]} {
             continue
         }
         set drivers {}

@@ -6,7 +6,10 @@ set group_name [[lindex [$region getGroups] 0] getName]
 
 # SWITCHED SUPPLY PINS
 # Global connection puts every VDD pin on VDD, and add_global_connection -region joins nothing, so the
-# switched cells are moved to VDD_SW here after every step that connects supplies.
+# switched cells are moved to VDD_SW here after every step that connects supplies. The connection is made
+# here first, so that cells added since the last one (scan buffers and clamps, repair and tree buffers) are
+# never left without supply pins.
+global_connect
 set members 0
 set moved 0
 set strays 0
@@ -43,3 +46,7 @@ puts "Region supply: $members instances in VDD_SW, $moved supply pins moved ther
 if {$strays > 0} {
     error "$strays instances of VDD_SW are placed outside its region"
 }
+
+# Every stage that connects supplies ends here, so the clamps are checked here too.
+source $::env(FLOW_DIR)/clamps.tcl
+check_clamps

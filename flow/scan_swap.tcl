@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
     }
     set group [$inst getGroup]
     set dont_touch [$inst isDoNotTouch]
+    set from_netlist [expr {[odb::dbBoolProperty_find $inst netlist] ne "NULL"}]
 
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $new_master $name]
@@ -45,6 +46,9 @@ foreach inst [$block getInsts] {
     }
     if {$dont_touch} {
         $scan_flop setDoNotTouch 1
+    }
+    if {$from_netlist} {
+        odb::dbBoolProperty_create $scan_flop netlist 1
     }
     incr swapped
 }

@@ -88,11 +88,16 @@ def read_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check a placed DEF against the UPF: switched cells in their "
-                                                 "region on the switched supply, clamps and port buffers on VDD, "
-                                                 "one shared ground.")
+    parser = argparse.ArgumentParser(description="Check a placed or routed DEF against the UPF. Each cell's domain "
+                                                 "is taken from the layout: its place against the switched region "
+                                                 "and its supply connections. The netlist's cells must lie in the "
+                                                 "domain that the UPF gives their hierarchy, every cell that reads a "
+                                                 "switched net from the always-on side must be the UPF's clamp cell "
+                                                 "on the isolation enable, and clamps, their enables and port cells "
+                                                 "stay on VDD.")
     parser.add_argument("--def", dest="def_file", help="default: the newest placed DEF under build/layout")
     parser.add_argument("--upf", default="power/cabac_enc.upf")
+    parser.add_argument("--netlist", help="the synthesized netlist, whose instances the UPF's elements name")
     args = parser.parse_args()
 
     def_file = args.def_file
@@ -102,12 +107,19 @@ def main():
             sys.exit("check_upf_layout: no placed DEF under build/layout")
         def_file = max(placed, key=os.path.getmtime)
     always_on, switched, grounds, signals, clamp_cells = upf_supplies(read(args.upf))
-    clamp_scopes = [signal.rsplit("/", 1)[0].rsplit(".", 1)[0] + "." for signal in signals]
+    if len(clamp_cells) != 1:
+        sys.exit("check_upf_layout: the UPF names clamp cells %s, one expected" % sorted(clamp_cells))
+    clamp_cell = next(iter(clamp_cells))
     masters = lef_masters(os.environ["FLOW_HOME"])
     units, components, regions, groups, special, signal_pins, nets = read_def(def_file)
     faults = []
-    if not components or not special:
-        sys.exit("check_upf_layout: %s has no placed components or no special nets" % def_file)
+    if not components or not special or not nets:
+        sys.exit("check_upf_layout: %s has no placed components, special nets or nets" % def_file)
+    netlist_cells = None
+    if args.netlist:
+        netlist_cells = {unescape(name) for name in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", read(args.netlist), re.M)}
+        if not netlist_cells:
+            sys.exit("check_upf_layout: no instance in %s" % args.netlist)
 
     # SUPPLY OF EVERY PIN
     wildcard = {}
@@ -127,13 +139,11 @@ def main():
         return {pin: (use, supply_of.get((comp, pin), wildcard.get(pin))) for pin, use in master[2].items()}
 
     # SWITCHED REGION
+    # Every region of the DEF counts; there is one, for VDD_SW.
     switched_nets = set(switched.values())
-    region_boxes = []
-    for group, (region, members) in groups.items():
-        if any(member.startswith(tuple(name + "." for name in switched)) for member in members):
-            region_boxes += regions.get(region, [])
+    region_boxes = [box for boxes in regions.values() for box in boxes]
     if not region_boxes:
-        sys.exit("check_upf_layout: no region of %s in %s" % (" ".join(sorted(switched_nets)), def_file))
+        sys.exit("check_upf_layout: no region in %s" % def_file)
 
     def placement(comp):
         master, x, y, orient = components[comp]
@@ -145,54 +155,73 @@ def main():
         overlap = any(b[0] < box[2] and box[0] < b[2] and b[1] < box[3] and box[1] < b[3] for b in region_boxes)
         return "inside" if inside else "across" if overlap else "outside"
 
-    counts = {"switched": 0, "region": 0, "clamps": 0, "port buffers": 0}
+    # DOMAIN OF EVERY CELL, FROM THE LAYOUT
+    # A cell inside the region with its power on the switched supply is switched; one outside it on VDD is
+    # always on. Anything else is a fault, and such a cell is judged by its supply below.
+    domain = {}
+    counts = {"switched": 0, "always-on": 0, "netlist elements": 0, "clamps": 0, "port cells": 0, "enable cells": 0,
+              "switched nets": 0}
     for comp in components:
-        element = next((name for name in switched if comp.startswith(name + ".")), None)
         where = placement(comp)
         pins = supplies(comp)
         powers = {net for use, net in pins.values() if use == "POWER"}
         ground_nets = {net for use, net in pins.values() if use == "GROUND"}
-        if where == "across":
-            faults.append("%s lies across the switched region boundary" % comp)
-        if element:
-            counts["switched"] += 1
-            if where != "inside":
-                faults.append("%s of %s lies outside its region" % (comp, element))
-            if powers != {switched[element]}:
-                faults.append("%s of %s has power on %s" % (comp, element, " ".join(map(str, sorted(powers, key=str)))))
-        if where == "inside":
-            counts["region"] += 1
-            if not powers <= switched_nets or not powers:
-                faults.append("%s in the switched region has power on %s" % (comp, " ".join(map(str, powers))))
-        if comp.startswith(tuple(clamp_scopes)):
-            counts["clamps"] += 1
-            if where != "outside" or powers != {always_on}:
-                faults.append("clamp %s is %s the switched region with power on %s" % (comp, where, " ".join(map(str, powers))))
         if pins and not ground_nets <= grounds:
             faults.append("%s has ground on %s" % (comp, " ".join(map(str, ground_nets))))
+        if not powers:
+            continue
+        if where == "across":
+            faults.append("%s lies across the switched region's boundary" % comp)
+        if len(powers) != 1 or None in powers:
+            faults.append("%s has power on %s" % (comp, " ".join(map(str, sorted(powers, key=str)))))
+            continue
+        power = next(iter(powers))
+        if power in switched_nets:
+            domain[comp] = power
+            counts["switched"] += 1
+            if where != "inside":
+                faults.append("%s is on %s but %s the region" % (comp, power, where))
+        else:
+            domain[comp] = always_on if power == always_on else power
+            counts["always-on"] += 1
+            if power != always_on:
+                faults.append("%s has power on %s" % (comp, power))
+            elif where != "outside":
+                faults.append("%s is on %s but %s the region" % (comp, power, where))
 
-    # PORT BUFFERS
-    # A buffer or inverter on a port net, and every driver of an output port, must be on the always-on supply.
-    for port, direction in signal_pins.items():
-        for comp, pin in nets.get(port, []):
-            if comp == "PIN" or comp not in components:
-                continue
-            master = components[comp][0]
-            buffer = re.match(r"(BUF|INV|HB)", master) and not any(comp.startswith(name + ".") for name in switched)
-            drives_port = direction == "OUTPUT" and master in masters and pin in masters[master][3]
-            if buffer or drives_port:
-                counts["port buffers"] += 1
-                powers = {net for use, net in supplies(comp).values() if use == "POWER"}
-                if placement(comp) != "outside" or powers != {always_on}:
-                    faults.append("port cell %s on %s is in the switched region or on %s" % (comp, port, " ".join(map(str, powers))))
+    def is_switched(comp):
+        return domain.get(comp) in switched_nets
 
-    # CLAMP ENABLES
-    # The enable tree from each isolation signal to its clamps, buffers added by the layout included,
-    # must stay on the always-on supply.
+    # THE UPF'S ELEMENTS
+    # The netlist's cells under a switched element must be switched, and its other cells always on. Cells
+    # that the layout added carry no hierarchy, so the connections below judge them.
+    for comp in components:
+        element = next((name for name in switched if comp.startswith(name + ".")), None)
+        if element:
+            counts["netlist elements"] += 1
+            if domain.get(comp) != switched[element]:
+                faults.append("%s of %s is on %s" % (comp, element, domain.get(comp)))
+        elif netlist_cells is not None and comp in netlist_cells and is_switched(comp):
+            faults.append("%s of the always-on netlist is on %s" % (comp, domain[comp]))
+
+    # CONNECTIONS
     pins_of = {}
     for net, connections in nets.items():
         for comp, pin in connections:
             pins_of.setdefault(comp, []).append((pin, net))
+
+    def outputs(comp):
+        master = components[comp][0]
+        return masters[master][3] if master in masters else set()
+
+    def driver(net):
+        found = [(comp, pin) for comp, pin in nets[net] if comp in components and pin in outputs(comp)]
+        return found[0] if len(found) == 1 else None
+
+    # Clamp enables: the tree from each isolation signal through buffers and inverters. Its end cells are the
+    # clamps; every cell of the tree stays on VDD outside the region, and every clamp is the UPF's cell.
+    enable_nets = set()
+    clamps = set()
     for signal in signals:
         start, pin = signal.rsplit("/", 1)
         if start not in components:
@@ -202,20 +231,56 @@ def main():
         seen = {start}
         while front:
             net = front.pop()
+            enable_nets.add(net)
             for comp, load_pin in nets[net]:
                 if comp in seen or comp not in components:
                     continue
                 seen.add(comp)
-                master = components[comp][0]
-                clamp = master in clamp_cells and comp.startswith(tuple(clamp_scopes))
-                outputs = masters[master][3] if master in masters else set()
-                if not clamp:
-                    front += [next_net for cell_pin, next_net in pins_of.get(comp, []) if cell_pin in outputs]
-        counts["enable cells"] = counts.get("enable cells", 0) + len(seen) - 1
+                if re.match(r"(BUF|INV|CKINV|HB)", components[comp][0]):
+                    front += [next_net for cell_pin, next_net in pins_of.get(comp, []) if cell_pin in outputs(comp)]
+                else:
+                    clamps.add(comp)
+        counts["enable cells"] += len(seen) - 1
         for comp in seen:
-            powers = {net for use, net in supplies(comp).values() if use == "POWER"}
-            if placement(comp) != "outside" or powers != {always_on}:
-                faults.append("clamp enable cell %s of %s is not on %s outside the region" % (comp, signal, always_on))
+            if domain.get(comp) != always_on:
+                faults.append("clamp enable cell %s of %s is on %s" % (comp, signal, domain.get(comp)))
+    counts["clamps"] = len(clamps)
+    for comp in sorted(clamps):
+        if components[comp][0] != clamp_cell:
+            faults.append("clamp %s is %s, not the UPF's %s" % (comp, components[comp][0], clamp_cell))
+
+    # Switched nets: every load on the always-on side must be a clamp whose other input is on an enable, and
+    # no switched net may reach a port.
+    for net, connections in nets.items():
+        source = driver(net)
+        if source is None or not is_switched(source[0]):
+            continue
+        counts["switched nets"] += 1
+        for comp, pin in connections:
+            if comp == "PIN":
+                faults.append("switched net %s from %s reaches port %s" % (net, source[0], pin))
+                continue
+            if comp not in components or is_switched(comp) or pin in outputs(comp):
+                continue
+            other_inputs = [other for cell_pin, other in pins_of.get(comp, []) if cell_pin != pin
+                            and cell_pin not in outputs(comp)]
+            if comp not in clamps or not any(other in enable_nets for other in other_inputs):
+                faults.append("%s (%s, on %s) reads switched net %s of %s without a clamp"
+                              % (comp, components[comp][0], domain.get(comp), net, source[0]))
+
+    # PORT CELLS
+    # A buffer or inverter on a port net, and every driver of an output port, must be on the always-on supply.
+    for port, direction in signal_pins.items():
+        for comp, pin in nets.get(port, []):
+            if comp == "PIN" or comp not in components:
+                continue
+            master = components[comp][0]
+            buffer = re.match(r"(BUF|INV|HB)", master) and not any(comp.startswith(name + ".") for name in switched)
+            drives_port = direction == "OUTPUT" and pin in outputs(comp)
+            if buffer or drives_port:
+                counts["port cells"] += 1
+                if domain.get(comp) != always_on:
+                    faults.append("port cell %s on %s is on %s" % (comp, port, domain.get(comp)))
 
     # SHARED GROUND
     ground_specials = [net for net, (use, _) in special.items() if use == "GROUND"]
@@ -223,14 +288,13 @@ def main():
         faults.append("ground nets of the layout %s differ from the UPF's %s" % (ground_specials, sorted(grounds)))
 
     print("check_upf_layout: %s" % def_file)
-    print("check_upf_layout: %d switched cells, %d cells in the region, %d clamp cells, %d port cells, "
-          "%d cells on the clamp enables, ground %s" % (counts["switched"], counts["region"], counts["clamps"],
-                                                         counts["port buffers"], counts.get("enable cells", 0),
-                                                         " ".join(sorted(grounds))))
+    print("check_upf_layout: %(switched)d switched and %(always-on)d always-on cells by place and supply, "
+          "%(netlist elements)d cells of the switched elements, %(clamps)d clamps on %(enable cells)d enable cells, "
+          "%(switched nets)d switched nets, %(port cells)d port cells" % counts)
     for fault in faults[:50]:
         print("  " + fault)
-    if counts["switched"] == 0 or counts["clamps"] == 0:
-        faults.append("no switched cell or no clamp found")
+    if counts["switched"] == 0 or counts["clamps"] == 0 or counts["netlist elements"] == 0:
+        faults.append("no switched cell, clamp or cell of a switched element found")
     if faults:
         print("UPF LAYOUT FAIL: %d faults" % len(faults))
         sys.exit(1)
