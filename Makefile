@@ -5,6 +5,7 @@ all: place
 
 SRAM_MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
 SRAM_VIEWS = $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lib)
+ICG_VIEWS = build/views/icg_views.txt
 
 # The synthesis and layout includes in tools/ hold the tool commands.
 include $(wildcard tools/*.mk)
@@ -15,6 +16,12 @@ sram-views: $(SRAM_VIEWS)
 
 $(SRAM_VIEWS) &: scripts/sram_views.py
 	python3 scripts/sram_views.py --out build/views
+
+# Copies of the kit's sequential views whose clock gates pass the clock whatever SE holds, for timing
+# views that hold scan_en.
+$(ICG_VIEWS): scripts/icg_views.py
+	python3 scripts/icg_views.py --out build/views > $@.tmp
+	mv $@.tmp $@
 
 # LAYOUT
 floorplan: layout-floorplan
@@ -41,7 +48,7 @@ ci-function:
 	signoff lock
 	signoff run signoff/cabac_enc.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 8
 
-ci-layout: synth layout-place layout-check upf-layout-placed layout-eqcheck
+ci-layout: synth layout-place layout-check upf-layout-placed layout-equiv
 	signoff run signoff/cabac_enc.toml --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(CI_DIR)/early -j 8
 
 # PICTURE FOR THE README

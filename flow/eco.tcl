@@ -1,7 +1,8 @@
+# The round times the database as the ECO view does, in one mode at the session's one corner: hold is
+# repaired at the fast corner and setup at the slow one.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(PROJECT_DIR)/flow/eco_view.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc pin_places {net} {
@@ -24,8 +25,6 @@ proc signal_nets {block} {
 }
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -45,7 +44,11 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design
-repair_timing_helper
+if {$corner eq "fast"} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+    repair_timing -setup -setup_margin 0 -verbose
+}
 source $::env(FLOW_DIR)/region_groups.tcl
 set locked {}
 foreach inst [$block getInsts] {
@@ -92,10 +95,11 @@ puts "ECO: $changed nets with changed pins, [expr {[dict size $redo] - $changed}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
-global_connect
 source $::env(FLOW_DIR)/region_supply.tcl
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -1,0 +1,49 @@
+# ECO TIMING VIEW
+# One mode at one corner in a session of its own, as sign-off times the layout: the mode's own constraints
+# with the tree built (scan_en and test_mode held, port budgets from the mean clock arrival), clocks
+# propagated, derates from the constraints and parasitics extracted with the flow's rules and read back from
+# SPEF. The earlier view, with the flow's SDC, both corners and no SPEF read back, saw no wires at all and
+# read hold 53 ps worse than sign-off.
+# The clock gates' sequential views come from the run-time copies, whose clock arcs carry no condition on
+# SE, so that gated registers stay timed in scan shift.
+set corner $::env(CORNERS)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    set copy $::env(ECO_VIEW_DIR)/[file tail $library]
+    if {[file exists $copy]} {
+        set library $copy
+    }
+    read_liberty $library
+}
+if {[file extension $::env(ECO_VIEW_DB)] eq ".def"} {
+    foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        read_lef $lef
+    }
+    read_def $::env(ECO_VIEW_DB)
+} else {
+    read_db $::env(ECO_VIEW_DB)
+}
+
+# VIA RESISTANCE
+# The technology LEF gives the cuts no resistance, and set_layer_rc -via reaches only the estimates, so the
+# extraction takes the platform's via figures from the database's own layers.
+set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach {match via kohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $handle]] {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000.0}]
+}
+close $handle
+
+# The timer reads the extraction back from its SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(ECO_VIEW_SPEF)
+write_spef $spef
+read_spef $spef
+
+# The reference pins of the port budgets are chosen from the arrivals with wires, so the constraints are
+# read after the parasitics, and the parasitics again after the constraints' loads.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/$::env(ECO_VIEW_MODE).sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
+report_parasitic_annotation
+
