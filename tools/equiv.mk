@@ -3,8 +3,8 @@
 # The stitched chains drive scan_out, which the RTL ties low, so both sides drop that output.
 PLACED_EQ_DIR = $(realpath build)/placed_eqcheck
 
-.PHONY: layout-eqcheck
-layout-eqcheck: layout-place tools/synth_eqcheck.yaml
+.PHONY: layout-equiv
+layout-equiv: layout-place tools/synth_eqcheck.yaml
 	rm -rf $(PLACED_EQ_DIR)
 	mkdir -p $(PLACED_EQ_DIR)/in
 	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb VERILOG_FILE=$(PLACED_EQ_DIR)/in/net.v \

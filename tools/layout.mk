@@ -121,17 +121,54 @@ $(LAYOUT_WORK)/power_sources.toml: $(LAYOUT_RESULTS)/6_final.odb flow/power_sour
 
 # ECO
 # A repair round on the routed and filled database, with extracted parasitics, in a flow variant of its
-# own. The router's markers of the last route are rerouted too. The variant then gets its own final
-# report and GDS.
+# own: hold at the fast corner (ECO_CORNER = fast) or setup at the slow one, in the mode ECO_MODE. The
+# router's markers of the last route are rerouted too. The variant then gets its own final report and GDS,
+# and the ECO timing view judges it again (build/layout/eco_timing_after).
 ECO_RESULTS := $(LAYOUT_WORK)/results/asap7/cabac_enc/eco
 ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
+ECO_CORNER ?= fast
+ECO_MODE ?= func
+ECO_HOLD_MARGIN ?= 10
 
 .PHONY: layout-eco
 layout-eco: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) layout-eco-timing ECO_TIMING_DB=$(ECO_RESULTS)/6_final.def ECO_TIMING_DIR=$(LAYOUT_WORK)/eco_timing_after
 
-$(ECO_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_1_fill.odb flow/eco.tcl flow/region_groups.tcl flow/region_supply.tcl
+$(ECO_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_1_fill.odb flow/eco.tcl flow/eco_view.tcl flow/region_groups.tcl \
+    flow/region_supply.tcl $(ICG_VIEWS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(LAYOUT_RESULTS)/6_1_fill.odb $(LAYOUT_RESULTS)/6_1_fill.sdc $(LAYOUT_RESULTS)/bumps.csv $(ECO_RESULTS)/
-	ECO_ROUTE_DRC=$(LAYOUT_WORK)/reports/asap7/cabac_enc/base/5_route_drc.rpt \
-	    $(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+	ECO_ROUTE_DRC=$(LAYOUT_WORK)/reports/asap7/cabac_enc/base/5_route_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_VIEW_MODE=$(ECO_MODE) \
+	    ECO_VIEW_SPEF=$(ECO_RESULTS)/eco.spef $(ECO_MAKE) CORNERS=$(ECO_CORNER) run RUN_SCRIPT=$(abspath flow/eco.tcl)
 	$(ECO_MAKE) do-6_report do-gds
+
+# ECO TIMING VIEW
+# Each mode at each corner in a session of its own, as sign-off times the routed database. The session is
+# OpenROAD's on the routed DEF: laypnr's own timer read the same database and constraints up to 41 ps apart
+# from sign-off's (shift setup at SS; 7.7 ps on func setup at SS, 5.1 ps on hold at FF), where OpenROAD's
+# matched it to 0.1 ps. The summary lists the worst setup and hold path of each.
+ECO_TIMING_MODES = func func_sw_off shift
+ECO_TIMING_CORNERS = slow fast
+ECO_TIMING_DB ?= $(LAYOUT_RESULTS)/6_final.def
+ECO_TIMING_DIR ?= $(LAYOUT_WORK)/eco_timing
+ECO_TIMING_REPORTS = $(foreach mode,$(ECO_TIMING_MODES),$(foreach corner,$(ECO_TIMING_CORNERS),$(ECO_TIMING_DIR)/$(mode).$(corner).csv))
+
+.PHONY: layout-eco-timing
+layout-eco-timing: $(ECO_TIMING_DIR)/summary.csv
+
+$(ECO_TIMING_DIR)/summary.csv: $(ECO_TIMING_REPORTS)
+	head -1 $< > $@.tmp
+	for report in $^; do tail -n +2 $$report >> $@.tmp; done
+	mv $@.tmp $@
+	cat $@
+
+$(ECO_TIMING_DIR)/%.csv: $(ECO_TIMING_DB) flow/eco_timing.tcl flow/eco_view.tcl $(wildcard constraints/*) $(ICG_VIEWS)
+	mkdir -p $(@D)
+	ECO_VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_DB=$(abspath $(ECO_TIMING_DB)) ECO_VIEW_MODE=$(basename $*) \
+	    ECO_VIEW_SPEF=$(abspath $(@:.csv=.tmp.spef)) ECO_TIMING_REPORT=$(abspath $(@:.csv=.tmp.csv)) \
+	    $(LAYOUT_MAKE) CORNERS=$(subst .,,$(suffix $*)) OPENROAD_EXE=$(shell command -v openroad) \
+	    run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) \
+	    > $(@:.csv=.log) 2>&1 || { tail -20 $(@:.csv=.log); exit 1; }
+	mv $(@:.csv=.tmp.csv) $@
+	rm -f $(@:.csv=.tmp.spef)
