@@ -23,14 +23,7 @@ if {[file extension $::env(ECO_VIEW_DB)] eq ".def"} {
     read_db $::env(ECO_VIEW_DB)
 }
 
-# VIA RESISTANCE
-# The technology LEF gives the cuts no resistance, and set_layer_rc -via reaches only the estimates, so the
-# extraction takes the platform's via figures from the database's own layers.
-set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach {match via kohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $handle]] {
-    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000.0}]
-}
-close $handle
+source $::env(PROJECT_DIR)/flow/via_resistance.tcl
 
 # The timer reads the extraction back from its SPEF.
 define_process_corner -ext_model_index 0 X
