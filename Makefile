@@ -97,11 +97,15 @@ clock-report: $(SRAM_VIEWS)
 	python3 scripts/clock_report.py
 
 # SIGN-OFF
-# From a clean checkout to GDS, then the sign-off command on the routed layout in every mode and the
-# project's own checks. Failures here are the next work.
+# From a clean checkout to GDS, then the sign-off command on the routed layout in every mode, the ECO
+# timing view beside it, the project's own checks and the hand-off views. The run records its figures in
+# runs/signoff.csv. Failures here are the next work.
+SIGNOFF_ARGS ?= --record
+
 .PHONY: signoff signoff-own
 signoff: layout-finish
-	signoff run signoff/cabac_enc.toml -j 8; status=$$?; $(MAKE) signoff-own && exit $$status
+	signoff run signoff/cabac_enc.toml -j 8 $(SIGNOFF_ARGS); status=$$?; \
+	    $(MAKE) -k signoff-own || status=1; $(MAKE) -k handoff || status=1; exit $$status
 
 signoff-own: reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
-    clock-report
+    clock-report layout-eco-timing
