@@ -83,6 +83,12 @@ upf-layout:
 upf-layout-placed: layout-place
 	python3 scripts/check_upf_layout.py --def $(LAYOUT_WORK)/cabac_enc_placed.def --netlist $(SYNTH_DIR)/cabac_enc.v
 
+# Latency from a row's bit count at the rate controller to the stream's next QP, on the RTL with the
+# testbench's controller probes, against the specification's 12 cycles.
+.PHONY: qp-latency
+qp-latency:
+	python3 scripts/qp_latency.py
+
 # LAYOUT STAGE CHECKS
 # Scan shift through every chain, the idle-to-full power ratio and the clock tree report. Each reads the newest
 # stage database that the flow has left, and none of them runs the flow.
@@ -107,5 +113,5 @@ signoff: layout-finish
 	signoff run signoff/cabac_enc.toml -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) -k signoff-own || status=1; $(MAKE) -k handoff || status=1; exit $$status
 
-signoff-own: reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
+signoff-own: qp-latency reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing

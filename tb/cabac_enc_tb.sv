@@ -1997,6 +1997,126 @@ module cabac_enc_tb;
     run_built_slices();
   endtask
 
+`ifdef CABAC_CONTROLLER_PROBES
+  // CONTROLLER QP LATENCY
+  // A row end is timed from the cycle its bit count reaches the rate controller (row_valid) to the stream's next
+  // result on qp_*. Of the conditions on the port-level check, two carry over: a later QP must exist in the part,
+  // and the next row's complexity must have been taken on cx_* by the row end's cycle, because a QP that still
+  // waits for its complexity lies outside the specification's bound. The drained-engine condition only bounds the
+  // engine's own path to the controller and is dropped, so row ends of all engines in one cycle are timed. The
+  // result must also be the stream's next one, with the row after the one that ended.
+  localparam int CONTROLLER_QP_BOUND = 12;
+  localparam int CONTROLLER_QP_TIMEOUT = 200;
+  localparam int CONTROLLER_SETTLE = 32;
+
+  int controller_bound = CONTROLLER_QP_BOUND;
+  bit controller_wait [STREAMS];
+  longint controller_since [STREAMS];
+  int controller_checked = 0;
+  int controller_largest = 0;
+  int controller_row_ends = 0;
+  int controller_no_later = 0;   // no later QP of the stream in the part
+  int controller_early = 0;      // next complexity not yet taken
+  int controller_other = 0;      // a QP still owed, or the next result is for another row
+  int controller_done_cycles = 0;
+
+  // A lower bound makes the check fail on purpose, and a higher one is refused.
+  initial begin
+    for (int s = 0; s < STREAMS; s++)
+      controller_wait[s] = 0;
+    if ($value$plusargs("qp_controller_bound=%d", controller_bound) && controller_bound > CONTROLLER_QP_BOUND)
+      report_error($sformatf("qp_controller_bound %0d is above the specification's %0d cycles", controller_bound,
+                             CONTROLLER_QP_BOUND));
+  end
+
+  always @(sampled) begin : controller_monitor
+    int stream;
+    int row;
+    int next;
+    int latency;
+    logic [5:0] next_row;
+    bit complexity_in;
+
+    if (core_rst_n !== 1'b1) begin
+      for (int s = 0; s < STREAMS; s++)
+        controller_wait[s] = 0;
+    end else begin
+      // RESULTS
+      if (qp_valid === 1'b1 && !$isunknown(qp_data[17:16])) begin
+        stream = qp_data[17:16];
+        if (controller_wait[stream]) begin
+          latency = int'(cycle - controller_since[stream]);
+          controller_checked++;
+          if (latency > controller_largest)
+            controller_largest = latency;
+          if (latency > controller_bound)
+            report_error($sformatf("stream %0d: QP %0d cycles after the bit count reached the rate controller, bound %0d",
+                                   stream, latency, controller_bound));
+          controller_wait[stream] = 0;
+        end
+      end
+
+      // RESTARTS AND LOST RESULTS
+      for (int s = 0; s < STREAMS; s++) begin
+        if (dut.u_rate_ctrl.restart[s] === 1'b1)
+          controller_wait[s] = 0;
+        if (controller_wait[s] && cycle - controller_since[s] > CONTROLLER_QP_TIMEOUT) begin
+          report_error($sformatf("stream %0d: no QP within %0d cycles of its bit count at the rate controller (cycle %0d)",
+                                 s, CONTROLLER_QP_TIMEOUT, controller_since[s]));
+          controller_wait[s] = 0;
+        end
+      end
+
+      // ROW ENDS AT THE CONTROLLER
+      // qp_seen already counts a result of this cycle and cx_index does not yet count a complexity taken now.
+      for (int e = 0; e < ENGINES; e++) begin
+        if (dut.u_rate_ctrl.row_valid[e] !== 1'b1)
+          continue;
+        controller_row_ends++;
+        if ($isunknown(dut.u_rate_ctrl.row_stream[2 * e +: 2]) ||
+            $isunknown(dut.u_rate_ctrl.row_index[6 * e +: 6])) begin
+          report_error($sformatf("row end of engine %0d at the rate controller with unknown stream or row", e));
+          continue;
+        end
+        stream = dut.u_rate_ctrl.row_stream[2 * e +: 2];
+        row = dut.u_rate_ctrl.row_index[6 * e +: 6];
+        next = qp_seen[stream];
+        if (next >= qp_count[stream]) begin
+          controller_no_later++;
+          continue;
+        end
+        complexity_in = cx_index[stream] > next || (cx_taken && cx_current == stream && cx_index[stream] == next);
+        next_row = qp_expect[stream][next][15:10];
+        if (!complexity_in)
+          controller_early++;
+        else if (controller_wait[stream] ||
+                 !(next_row == row + 1 || (next_row == 0 && row + 1 == int'(rc_setting[stream][2][5:0]))))
+          controller_other++;
+        else begin
+          controller_wait[stream] = 1;
+          controller_since[stream] = cycle;
+        end
+      end
+    end
+
+    // SUMMARY
+    // Printed once a part has been done for CONTROLLER_SETTLE cycles, by when its last row ends have reached the
+    // controller, with the totals so far. The last line then covers the run.
+    if (!part_done())
+      controller_done_cycles = 0;
+    else if (controller_done_cycles <= CONTROLLER_SETTLE)
+      controller_done_cycles++;
+    if (controller_done_cycles == CONTROLLER_SETTLE) begin
+      $display("NOTE controller row ends: %0d, not timed: %0d without a later QP, %0d before the next complexity, %0d other",
+               controller_row_ends, controller_no_later, controller_early, controller_other);
+      $display("NOTE controller QP latencies checked: %0d, largest %0d cycles, bound %0d", controller_checked,
+               controller_largest, controller_bound);
+      if (controller_row_ends > 0 && controller_checked == 0)
+        report_error("row ends reached the rate controller, but no QP latency was checked there");
+    end
+  end
+`endif
+
   // MAIN
   initial begin
     se_valid = '0;
