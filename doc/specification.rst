@@ -95,7 +95,7 @@ synchronizer is used. The core side knows the phase from a ``ctl_clk`` toggle fl
 sampled in ``core_clk``. The two clock trees are balanced against each other, because
 skew between them is real skew on those paths.
 
-``core_clk`` enters at the north centre and feeds root clock gates: one per engine
+``core_clk`` enters on the north edge east of the macros and feeds root clock gates: one per engine
 (inside the VDD_SW region for engines 2 and up), one for the rate controller and one for
 the init table. Each root gate's enable is ORed with the core reset inside the gate
 wrapper, so a synchronous reset is clocked in even when the enable flops start unknown.
@@ -125,17 +125,18 @@ spans the whole south edge and holds engines 2 and 3. No pin lies on the region'
 west and east edges: the switched engines' pins sit just north of the boundary, where their
 clamps and port buffers are placed in VDD.
 
-The outline follows from the synthesized netlist. With every flop counted at its scan twin's area,
-the cells take 8,638 um2 and the ten macros 3,464 um2; at the starting utilization of 53% the core
-is 22,834 um2, which at 1.4:1 gives the sizes below (first full synthesis, commit ``0cba7cb``).
+The outline follows from the synthesized netlist, and is frozen with the RTL (commit ``371c9df``).
+With every flop counted at its scan twin's area, the cells take 8,517 um2 and the ten macros
+3,464 um2. At the starting utilization of 53% the core is 22,607 um2, which at 1.4:1 in whole rows
+and sites gives the sizes below.
 
 =================== ======================== =========================================
 Item                Size                     Derivation
 =================== ======================== =========================================
-core                178.8 x 127.7 um         (cells + macros) / 0.53 at 1.4:1, whole rows
-die                 183.1 x 133.9 um         2.16 um margin, 4.05 um on the north edge
-                                             so that three bump rows fit
-VDD_SW region       178.8 x 48.7 um          38% of the core height, whole rows plus
+core                177.768 x 127.170 um     (cells + macros) / 0.53 at 1.4:1, 471 rows
+die                 182.088 x 133.650 um     2.16 um margin, 4.32 um on the north edge
+                                             so that three bump rows fit (24,336 um2)
+VDD_SW region       177.768 x 48.380 um      38% of the core height, 174 rows plus
                                              0.7 um at each end
 bumps               12 at a 50 um pitch      4 VDD, 2 VDD_SW, 6 VSS
 =================== ======================== =========================================
