@@ -4,16 +4,7 @@
 # propagated, derates from the constraints and parasitics extracted with the flow's rules and read back from
 # SPEF. The earlier view, with the flow's SDC, both corners and no SPEF read back, saw no wires at all and
 # read hold 53 ps worse than sign-off.
-# The clock gates' sequential views come from the run-time copies, whose clock arcs carry no condition on
-# SE, so that gated registers stay timed in scan shift.
-set corner $::env(CORNERS)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-    set copy $::env(ECO_VIEW_DIR)/[file tail $library]
-    if {[file exists $copy]} {
-        set library $copy
-    }
-    read_liberty $library
-}
+source $::env(PROJECT_DIR)/flow/view_libraries.tcl
 if {[file extension $::env(ECO_VIEW_DB)] eq ".def"} {
     foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
         read_lef $lef

@@ -1,5 +1,9 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# The extraction runs as the ECO timing view's does, on the routed DEF, so that the SPEF is the one that
+# the view and sign-off time with.
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(HANDOFF_DEF)
 set block [ord::get_db_block]
 
 # The session is given one corner, so the view and its Liberty list belong to that corner alone.
@@ -17,8 +21,8 @@ write_spef $::env(HANDOFF_SPEF)
 # NETS WITHOUT METAL
 # The extraction leaves out nets that have no metal at all, so the timer counts their drivers as
 # unannotated. A net of one cell pin (an output that drives nothing) is appended with that pin and no
-# capacitance. A port's pin shape is metal, so its net is extracted already. A net of several pins
-# without a wire would be an open, so it is left out for the read-back to find.
+# capacitance, and so is an input port that nothing reads. A net of several pins without a wire would be
+# an open, so it is left out for the read-back to find.
 proc spef_name {name} {
     string map {. \\.} $name
 }
@@ -27,11 +31,13 @@ set handle [open $::env(HANDOFF_SPEF) a]
 set added 0
 set opens 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
-        || [llength [$net getBTerms]]} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
         continue
     }
     set pins {}
+    foreach bterm [$net getBTerms] {
+        lappend pins "*P [$bterm getName] [dict get {INPUT I OUTPUT O INOUT B} [$bterm getIoType]]"
+    }
     foreach iterm [$net getITerms] {
         set direction [dict get {INPUT I OUTPUT O INOUT B} [$iterm getIoType]]
         lappend pins "*I [spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName] $direction\

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+KINDS = ("setup", "hold", "late", "early")
+
+# A model figure is optimistic where it asks less of the top than the flat timing: a smaller setup, hold or
+# late clock-to-output, or a larger early clock-to-output.
+OPTIMISTIC_SIGN = {"setup": -1, "hold": -1, "late": -1, "early": 1}
+
+
+def read_figures(path):
+    figures = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "arrival":
+            continue
+        if fields[0] not in KINDS or len(fields) < 4:
+            sys.exit(f"FAIL: cannot parse {path} line {number}: {line}")
+        figures[(fields[0], fields[1])] = (float(fields[2]), fields[4] == "1" if len(fields) > 4 else False)
+    if not figures:
+        sys.exit(f"FAIL: no figure in {path}")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flat", required=True, help="figures of the flat timing")
+    parser.add_argument("--model", required=True)
+    parser.add_argument("--wrapper", required=True)
+    parser.add_argument("--constraints", required=True)
+    parser.add_argument("--cell-libs", nargs="+", required=True)
+    parser.add_argument("--optimistic", type=float, required=True, help="largest optimistic difference, ps")
+    parser.add_argument("--pessimistic", type=float, required=True, help="largest pessimistic difference, ps")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    for path in [args.flat, args.model, args.wrapper, args.constraints, *args.cell_libs]:
+        if not Path(path).is_file():
+            sys.exit(f"FAIL: {path} not found")
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    figures = work / "wrapper.tsv"
+    figures.unlink(missing_ok=True)
+    script = Path(__file__).resolve().parent.parent / "flow" / "handoff_timing_wrapper.tcl"
+    environment = {
+        "HANDOFF_CELL_LIBS": " ".join(args.cell_libs), "HANDOFF_MODEL": args.model, "HANDOFF_WRAPPER": args.wrapper,
+        "HANDOFF_TOP": "cabac_enc_wrapper", "HANDOFF_WRAPPER_CONSTRAINTS": args.constraints,
+        "HANDOFF_FIGURES": str(figures),
+    }
+    run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], stdout=subprocess.PIPE,
+                         stderr=subprocess.STDOUT, text=True, env={**os.environ, **environment}, timeout=1800)
+    (work / "wrapper.log").write_text(run.stdout)
+    problems = []
+    if run.returncode:
+        problems.append(f"sta exited with {run.returncode}")
+    problems += [line for line in run.stdout.splitlines() if re.search(r"warning|error", line, re.I)]
+    if problems or not figures.is_file():
+        print(f"FAIL {args.model}: the wrapper was not timed")
+        for problem in problems or ["no figures written"]:
+            print(f"  {problem}")
+        sys.exit(1)
+
+    flat = read_figures(args.flat)
+    model = read_figures(figures)
+    missing = sorted(set(flat) - set(model))
+    extra = sorted(set(model) - set(flat))
+
+    groups = defaultdict(list)
+    for key in set(flat) & set(model):
+        kind, port = key
+        groups[(kind, re.sub(r"\[\d+\]$", "", port))].append((model[key][0] - flat[key][0], port, flat[key][1]))
+
+    print(f"Model {args.model} against the flat timing {args.flat}, tolerance {args.optimistic:g} ps optimistic, "
+          f"{args.pessimistic:g} ps pessimistic")
+    print(f"{'figure':7s} {'group':16s} {'ports':>5s} {'mean ps':>8s} {'worst ps':>9s}  worst port")
+    worst = (0.0, "", "")
+    over = []
+    for (kind, group), entries in sorted(groups.items()):
+        difference, port, sram = max(entries, key=lambda entry: abs(entry[0]))
+        mean = sum(entry[0] for entry in entries) / len(entries)
+        mark = " SRAM" if any(entry[2] for entry in entries) else ""
+        print(f"{kind:7s} {group:16s} {len(entries):5d} {mean:+8.2f} {difference:+9.2f}  {port}{mark}")
+        if abs(difference) > abs(worst[0]):
+            worst = (difference, kind, port)
+        for difference, port, sram in entries:
+            optimistic = difference * OPTIMISTIC_SIGN[kind] > 0
+            if abs(difference) > (args.optimistic if optimistic else args.pessimistic):
+                over.append((kind, port, difference))
+    print(f"Worst difference {worst[0]:+.2f} ps ({worst[1]} of {worst[2]}), {len(over)} figures over the "
+          f"tolerance, {len(missing)} only in the flat timing, {len(extra)} only in the model")
+
+    if over or missing or extra:
+        print(f"FAIL {args.model}")
+        for kind, port, difference in sorted(over, key=lambda entry: -abs(entry[2])):
+            print(f"  {kind} of {port}: {difference:+.2f} ps")
+        for kind, port in missing:
+            print(f"  {kind} of {port}: no figure in the model")
+        for kind, port in extra:
+            print(f"  {kind} of {port}: no figure in the flat timing")
+        sys.exit(1)
+    print(f"PASS {args.model}")
+
+
+if __name__ == "__main__":
+    main()
