@@ -82,22 +82,13 @@ $(HANDOFF_CHECKS)/netlist.log: $(HANDOFF_OUT)/cabac_enc.v $(HANDOFF_OUT)/cabac_e
 	    --work $(HANDOFF_WORK)/elaborate)
 
 # PARASITICS
-# One session a corner, each writing the Liberty list that its read-back takes. The extraction needs no
-# constraints, but load_design reads them, and their port drivers name the slow library, which a fast
-# session has not loaded. The sessions therefore read the database beside a copy of the SDC without
-# set_driving_cell.
-HANDOFF_EXTRACT_DB = $(HANDOFF_WORK)/database
-
-$(HANDOFF_EXTRACT_DB)/6_final.sdc: $(HANDOFF_WORK)/source.txt
-	mkdir -p $(@D)
-	ln -sf $(HANDOFF_SOURCE)/6_final.odb $(@D)/6_final.odb
-	grep -v "^set_driving_cell " $(HANDOFF_SOURCE)/6_final.sdc > $@
-
-$(HANDOFF_OUT)/cabac_enc_%.spef $(HANDOFF_WORK)/%.libs: $(HANDOFF_EXTRACT_DB)/6_final.sdc flow/handoff_spef.tcl flow/via_resistance.tcl \
-    $(SRAM_VIEWS)
-	HANDOFF_SPEF=$(HANDOFF_OUT)/cabac_enc_$*.spef HANDOFF_SPEF_LIBS=$(HANDOFF_WORK)/$*.libs \
-	    $(HANDOFF_MAKE) run CORNERS=$* RESULTS_DIR=$(HANDOFF_EXTRACT_DB) RUN_SCRIPT=$(abspath flow/handoff_spef.tcl) \
-	    RUN_LOG_NAME_STEM=handoff_spef_$* > $(HANDOFF_WORK)/handoff_spef_$*.log \
+# One OpenROAD session a corner on the routed DEF, extracted as the ECO timing view and sign-off extract,
+# each writing the Liberty list that its read-back takes.
+$(HANDOFF_OUT)/cabac_enc_%.spef $(HANDOFF_WORK)/%.libs: $(HANDOFF_WORK)/source.txt flow/handoff_spef.tcl \
+    flow/via_resistance.tcl $(SRAM_VIEWS)
+	HANDOFF_DEF=$(HANDOFF_SOURCE)/6_final.def HANDOFF_SPEF=$(HANDOFF_OUT)/cabac_enc_$*.spef \
+	    HANDOFF_SPEF_LIBS=$(HANDOFF_WORK)/$*.libs $(HANDOFF_MAKE) run CORNERS=$* OPENROAD_EXE=$(shell command -v openroad) \
+	    RUN_SCRIPT=$(abspath flow/handoff_spef.tcl) RUN_LOG_NAME_STEM=handoff_spef_$* > $(HANDOFF_WORK)/handoff_spef_$*.log \
 	    || { tail -20 $(HANDOFF_WORK)/handoff_spef_$*.log; exit 1; }
 	grep "^Hand-off:" $(HANDOFF_WORK)/handoff_spef_$*.log
 

@@ -134,12 +134,12 @@ ECO_HOLD_MARGIN ?= 10
 layout-eco: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) layout-eco-timing ECO_TIMING_DB=$(ECO_RESULTS)/6_final.def ECO_TIMING_DIR=$(LAYOUT_WORK)/eco_timing_after
 
-$(ECO_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_1_fill.odb flow/eco.tcl flow/eco_view.tcl flow/via_resistance.tcl flow/region_groups.tcl \
+$(ECO_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_1_fill.odb flow/eco.tcl flow/eco_view.tcl flow/via_resistance.tcl flow/view_libraries.tcl flow/region_groups.tcl \
     flow/region_supply.tcl $(ICG_VIEWS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(LAYOUT_RESULTS)/6_1_fill.odb $(LAYOUT_RESULTS)/6_1_fill.sdc $(LAYOUT_RESULTS)/bumps.csv $(ECO_RESULTS)/
 	ECO_ROUTE_DRC=$(LAYOUT_WORK)/reports/asap7/cabac_enc/base/5_route_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_VIEW_MODE=$(ECO_MODE) \
+	    VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_VIEW_MODE=$(ECO_MODE) \
 	    ECO_VIEW_SPEF=$(ECO_RESULTS)/eco.spef $(ECO_MAKE) CORNERS=$(ECO_CORNER) run RUN_SCRIPT=$(abspath flow/eco.tcl)
 	$(ECO_MAKE) do-6_report do-gds
 
@@ -163,9 +163,9 @@ $(ECO_TIMING_DIR)/summary.csv: $(ECO_TIMING_REPORTS)
 	mv $@.tmp $@
 	cat $@
 
-$(ECO_TIMING_DIR)/%.csv: $(ECO_TIMING_DB) flow/eco_timing.tcl flow/eco_view.tcl flow/via_resistance.tcl $(wildcard constraints/*) $(ICG_VIEWS)
+$(ECO_TIMING_DIR)/%.csv: $(ECO_TIMING_DB) flow/eco_timing.tcl flow/eco_view.tcl flow/via_resistance.tcl flow/view_libraries.tcl $(wildcard constraints/*) $(ICG_VIEWS)
 	mkdir -p $(@D)
-	ECO_VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_DB=$(abspath $(ECO_TIMING_DB)) ECO_VIEW_MODE=$(basename $*) \
+	VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_DB=$(abspath $(ECO_TIMING_DB)) ECO_VIEW_MODE=$(basename $*) \
 	    ECO_VIEW_SPEF=$(abspath $(@:.csv=.tmp.spef)) ECO_TIMING_REPORT=$(abspath $(@:.csv=.tmp.csv)) \
 	    $(LAYOUT_MAKE) CORNERS=$(subst .,,$(suffix $*)) OPENROAD_EXE=$(shell command -v openroad) \
 	    run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) \

@@ -1,0 +1,121 @@
+# HAND-OFF TIMING VIEWS
+# SDC for every mode and Liberty models at both corners, from the routed database, each read back.
+# The flat timing runs in openroad, as sign-off does, on the routed netlist with the hand-off SPEF. The
+# models are written by laypnr from the same netlist and SPEF, each corner in a session of its own.
+HANDOFF_DB ?= $(LAYOUT_RESULTS)
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES = func func_sw_off shift
+HANDOFF_MODEL_MODES = func func_sw_off
+HANDOFF_CORNERS = slow fast
+
+# A model figure may be optimistic against the flat timing by no more than the constraints' smaller clock
+# uncertainty (8 ps, for hold), which a top that times the model with the same uncertainty then covers. The
+# three AXI valid inputs are 6.8 ps optimistic in setup at SS, against 35 ps of setup uncertainty. A pessimistic
+# error costs the top only margin. The model lumps a port's net, which made inputs with long nets (scan_in,
+# cx_data, s_axi_araddr) up to 30 ps pessimistic, so 40 ps (3.4% of the core period) is allowed that way.
+HANDOFF_OPTIMISTIC_PS = 8
+HANDOFF_PESSIMISTIC_PS = 40
+
+# The database lies in build/layout, whose include may come after this one, so its path is expanded late.
+.SECONDEXPANSION:
+HANDOFF_ROOT := $(abspath $(HANDOFF_DIR))
+HANDOFF_WORK := $(HANDOFF_ROOT)/work
+HANDOFF_SOURCE = $(abspath $(HANDOFF_DB))
+HANDOFF_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_LIBS_slow = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_*VT_SS_nldm_*.lib*) $(abspath $(SRAM_VIEWS))
+HANDOFF_CELL_LIBS_slow = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_*.lib* $(HANDOFF_NLDM)/asap7sc7p5t_SEQ_LVT_SS_*.lib*)
+HANDOFF_CELL_LIBS_fast = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_RVT_FF_*.lib* $(HANDOFF_NLDM)/asap7sc7p5t_SEQ_LVT_FF_*.lib*)
+
+# The flow's run target writes its log and folders under the paths given here, never under build/layout.
+HANDOFF_RUN = $(LAYOUT_MAKE) run NUM_CORES=2 RESULTS_DIR=$(HANDOFF_SOURCE) \
+    LOG_DIR=$(HANDOFF_WORK) OBJECTS_DIR=$(HANDOFF_WORK) REPORTS_DIR=$(HANDOFF_WORK)
+
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ROOT)/sdc/$(mode).sdc)
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF_ROOT)/lib/cabac_enc_$(mode)_$(corner).lib))
+HANDOFF_SDC_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_check_$(mode).rpt)
+HANDOFF_LIBERTY_CHECKS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF_WORK)/liberty_check_$(mode)_$(corner).rpt))
+
+# The sessions' outputs stay, though make would take them for intermediate files.
+.PRECIOUS: $(HANDOFF_WORK)/%.flat.tsv $(HANDOFF_WORK)/%.effective.sdc $(HANDOFF_WORK)/%.model.sdc \
+    $(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)/wrapper_%.tcl
+
+.PHONY: handoff-timing handoff-timing-views
+handoff-timing: $(HANDOFF_SDC_CHECKS) $(HANDOFF_LIBERTY_CHECKS) $(HANDOFF_WORK)/model_modes.txt
+	@cat $^
+
+handoff-timing-views: $(HANDOFF_SDC) $(HANDOFF_MODELS)
+
+# FLAT TIMING
+# One mode and corner a session (func.slow, func.fast, ...): mean clock arrivals, the constraints as read and
+# the port figures.
+$(HANDOFF_WORK)/%.flat.tsv $(HANDOFF_WORK)/%.effective.sdc: $$(HANDOFF_SOURCE)/6_final.v \
+        $$(HANDOFF_ROOT)/cabac_enc_$$(subst .,,$$(suffix $$*)).spef flow/handoff_timing_flat.tcl \
+        flow/view_libraries.tcl $(wildcard constraints/*) $(SRAM_VIEWS) $(ICG_VIEWS)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_WORK=$(HANDOFF_WORK) \
+	    HANDOFF_SPEF=$(HANDOFF_ROOT)/cabac_enc_$(subst .,,$(suffix $*)).spef VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) \
+	    HANDOFF_DB=$(HANDOFF_SOURCE) $(HANDOFF_RUN) OPENROAD_EXE=$(shell command -v openroad) \
+	    CORNERS=$(subst .,,$(suffix $*)) RUN_SCRIPT=$(abspath flow/handoff_timing_flat.tcl) RUN_LOG_NAME_STEM=flat_$*
+	test -s $(HANDOFF_WORK)/$*.flat.tsv
+
+# HAND-OFF SDC
+$(HANDOFF_ROOT)/sdc/%.sdc $(HANDOFF_WORK)/%.model.sdc: $(HANDOFF_WORK)/%.slow.flat.tsv $(HANDOFF_WORK)/%.fast.flat.tsv \
+        scripts/handoff_sdc.py
+	mkdir -p $(HANDOFF_ROOT)/sdc
+	python3 scripts/handoff_sdc.py --mode $* --effective $(HANDOFF_WORK)/$*.slow.effective.sdc \
+	    --slow $(HANDOFF_WORK)/$*.slow.flat.tsv --fast $(HANDOFF_WORK)/$*.fast.flat.tsv \
+	    --committed constraints/$*.sdc --out $(HANDOFF_ROOT)/sdc/$*.sdc --model-out $(HANDOFF_WORK)/$*.model.sdc
+
+$(HANDOFF_WORK)/sdc_check_%.rpt: $(HANDOFF_ROOT)/sdc/%.sdc $(HANDOFF_ROOT)/cabac_enc_slow.spef scripts/handoff_sdc_check.py \
+        flow/handoff_sdc_read.tcl
+	python3 scripts/handoff_sdc_check.py --sdc $< --netlist $(HANDOFF_SOURCE)/6_final.v \
+	    --spef $(HANDOFF_ROOT)/cabac_enc_slow.spef --top cabac_enc --libs $(HANDOFF_LIBS_slow) \
+	    --log $(HANDOFF_WORK)/sdc_check_$*.log > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+# TIMING MODELS
+# One corner a session: with both loaded, the fast view would take the slow corner's clock-to-output.
+# A stem such as func_sw_off_slow names the mode and the corner.
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_mode = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
+
+$(HANDOFF_ROOT)/lib/cabac_enc_%.lib: $$(HANDOFF_WORK)/$$(call handoff_mode,$$*).model.sdc \
+        $$(HANDOFF_SOURCE)/6_final.v $$(HANDOFF_ROOT)/cabac_enc_$$(call handoff_corner,$$*).spef \
+        flow/handoff_timing_model.tcl flow/view_libraries.tcl $(ICG_VIEWS)
+	mkdir -p $(@D)
+	HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_MODEL=$@ \
+	    HANDOFF_SPEF=$(HANDOFF_ROOT)/cabac_enc_$(call handoff_corner,$*).spef HANDOFF_DB=$(HANDOFF_SOURCE) \
+	    VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(call handoff_mode,$*).model.sdc $(HANDOFF_RUN) \
+	    CORNERS=$(call handoff_corner,$*) RUN_SCRIPT=$(abspath flow/handoff_timing_model.tcl) RUN_LOG_NAME_STEM=model_$*
+	test -s $@
+
+$(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)/wrapper_%.tcl: $(HANDOFF_ROOT)/lib/cabac_enc_%.lib \
+        $$(HANDOFF_ROOT)/sdc/$$(call handoff_mode,$$*).sdc scripts/handoff_liberty_wrapper.py
+	python3 scripts/handoff_liberty_wrapper.py --model $< --sdc $(HANDOFF_ROOT)/sdc/$(call handoff_mode,$*).sdc \
+	    --verilog $(HANDOFF_WORK)/wrapper_$*.v --constraints $(HANDOFF_WORK)/wrapper_$*.tcl
+
+$(HANDOFF_WORK)/liberty_check_%.rpt: $(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)/wrapper_%.tcl \
+        $$(HANDOFF_WORK)/$$(call handoff_mode,$$*).$$(call handoff_corner,$$*).flat.tsv \
+        scripts/handoff_liberty_check.py flow/handoff_timing_wrapper.tcl
+	python3 scripts/handoff_liberty_check.py \
+	    --flat $(HANDOFF_WORK)/$(call handoff_mode,$*).$(call handoff_corner,$*).flat.tsv \
+	    --model $(HANDOFF_ROOT)/lib/cabac_enc_$*.lib --wrapper $(HANDOFF_WORK)/wrapper_$*.v \
+	    --constraints $(HANDOFF_WORK)/wrapper_$*.tcl --cell-libs $(HANDOFF_CELL_LIBS_$(call handoff_corner,$*)) \
+	    --optimistic $(HANDOFF_OPTIMISTIC_PS) --pessimistic $(HANDOFF_PESSIMISTIC_PS) --work $(HANDOFF_WORK)/liberty_check_$* > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+# The two functional modes' models are compared with their library names taken out.
+$(HANDOFF_WORK)/model_modes.txt: $(HANDOFF_MODELS)
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in func func_sw_off; do \
+	        sed -e 1,4d -e "s/cabac_enc_$${mode}_$$corner/MODEL/" $(HANDOFF_ROOT)/lib/cabac_enc_$${mode}_$$corner.lib \
+	            > $(HANDOFF_WORK)/model_$$mode.$$corner.bare; \
+	    done; \
+	    if cmp -s $(HANDOFF_WORK)/model_func.$$corner.bare $(HANDOFF_WORK)/model_func_sw_off.$$corner.bare; \
+	    then echo "$$corner: the func_sw_off model equals the func model"; \
+	    else echo "$$corner: the func_sw_off model differs from the func model in" \
+	        "$$(diff $(HANDOFF_WORK)/model_func.$$corner.bare $(HANDOFF_WORK)/model_func_sw_off.$$corner.bare | grep -c '^<') lines"; fi; \
+	done > $@
