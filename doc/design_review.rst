@@ -35,10 +35,12 @@ run that breaks them. A row that nothing in the sign-off run would catch says so
      - States are collected in a 63-bit word register with a lane mask and each word is
        written once complete. The word where an engine joined the broadcast is written
        in two masked parts.
-     - ``init_phase`` (slice starts staggered by 0, 3, 7 and 12 cycles), ``power``,
-       ``backpressure`` and ``ctl_reset``: slices start while the broadcast runs, and every coded
-       word is compared with the model. In ``init_phase`` no coded bin reads the word where an
-       engine joined, so only the other three runs check its two masked parts.
+     - ``init_phase`` (slice starts staggered by 0, 3, 7 and 12 cycles): slices start while the
+       broadcast runs, the first CTU of each slice codes flags on context positions 0 to 62, which
+       include the SRAM words where the engines joined (words 0, 2 and 4), and every coded word is
+       compared with the model. A build that wrote the joining word unmasked failed it (40 word
+       errors). ``power``, ``backpressure`` and ``ctl_reset`` also start slices during the
+       broadcast.
    * - DR-03
      - A one-cycle core response on the core edge that is aligned with a ``ctl_clk`` edge
        is gone before the next ``ctl_clk`` edge. A control request held for one
@@ -49,9 +51,10 @@ run that breaks them. A row that nothing in the sign-off run would catch says so
        request is acted on once.
      - ``axi_phase``: accesses launched just before and just after a ``ctl_clk`` edge and
        16 back-to-back STATS reads, each response and its data compared. A lost response stops
-       the run at the watchdog, and a response with no access outstanding is an error. Not
-       covered yet: the hold of interrupt events across a ``ctl_clk`` edge. A build that dropped
-       it passed every run.
+       the run at the watchdog, and a response with no access outstanding is an error.  ``mixed``:
+       record errors on engines 0 and 1 in consecutive core cycles, in both ``ctl_clk`` phases,
+       must both show in IRQ (0x30). A build that dropped the hold of interrupt events failed it
+       (IRQ 0x10 and 0x20).
    * - DR-04
      - One context bin per cycle with bypass bins in fours reaches 1.5 bins per cycle
        only where bypass bins are at least 44% of the stream.
@@ -122,9 +125,8 @@ run that breaks them. A row that nothing in the sign-off run would catch says so
      - ``core_reset``: during the reset an ENGINES read and a POWER write must answer SLVERR
        and an ID read OKAY. ``ctl_reset``: a control reset clears the settings mid-frame and
        every QP is compared with the model. Both check a POWER read in the first cycle after each
-       reset. Not covered yet: the reads that ``ctl_reset`` cuts off have not reached the core
-       side when the reset arrives, so no stale response is produced. The two-cycle reset rule
-       binds the system and is not checked.
+       reset. The stale response is covered as DR-18. The two-cycle reset rule binds the system
+       and is not checked.
    * - DR-11
      - The first sketch stacked a 42 um RAM over a 33.6 um RAM in a 69 um band and took
        42 um of the west edge that the pins need.
@@ -168,10 +170,12 @@ run that breaks them. A row that nothing in the sign-off run would catch says so
      - high
      - Power control holds the domain in reset whenever isolation is on, and power-up
        releases isolation before the reset.
-     - Not covered yet. ``power`` holds ``se_valid[2]`` high through power-up and checks that
-       engine 2 takes each record once, but its power-up releases isolation before the reset,
-       so the failing order never occurs. A build whose domain reset followed only the POWER
-       reset bit passed every run.
+     - ``power``: the first power-up writes POWER = 0x5 (isolation on, reset released) for 100
+       cycles while engine 2 holds its SLICE_START on ``se_valid[2]``. ``se_ready[2]`` must stay
+       low and ENGINES must show the domain held, and after isolation is released the engine may
+       initialize only once (never 512 or more cycles after its SLICE_START). A build whose
+       domain reset followed only the POWER reset bit failed it. The bound rests on the
+       broadcast's one word per cycle, not on a latency the specification states.
    * - DR-16
      - The virtual buffer counts only coder bits. Slice headers, flush, alignment and
        emulation prevention bytes use the channel too, so the real buffer overflows
@@ -204,7 +208,9 @@ run that breaks them. A row that nothing in the sign-off run would catch says so
      - high
      - ``ctl_rst_n`` also cancels any request or response pending on the core side, and
        the AXI ready outputs stay low until that is done.
-     - Not covered yet. ``ctl_reset`` pulses ``ctl_rst_n`` one core cycle after the AR
-       handshake of read A, before the control side passes A to the core, so no old response is
-       pending there. Its check that read B returns its own data needs the reset to come after
-       A has reached the core side.
+     - ``ctl_reset``: ``ctl_rst_n`` is asserted after the ``ctl_clk`` edge that passes STATS read
+       A to the core side, while row-end writes hold A there, and read B of POWER must return its
+       own data. A build with both parts of the fix removed failed it. With only one part removed
+       the run passes on the testbench's checks and is stopped by the RTL assertions
+       ``a_reply_once`` and ``a_no_stray_response``, which a gate-level run does not have, so that
+       case is covered on the RTL only.

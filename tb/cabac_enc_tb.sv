@@ -34,6 +34,8 @@ module cabac_enc_tb;
 
   localparam int QP_BOUND = 28;
   localparam int IDLE_WINDOW = 2500;
+  localparam int ISOLATED_RUN = 100;   // core cycles with the domain out of reset under isolation
+  localparam int INIT_SETTLE = 96;
 
   // PORTS
   logic core_clk;
@@ -1409,7 +1411,39 @@ module cabac_enc_tb;
     if (irq !== 1'b0)
       report_error("irq high after the record-error bits were cleared");
     @(falling);
+
+    // RECORD ERRORS ONE CORE CYCLE APART
+    // Engines 0 and 1 take a bad record each in consecutive core cycles, so that in one of the two phases their
+    // error events fall into the two core cycles of one ctl_clk period. The event latency is not visible at the
+    // ports, so both phases are run.
+    for (int phase = 0; phase < 2; phase++)
+      errors_one_cycle_apart(phase);
     irq_must_be_low = 1;
+  endtask
+
+  task automatic errors_one_cycle_apart(input int phase);
+    for (int e = 0; e < 2; e++)
+      se_stop[e] = se_count[e];
+    add_record(0, 64'h2000_0000_0000_0000);
+    add_record(1, 64'h0123_4567_89AB_CDEF);
+    wait_cycles(2);
+    while (ctl_clk != 1'(phase))
+      @(falling);
+    for (int e = 0; e < 2; e++) begin
+      if (se_ready[e] !== 1'b1)
+        report_error($sformatf("error phase %0d: engine %0d not ready for its bad record", phase, e));
+      present_record(e);
+      @(falling);
+      if (se_index[e] != se_stop[e] + 1)
+        report_error($sformatf("error phase %0d: engine %0d did not take its bad record at once", phase, e));
+    end
+    for (int e = 0; e < 2; e++)
+      se_stop[e] = -1;
+    wait_cycles(50);
+    expect_read(ADDR_IRQ, 32'h0000_0030, $sformatf("IRQ after record errors one core cycle apart (phase %0d)", phase),
+                OKAY, RECORD_ERROR_BITS);
+    expect_write(ADDR_IRQ, 32'h0000_0030, "IRQ clear");
+    expect_read(ADDR_IRQ, 32'h0, "IRQ after clear", OKAY, RECORD_ERROR_BITS);
   endtask
 
   task automatic run_backpressure();
@@ -1507,7 +1541,9 @@ module cabac_enc_tb;
   task automatic run_ctl_reset();
     logic [ENGINES-1:0] waiting;
     longint group_cycle;
+    longint released_cycle;
     int flight;
+    int second;
     int id;
     enable_engines(4'b1100);
     cx_enable = 1;
@@ -1543,10 +1579,11 @@ module cabac_enc_tb;
     expect_read(ADDR_ENGINES, 32'h0, "ENGINES after ctl_rst_n", OKAY, 32'h0);
 
     // STALE RESPONSE
-    // The third core access since the reset (tag 0 again) is read A. The engines are held at their next ROW_END
-    // until they have drained, then released together, and A is launched eight cycles later, while their bit
-    // counts reach the controller and its row-end writes and prefetches take the row RAM. A two-cycle ctl_rst_n
-    // cuts A off, and read B, issued in the first cycle after that reset, must return its own data.
+    // Read A is the third core access since the reset. The engines are held at their next ROW_END until they have
+    // drained, then released together, and A is launched six cycles later, so that the controller's row-end writes
+    // and prefetches keep it from the row RAM for several cycles. ctl_rst_n follows the ctl_clk edge that
+    // passes A to the core side, so A is still pending there when the reset arrives. Read B, issued in the first
+    // cycle after the reset, must return its own data and never A's.
     settings_ready = 0;
     row_sync = 1;
     while (!row_group_ready())
@@ -1567,18 +1604,41 @@ module cabac_enc_tb;
       @(falling);
     group_cycle = cycle;
     row_sync = 0;
-    wait_cycles(7);
+    wait_cycles(5);
     post_access(ACCESS_READ, stats_address(128, 1), 32'h0, LAUNCH_NOW, 0, 32'h0, 32'h0, OKAY, "", flight);
     id = ar_handshakes;
     while (ar_handshakes == id)
       @(falling);
     $display("NOTE read A taken at cycle %0d, %0d cycles after the ROW_END records of engines %b", cycle,
              cycle - group_cycle, waiting);
+    wait_ctl_edge_sample();
+    @(falling);
     ctl_reset_pulse(2);
-    expect_read(ADDR_POWER, 32'h4, "read B in the first cycle after ctl_rst_n", OKAY, 32'hFFFF_FFFF, LAUNCH_NOW);
+    released_cycle = cycle;
+    id = ar_handshakes;
+    post_access(ACCESS_READ, ADDR_POWER, 32'h0, LAUNCH_NOW, 1, 32'h4, 32'hFFFF_FFFF, OKAY,
+                "read B after a ctl_rst_n with read A pending in the core", second);
+    while (ar_handshakes == id)
+      @(falling);
+    $display("NOTE read B taken %0d cycles after ctl_rst_n was released", cycle - released_cycle);
+    wait_access(second);
     if (!result_abandoned[flight % RING])
       report_error($sformatf("read A completed (%h, %b) before ctl_rst_n; stale-response case not exercised",
                              result_data[flight % RING], result_resp[flight % RING]));
+    rewrite_control();
+
+    // READ CUT OFF BEFORE THE CORE
+    // Here ctl_rst_n comes one core cycle after the address handshake, ahead of the ctl_clk edge that would pass
+    // the read to the core side.
+    post_access(ACCESS_READ, stats_address(130, 0), 32'h0, LAUNCH_ANY, 0, 32'h0, 32'h0, OKAY, "", flight);
+    id = ar_handshakes;
+    while (ar_handshakes == id)
+      @(falling);
+    ctl_reset_pulse(2);
+    expect_read(ADDR_POWER, 32'h4, "read B in the first cycle after ctl_rst_n", OKAY, 32'hFFFF_FFFF, LAUNCH_NOW);
+    if (!result_abandoned[flight % RING])
+      report_error($sformatf("read cut off by ctl_rst_n completed (%h, %b)", result_data[flight % RING],
+                             result_resp[flight % RING]));
     rewrite_control();
 
     // CLEARED LOW HALF
@@ -1599,6 +1659,39 @@ module cabac_enc_tb;
     restart_part();
   endtask
 
+  // SINGLE INITIALIZATION
+  // An engine that takes its record behind the clamps fills its FIFO with copies of the SLICE_START, and each copy
+  // runs a full initialization. Two initializations take at least 2 * 256 cycles (256 broadcast words each, one a
+  // cycle), so ENGINES must show the engine initializing after its SLICE_START and never from that mark on.
+  task automatic check_single_init(input int e);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint taken;
+    longint last_init;
+    int polls;
+    while (se_index[e] == 0)
+      @(falling);
+    taken = cycle;
+    last_init = -1;
+    polls = 0;
+    while (cycle - taken < 2 * 256 + INIT_SETTLE) begin
+      axi_read(ADDR_ENGINES, data, resp);
+      polls++;
+      if (resp !== OKAY)
+        report_error($sformatf("ENGINES read answered %b", resp));
+      else if (data[4 * e + 1] === 1'b1)
+        last_init = cycle;
+      wait_cycles(12);
+    end
+    $display("NOTE engine %0d: SLICE_START taken at cycle %0d, last seen initializing %0d cycles later (%0d polls)",
+             e, taken, last_init < 0 ? -1 : last_init - taken, polls);
+    if (last_init < 0)
+      report_error($sformatf("engine %0d never showed initializing after its SLICE_START", e));
+    else if (last_init - taken >= 2 * 256)
+      report_error($sformatf("engine %0d still initializing %0d cycles after its one SLICE_START", e,
+                             last_init - taken));
+  endtask
+
   task automatic run_power();
     expect_read(ADDR_ENGINES, 32'h0000_8800, "ENGINES held bits before power-up", OKAY, 32'h0000_8800);
     se_gap_percent[0] = 40;
@@ -1610,11 +1703,26 @@ module cabac_enc_tb;
     wait_cycles(200);
 
     // POWER-UP WITH A WAITING RECORD
+    // This power-up releases the domain reset before isolation. Power control must keep the domain in reset
+    // while isolation is on, so the SLICE_START waiting on engine 2 is taken once, after the clamps open.
     enable_engines(4'b0100);
     wait_cycles(40);
     if (se_valid[2] !== 1'b1 || se_index[2] != 0)
       report_error("engine 2 record not waiting before power-up");
-    power_up(1);
+    expect_write(ADDR_POWER, 32'h7, "POWER clock on");
+    expect_read(ADDR_POWER, 32'h7, "POWER after clock on");
+    wait_cycles(16);
+    expect_write(ADDR_POWER, 32'h5, "POWER reset off under isolation");
+    expect_read(ADDR_POWER, 32'h5, "POWER after reset off under isolation");
+    wait_cycles(ISOLATED_RUN);
+    expect_read(ADDR_ENGINES, 32'h0000_8800, "ENGINES with reset off under isolation", OKAY, 32'h0000_8800);
+    if (se_index[2] != 0)
+      report_error("engine 2 took its record while isolated");
+    switched_isolated = 0;
+    switched_held = 0;
+    expect_write(ADDR_POWER, 32'h4, "POWER isolation off");
+    expect_read(ADDR_POWER, 32'h4, "POWER after isolation off");
+    check_single_init(2);
     enable_engines(4'b1000);
     expect_read(ADDR_ENGINES, 32'h0, "ENGINES held bits after power-up", OKAY, 32'h0000_8800);
     while (!(se_index[2] == se_count[2] && se_index[3] == se_count[3] && bs_seen[2] == bs_count[2] &&

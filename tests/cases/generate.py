@@ -570,14 +570,37 @@ def row_ends_case():
     return case
 
 
+# JOINED BROADCAST WORDS
+# Slices started 3, 7 and 12 cycles after the first join the init broadcast at table words 2, 5 and 10, which
+# fall into SRAM words 0, 2 and 4 (nine positions a word). A flag on every position of SRAM words 0 to 6 right
+# after the first CTU_START reads each of those words before the slice's own bins change it.
+JOIN_POSITIONS = range(63)
+
+
+def with_join_flags(seed):
+    def hook(out):
+        rng = random.Random(seed)
+        index = next(i for i, word in enumerate(out.words) if rec.kind_of(word) == rec.CTU_START) + 1
+        extra = Records()
+        for position in JOIN_POSITIONS:
+            extra.flag("join", position, rng.randrange(2))
+        result = Records()
+        result.words = out.words[:index] + extra.words + out.words[index:]
+        result.names = out.names[:index] + extra.names + out.names[index:]
+        return result
+    return hook
+
+
 def init_phase_case():
     case = Case("init_phase")
-    case.add(h264_plan(0, 2, 3, 1, slices_per_frame=3, qp_list=(30, 24, 36), coder=LIGHT_H264), 600)
-    case.add(hevc_plan(1, 2, 2, 1, slices_per_frame=3, cabac_init=1, qp_list=(33, 40, 27), coder=LIGHT_HEVC), 601)
+    case.add(h264_plan(0, 2, 3, 1, slices_per_frame=3, qp_list=(30, 24, 36), coder=LIGHT_H264), 600,
+             hook=with_join_flags(610))
+    case.add(hevc_plan(1, 2, 2, 1, slices_per_frame=3, cabac_init=1, qp_list=(33, 40, 27), coder=LIGHT_HEVC), 601,
+             hook=with_join_flags(611))
     case.add(hevc_plan(2, 2, 2, 1, slices_per_frame=3, qp_list=(0, 63, 17), residual_qp=36, coder=LIGHT_HEVC),
-             602)
+             602, hook=with_join_flags(612))
     case.add(h264_plan(3, 2, 3, 1, slices_per_frame=3, qp_list=(51, 52, 8), residual_qp=36, coder=LIGHT_H264),
-             603)
+             603, hook=with_join_flags(613))
     auto_settings(case, 2)
     return case
 
