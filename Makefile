@@ -63,6 +63,7 @@ reset-xcheck: synth
 	python3 scripts/reset_xcheck.py
 
 upf-read: synth
+	mkdir -p build/verif/upf
 	UPF_NETLIST=$(SYNTH_DIR)/cabac_enc.v UPF_FILE=power/cabac_enc.upf UPF_OUT=build/verif/upf/openroad.upf \
 	    openroad -no_init -exit scripts/upf_read.tcl
 

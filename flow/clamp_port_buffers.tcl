@@ -41,3 +41,23 @@ foreach bterm [$block getBTerms] {
     incr added
 }
 puts "Clamp outputs: $added output ports given a buffer behind their clamp"
+
+# PORT BUFFERS KEPT
+# Repair after the clock tree once removed the input buffer of scan_in[2] and drove the port net from a new
+# inverter, which the region then took into VDD_SW. Every buffer on a port net is kept under dont_touch
+# from here on, so the ports keep their always-on buffers.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "Port buffers: $kept kept under dont_touch"
