@@ -112,7 +112,7 @@ SIGNOFF_ARGS ?= --record
 .PHONY: signoff signoff-own
 signoff: layout-finish
 	signoff run signoff/cabac_enc.toml -j 8 $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) -k signoff-own || status=1; $(MAKE) -k handoff || status=1; exit $$status
+	    $(MAKE) -k signoff-own || status=1; $(MAKE) -k -j 4 handoff || status=1; exit $$status
 
 signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing

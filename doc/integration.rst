@@ -1,0 +1,339 @@
+ERLANGEN-CABAC integration notes
+================================
+
+``cabac_enc`` is a flat ASAP7 block of about 60,000 cells and 10 SRAM macros. It holds four CABAC
+slice engines, a row rate controller and AXI4-Lite registers. Engines 2 and 3 with their four SRAMs
+sit in the fence region VDD_SW along the south edge and run on the rail of the same name, which the
+board switches. Everything else runs on VDD, and VSS is shared. The chip carries four instances, one
+per encode pipeline, and places, powers, clocks, tests and times each of them as described here.
+
+The figures are in the tables at the end. They are written by ``scripts/integration_tables.py`` from
+the routed layout and a sign-off run, and each table names the run that made it. Only a run whose
+verdict is PASS is signed off, and the tables say when theirs is not.
+
+Outline and pins
+----------------
+
+The outline is frozen. Die, core and the VDD_SW region are given in `Outline`_. The block has no
+power ring and no supply pins on its edges. Its supplies enter only through the bump pads on M9.
+
+Signal pins sit on three edges, as `Signal pins`_ lists them:
+
+- The west edge has the syntax-element records, row complexity and QP (``se_*``, ``cx_*``, ``qp_*``).
+- The north edge, east of the macros, has AXI4-Lite, ``irq``, both clocks, both resets and the test
+  pins.
+- The east edge has the bitstream (``bs_*``).
+
+No pin lies on the south edge, nor on the part of the west and east edges beside the VDD_SW region.
+The switched engines' pins sit just north of it, where their clamps and port buffers are placed in
+VDD. West and east pins are on M4 and M6, north pins on M5 and M7, at least two tracks apart. The
+pins are fixed, so the chip's floorplan must bring each interface to its edge. The block routes its
+own signals on M2 to M7 and carries its power mesh on M8 and M9 over the whole area, so we expect
+the chip to route around the block rather than over it.
+
+Power
+-----
+
+Bumps
+~~~~~
+
+The block is fed from a bump array of 50 um pitch with 16 um pads, placed by the flow so that one
+bump row runs through the middle of the VDD_SW region (`Bump array`_). The bumps of that row carry
+VDD_SW and VSS. The rows above carry VDD and VSS in a checkerboard, and VSS takes half of all bumps.
+Under every pad the M9 mesh has straps of the pad's own net, and these straps are the block's supply
+pins in the DEF and the LEF.
+
+The bump centres are not on a round grid relative to the block origin. Each instance must therefore
+be placed so that its bump centres fall on the chip's 50 um bump grid, and the chip's bump map must
+give each of those bumps the net in `Bump array`_.
+
+VDD_SW is switched on the board. The block has no power switch, so the chip passes VDD_SW from the
+package to the instance's VDD_SW bumps. Four instances can share one switched supply or have one
+each. VDD must be on whenever VDD_SW is on, because the power intent knows only two states, all on
+and VDD_SW off.
+
+IR drop
+~~~~~~~
+
+Sign-off analyses the static drop of each rail at the 1x workload of the specification (the
+residual-heavy stream at full clock rate, SRAMs at 1.6, 1.2 and 2.0 mW per macro). Each rail is fed
+at points along the M9 straps under its own pads, with ideal supplies there. The block therefore
+assumes no drop at its bumps. `Drop per rail`_ gives, per rail, the power and current of that
+workload, the worst drop and where it lies.
+
+The specification's limit is 3% at 1.25 times the peak workload, and drop is linear in current. In a
+hierarchy the drops add, so the block's drop at 1.25x is its share of the 3%, and the rest is left
+to the chip for the package, the bumps and its own distribution. Both shares are columns of `Drop
+per rail`_. The chip must keep the drop from its supply to every bump of an instance, at 1.25 times
+the currents in that table, within the share left to it. The limit applies to each rail, as in the
+specification. Note that a cell sees its power and ground drops together.
+
+Clocks
+------
+
+``core_clk`` runs at 1176 ps. ``ctl_clk`` runs at 2352 ps and is a synchronous divide-by-two of
+``core_clk``'s source, with its rising edges aligned to every other ``core_clk`` rising edge. Paths
+between the two clocks are timed as ordinary paths of one ``core_clk`` period, and the block has no
+synchronizer between them. Which ``core_clk`` edge starts a ``ctl_clk`` period is free, because the
+block finds the phase itself. The constraints add 35 ps of setup and 8 ps of hold uncertainty to
+both clocks. These are the block's own margins.
+
+Both trees are built inside the block. `Clock insertion`_ gives the insertion delay of each tree
+over its registers at SS and FF, and `Mean clock arrival`_ the mean arrival that the port budgets
+count from. The two trees are not balanced as the specification asks: ``ctl_clk`` reaches its
+registers about 48 ps after ``core_clk`` at SS and 22 ps at FF. The block's timing includes that
+difference, and it passes. In ``func_sw_off`` fewer ``core_clk`` registers are counted, because the case analysis
+on the clamps holds the clock gates of the rate controller's slots for engines 2 and 3 closed. The
+SRAM clock pins are not sinks in these tables.
+
+The chip's clock unit must provide the following for each instance:
+
+- ``core_clk`` and ``ctl_clk`` from one source, with the ``ctl_clk`` rising edge aligned to every other
+  ``core_clk`` rising edge at the block's two clock pins. Sign-off timed the block with both pins
+  switching together, so the difference between the two trees' means is already inside the block's
+  timing.
+- Skew between the two clock pins small enough for the paths between the clocks. Any skew left there
+  comes straight off their slack, which is at least the worst slack in `Block slack`_. Until those
+  paths are reported on their own, we ask for less skew between the two pins than the worst hold
+  slack at FF.
+- Balance of each instance's clock pins against the chip's registers that share paths with the
+  block. The chip's tree must treat each clock pin as a sink with the block's mean arrival as its
+  insertion delay, so that the block's registers and the chip's switch together.
+
+Resets
+------
+
+Both resets are synchronous and active low. ``core_rst_n`` is sampled on ``core_clk`` and
+``ctl_rst_n`` on ``ctl_clk``, so each must be driven from a reset synchronizer in its own clock
+domain of the chip and meet its port budget. Each must be held for at least two ``core_clk`` cycles
+and must cover a rising ``ctl_clk`` edge, with both clocks running.
+
+.. list-table:: Resets of one domain (interface document, section Resets of one domain)
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``core_rst_n`` alone
+     - engines, their FIFOs and output buffers, rate controller state, SRAM controllers, power control
+       (VDD_SW back to isolated, held in reset and clock off). Every stream counts as restarted
+     - SRAM contents and the ``ctl_clk`` registers
+   * - ``ctl_rst_n`` alone
+     - AXI interface, register file, IRQ, the held low half of an init table write, core accesses still
+       pending (AXI ready outputs stay low until they are gone)
+     - engines keep coding with the settings latched at slice start, and the rate controller keeps each
+       stream's settings until its next frame
+
+A core access (POWER, ENGINES, RC_RESTART, RC_STATUS, STATS, INIT) in flight at a core reset, or
+arriving during it, ends once with SLVERR and no effect.
+
+At power-up, with VDD on and both clocks running, both resets are asserted together and released
+together, as the testbench does. Releasing ``core_rst_n`` first is harmless. Releasing ``ctl_rst_n``
+first is allowed, but core accesses answer SLVERR until ``core_rst_n`` is released. No core output
+is defined before the first ``core_clk`` edge inside the reset, and no AXI output before the first
+``ctl_clk`` edge. Until the first ``core_clk`` edge the switched engines' clamps are not yet enabled
+either, because their enable comes from a register that the reset sets.
+
+After the core reset, power control holds VDD_SW isolated, in reset and with its clock off (POWER =
+0x3) whether or not VDD_SW is on. To use engines 2 and 3, software runs the power-up sequence below
+from its second step.
+
+Switched domain
+---------------
+
+POWER holds isolation in bit 0, domain reset in bit 1 and clock on in bit 2. Power control holds the
+domain in reset whenever isolation is on, so an engine never takes a record that its clamped
+``se_ready`` hides.
+
+.. list-table:: Power-down and power-up of VDD_SW
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - VDD_SW
+     - Isolation
+     - Domain reset
+     - Clock
+   * - Down 1
+     - stop records to engines 2 and 3, read ENGINES until both show idle
+     - on
+     - off
+     - off
+     - on
+   * - Down 2
+     - write POWER = 0x7
+     - on
+     - on
+     - on
+     - on
+   * - Down 3
+     - write POWER = 0x3
+     - on
+     - on
+     - on
+     - off
+   * - Down 4
+     - remove VDD_SW
+     - off
+     - on
+     - on
+     - off
+   * - Up 1
+     - restore VDD_SW
+     - on
+     - on
+     - on
+     - off
+   * - Up 2
+     - write POWER = 0x7, then wait 16 ``core_clk`` cycles
+     - on
+     - on
+     - on
+     - on
+   * - Up 3
+     - write POWER = 0x6
+     - on
+     - off
+     - on
+     - on
+   * - Up 4
+     - write POWER = 0x4
+     - on
+     - off
+     - off
+     - on
+   * - Up 5
+     - send the next SLICE_START to each engine, which initializes every context
+     - on
+     - off
+     - off
+     - on
+
+From Down 2 to Up 3, ENGINES shows bit 3 (held by power control) for engines 2 and 3, and their
+``se_ready`` and ``bs_valid`` are low. While isolation is on, every output of the switched engines
+is clamped to 0 by AND gates in VDD:
+
+- ``se_ready[3:2]``, ``bs_valid[3:2]``, ``bs_last[3:2]``, ``bs_data[127:64]`` and ``bs_bytes[7:4]``
+- ``scan_out`` of the six VDD_SW chains
+- the engines' row and slice reports to the rate controller and their status bits
+
+Inputs of the switched engines need no clamp and are ignored. Engines 0 and 1, the rate controller
+and the registers keep running. The clamp enable is isolation gated by ``test_mode`` low, so
+``test_mode`` must stay low whenever VDD_SW is off.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` at the north edge (`Scan
+chains`_). Each chain stays within one supply and one clock: VDD with ``core_clk``, VDD with
+``ctl_clk`` (one chain) and VDD_SW with ``core_clk`` (the chains of engines 2 and 3). Every scan
+flop takes its scan input into QN inverted, so a chain of odd length returns the complement of what
+was shifted in, as the Inverting column shows.
+
+In shift mode ``scan_en`` and ``test_mode`` are both high and both clocks run at 10 ns (100 MHz,
+`Clock periods`_). ``scan_en`` selects the chains and holds every clock gate open. ``test_mode``
+releases the clamps, so that the switched chains reach their ports. VDD_SW must therefore be on for
+the whole test, or the switched chains and the outputs they feed are unknown. The isolation and
+domain reset registers are on chains as well, so the block must be reset after a test before it is
+used. In functional modes ``scan_en`` and ``test_mode`` are held low, and ``scan_out`` follows the
+last flop of each chain.
+
+Port timing
+-----------
+
+Every port budget counts from the block's mean clock arrival at its registers, not from the clock
+pin. A maximum input delay of B means that the data may reach the pin B ps after the clock edge as
+seen at the block's registers. A maximum output delay of B leaves the chip B ps from the same edge
+to its capturing register. `Port budgets`_ gives the budgets by interface and mode as the
+constraints set them. In the functional modes they split the period as the specification's Timing
+budgets section derives. In shift mode every port gets 3000 ps.
+
+Every port has a minimum delay of 0 in every mode, which sets the hold needs at the boundary:
+
+- At an input, the data must not change before the block's mean clock arrival. The chip's launch
+  delay must cover any lead of its clock over the block's registers.
+- At an output, the block only promises stable data up to its mean clock arrival. The chip's path to
+  its register must cover that register's hold time and any delay of its clock behind the block's
+  registers.
+
+The block was timed with a BUFx4 driver on every input and a load of 4 fF on every output (8 fF on
+``bs_*``). The chip must stay within these loads or buffer the pins.
+
+The hand-off SDC (one file per mode) writes the same constraints as numbers against the clock at the
+block's pin, for a chip that times the block as a black box or with its Liberty models. A maximum
+input delay there is the budget plus the block's mean clock arrival at SS, and a minimum input delay
+the arrival at FF. Output delays subtract the same arrivals. The mean arrivals per clock, mode and
+corner are in `Mean clock arrival`_, and the header of each hand-off SDC lists the ones it used.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below into ``build/handoff`` from the final database, and reads
+each back with a tool other than the one that wrote it.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``cabac_enc.gds``
+     - the final GDS. The SRAMs are empty cells, because the kit has no layout for them
+   * - Abstract
+     - ``cabac_enc.lef``
+     - pins, M9 supply pins under the pads, M1 to M9 obstructed over the block and cut back only
+       around the pins
+   * - Netlist
+     - ``cabac_enc.v``
+     - without physical-only cells
+   * - Netlist with supplies
+     - ``cabac_enc_supply.v``
+     - the same netlist with VDD, VDD_SW and VSS connected
+   * - Parasitics
+     - ``cabac_enc_slow.spef``, ``cabac_enc_fast.spef``
+     - one extraction per corner (slow is SS, fast is FF)
+   * - Constraints
+     - ``sdc/func.sdc``, ``sdc/func_sw_off.sdc``, ``sdc/shift.sdc``
+     - port delays as numbers against the clock pins, see Port timing
+   * - Timing models
+     - ``lib/cabac_enc_func_slow.lib``, ``lib/cabac_enc_func_fast.lib``,
+       ``lib/cabac_enc_func_sw_off_slow.lib``, ``lib/cabac_enc_func_sw_off_fast.lib``
+     - one per functional mode and corner (slow is SS, fast is FF). Against the flat timing a
+       figure may be at most 8 ps optimistic (the constraints' hold uncertainty) and 40 ps
+       pessimistic. The models lump each port's net. In the closing run inputs with long nets
+       (``cx_data``) were up to 16.7 ps pessimistic in setup at SS, and ``s_axi_arvalid``,
+       ``s_axi_awvalid`` and ``s_axi_wvalid`` up to 6.6 ps optimistic. Clock-to-output agreed
+       within 1 ps. The delays carry no derate, so the chip applies the constraints' 5%.
+       There is no model of shift mode
+   * - Power intent
+     - ``cabac_enc.upf``
+     - supply ports VDD, VDD_SW and VSS, domains PD_TOP, PD_ENGINE_2 and PD_ENGINE_3, clamps inside the
+       block
+
+Estimates and open items
+------------------------
+
+The following figures are estimates:
+
+- Every path through an SRAM. The kit has typical-only Liberty views of the SRAMs, which sign-off
+  uses at every corner with 10% derate (twice the cells'). The SRAM arcs of the Liberty models rest
+  on the same views.
+- SRAM power. It is the specification's figure per macro, not a characterized one, so the power and
+  drop figures are estimates too. The activity comes from a simulation without cell delays, so
+  glitch power is left out.
+- Parasitics. The kit has one set of RC rules, which serves both the slow and the fast corner.
+
+The following was not run:
+
+- a top-level routing trial with the abstract, beyond reading it into a top of one instance
+- an antenna check, because the kit has no antenna rules, and the LEF carries no antenna data for
+  the pins
+- a chip-level IR analysis, because the block's analysis assumes ideal supplies at its bumps
+- timing of a capture or at-speed test mode, test pattern generation and fault coverage
+- DRC on the whole die, because the sign-off deck runs on a sample of windows
+
+Tables
+------
+
+.. include:: integration_tables.rst
