@@ -89,15 +89,7 @@ foreach entry $::sram_clock_pins {
 # CONTROL CLOCK BALANCE
 # Paths between the two clocks are timed as synchronous, so ctl_clk must reach its registers when core_clk
 # does. Its tree is far smaller, and buffers at its root make up the difference at the slow corner.
-proc mid_latency {clock} {
-    with_output_to_variable report {
-        report_clock_latency -clock $clock -corner slow -digits 2
-    }
-    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+) latency} $report -> early late]} {
-        error "no latency of $clock in:\n$report"
-    }
-    expr {($early + $late) / 2.0}
-}
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 estimate_parasitics -placement
 set core_latency [mid_latency core_clk]

@@ -15,3 +15,66 @@ for {set round 1} {$round <= 3 && [marker_count $report] > 0} {incr round} {
     puts "Route repair: round $round on [marker_count $report] markers"
     detailed_route {*}$::all_args
 }
+
+# CONTROL CLOCK BALANCE ON THE ROUTED TREES
+# The buffers at the ctl_clk root were counted on placement estimates, which put the core_clk tree's long
+# wires well above their extracted delay: once routed, ctl_clk reached its registers 48 ps after core_clk
+# at SS. The routed trees are extracted here, and the chain loses one buffer at a time from the port, each
+# followed by an incremental route, while ctl_clk's mean arrival at its registers stays later than
+# core_clk's by more than half a buffer. The means are those that the port budgets count from.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/via_resistance.tcl
+define_process_corner -ext_model_index 0 X
+set balance_spef $::env(RESULTS_DIR)/clock_balance.spef
+
+proc routed_latencies {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    list [mean_clock_arrival core_clk slow] [mean_clock_arrival ctl_clk slow]
+}
+
+set block [ord::get_db_block]
+lassign [routed_latencies $balance_spef] core_latency control_latency
+set start_latency $control_latency
+set removed 0
+while {$control_latency - $core_latency > 12.0} {
+    set port_net [[$block findBTerm ctl_clk] getNet]
+    set first NULL
+    foreach iterm [$port_net getITerms] {
+        if {[string match ctl_clk_delay* [[$iterm getInst] getName]]} {
+            set first [$iterm getInst]
+        }
+    }
+    if {$first eq "NULL"} {
+        break
+    }
+    global_route -start_incremental
+    set inner_net [[$first findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$inner_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $inner_net
+    if {[$port_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$port_net getWire]
+    }
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    incr removed
+    lassign [routed_latencies $balance_spef] core_latency control_latency
+}
+file delete $balance_spef
+puts [format "Routed clock balance: core_clk %.1f ps, ctl_clk %.1f ps before and %.1f ps after removing %d buffers" \
+    $core_latency $start_latency $control_latency $removed]
+if {[marker_count $report] > 0} {
+    error "[marker_count $report] router markers left after the clock balance"
+}
