@@ -133,9 +133,9 @@ run that breaks them. A row that nothing in the sign-off run would catch says so
      - high
      - Floorplan drawn to scale, RAMs back to back in pairs flush with the core edge, the
        row RAM off the west edge, channels of 5 um and 15 um where pin edges face.
-     - Not covered in the sign-off run. ``make layout-check`` holds the placed DEF to the
-       RAM positions, the pairs, the core edges and the 5 um and 15 um channels, but runs in CI
-       only. Sign-off checks only that macros lie inside the die, on grid and apart.
+     - ``make layout-check``, run by ``make signoff`` after sign-off and in CI: the placed DEF
+       is held to the RAM positions, the pairs, the core edges and the 5 um and 15 um channels
+       (94 items). Sign-off itself checks only that macros lie inside the die, on grid and apart.
    * - DR-12
      - A 50 um bump array over about 161 x 115 um gives 6 to 12 bumps for three nets, and
        an estimated drop of 2.6 to 5.4% against the 2.4% limit at 1x.
