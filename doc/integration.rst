@@ -80,9 +80,8 @@ both clocks. These are the block's own margins.
 
 Both trees are built inside the block. `Clock insertion`_ gives the insertion delay of each tree
 over its registers at SS and FF, and `Mean clock arrival`_ the mean arrival that the port budgets
-count from. The two trees are not balanced as the specification asks: ``ctl_clk`` reaches its
-registers about 48 ps after ``core_clk`` at SS and 22 ps at FF. The block's timing includes that
-difference, and it passes. In ``func_sw_off`` fewer ``core_clk`` registers are counted, because the case analysis
+count from. The two trees are balanced against each other on the routed layout: the mean arrivals
+of ``ctl_clk`` and ``core_clk`` at their registers differ by about 1 ps at SS and 6 ps at FF. In ``func_sw_off`` fewer ``core_clk`` registers are counted, because the case analysis
 on the clamps holds the clock gates of the rate controller's slots for engines 2 and 3 closed. The
 SRAM clock pins are not sinks in these tables.
 

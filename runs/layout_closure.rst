@@ -3,9 +3,11 @@ Closure of the routed layout
 
 The first full pass (layout of RTL ``371c9df`` with the flow of ``e628d87``) passed sign-off, but its
 routed netlist did not pass the power-off simulation. This record covers the causes, the fixes and
-the closing run: ``make signoff`` as one command in a clean checkout of commit ``9d1be17`` with
-``build/`` linked to an empty folder, on eight threads. The RTL is unchanged (``371c9df``), and so is
-the outline.
+two closing runs. Each was ``make signoff`` as one command in a clean checkout with ``build/`` linked
+to an empty folder, on eight threads. The first (commit ``9d1be17``) passed everything but left the
+two clock trees 47.7 ps apart. The second (commit ``65d837e``) balanced them, and its figures are the
+ones given below unless a line says otherwise. The RTL is unchanged (``371c9df``), and so is the
+outline.
 
 Domains of the layout
 ---------------------
@@ -46,7 +48,7 @@ at the port, on VDD, after global placement.
 
 On the closing run's layout the check passes on the placed and the routed DEF::
 
-    check_upf_layout: 55462 switched and 81920 always-on cells by place and supply, 20854 cells of
+    check_upf_layout: 55462 switched and 81922 always-on cells by place and supply, 20854 cells of
     the switched elements, 258 clamps on 267 enable cells, 24781 switched nets, 605 port cells
     UPF LAYOUT PASS
 
@@ -79,16 +81,36 @@ round (``make layout-eco``) was run once on an earlier routed database of this f
 at FF with a 10 ps margin in the router's timer, rerouted with no marker, and the view then read
 +9.2 ps of hold where it had read +5.9 ps. That result was not signed off.
 
+Clock balance
+-------------
+
+The first closing run's clock report read::
+
+    slow     ctl_clk mean 335.8 ps, core_clk mean 288.1 ps, difference +47.7 ps
+
+The flow sets the delay chain at the ``ctl_clk`` root after the clock tree, on placement estimates,
+and those put the ``core_clk`` tree's long wires at 330 ps where the routed tree comes to 288 ps.
+Global-route estimates read the same 330 ps, so the chain is now trimmed after detailed routing: the
+routed trees are extracted, and the chain loses one buffer at a time from the port, each followed by
+an incremental route, while ``ctl_clk``'s mean arrival stays later than ``core_clk``'s by more than
+half a buffer (12 ps)::
+
+    Routed clock balance: core_clk 279.3 ps, ctl_clk 329.5 ps before and 281.1 ps after removing 2 buffers
+    slow     ctl_clk mean 287.1 ps, core_clk mean 288.1 ps, difference -1.0 ps
+    fast     ctl_clk mean 165.6 ps, core_clk mean 171.7 ps, difference -6.1 ps
+
+The worst slack of every mode and corner stayed the same.
+
 Closing run
 -----------
 
-Sign-off, 20 minutes::
+Sign-off, 21 minutes (commit ``65d837e``; the whole ``make signoff`` took 39 minutes)::
 
-    PASS  slack        54 of 54 items passed, 593 s
-    PASS  routing      6 of 6 items passed, 925 s
-    PASS  drc          3 of 3 items passed, 1081 s
-    PASS  ir           3 of 3 items passed, 1083 s
-    PASS  clocks       24 of 24 items passed, 1231 s
+    PASS  slack        54 of 54 items passed, 283 s
+    PASS  routing      6 of 6 items passed, 498 s
+    PASS  clocks       24 of 24 items passed, 1013 s
+    PASS  ir           3 of 3 items passed, 1040 s
+    PASS  drc          3 of 3 items passed, 1067 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS cabac_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -128,8 +150,8 @@ Check                     Result
 ``upf-read``              pass
 ``upf-layout``            pass, routed DEF
 ``scan-shift``            pass, 16 chains, 12,247 flops of the routed netlist
-``power-ratio``           pass, 14.09% (1.67 mW idle, 11.82 mW workload, TT)
-``clock-report``          pass; ``ctl_clk`` mean 47.7 ps after ``core_clk`` at SS, 22.2 ps at FF
+``power-ratio``           pass, 14.07% (1.66 mW idle, 11.82 mW workload, TT)
+``clock-report``          pass; ``ctl_clk`` mean 1.0 ps before ``core_clk`` at SS, 6.1 ps at FF
 ``layout-eco-timing``     equal to sign-off, table above
 ========================  =======================================================================
 
@@ -144,11 +166,12 @@ hold slack, FF (every mode)           +4.6 ps                +5.2 ps
 hold slack, SS                        +9.3 ps                +16.4 ps
 drop, VDD / VDD_SW / VSS              0.73 / 0.80 / 0.93%    0.73 / 0.80 / 1.12%
 total power (sign-off, TT)            24.83 mW               24.76 mW
-cells placed (logic)                  60,879                 60,663 (50,853 logic)
+cells placed (logic)                  60,879                 60,661 (50,853 logic)
 SLVT share of the routed netlist      3.4%                   1.1%
-cell area                             9,398 um2              9,396 um2
+cell area                             9,398 um2              9,395 um2
 clock skew (sign-off)                 31.9 ps                33.1 ps
-idle-to-full power                    14.10%                 14.09%
+ctl_clk against core_clk, SS          +20.8 ps               -1.0 ps
+idle-to-full power                    14.10%                 14.07%
 UPF layout check, routed              passed by name only    pass, domains from the layout
 power-off simulation, routed          stops on 5 nets        pass
 scan shift on the signed-off netlist  not run                pass
@@ -157,10 +180,6 @@ scan shift on the signed-off netlist  not run                pass
 Not covered
 -----------
 
-- ``ctl_clk`` reaches its registers 47.7 ps after ``core_clk`` at SS. The flow balances the two trees
-  with buffers at the ``ctl_clk`` root, judged on placement estimates, and the routed trees drift
-  apart. Timing passes with it, but the trees are not balanced as the specification's clock section
-  asks.
 - Paths through the SRAMs rest on typical-only timing views and are estimates.
 - The DRC deck ran on 54 of the die's 266 windows; 40,644 markers in rules that stock blocks also
   break are not judged.

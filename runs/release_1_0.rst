@@ -2,9 +2,9 @@ Release 1.0: exit criteria and hand-off views
 =============================================
 
 Every figure here comes from one command, ``make signoff``, run in a clean checkout of commit
-``9d1be17`` with ``build/`` linked to an empty folder (the closing run of
+``65d837e`` with ``build/`` linked to an empty folder (the closing run of
 ``runs/layout_closure.rst``). It built the layout, ran the sign-off command, the project's own
-checks and ``make handoff`` on that one routed database, and exited 0 after 49.5 minutes.
+checks and ``make handoff`` on that one routed database, and exited 0 after 39 minutes.
 
 Sign-off
 --------
@@ -56,9 +56,9 @@ Idle-to-full power
 testbench's sustained workload and of its idle run::
 
     window         from ns        to ns     seq mW    comb mW   clock mW   cells mW
-    workload      7903.308    37406.796     5.5045     2.0685     4.2493    11.8218
-    idle         12904.248    15844.248     0.4157     0.6579     0.5920     1.6656
-    Idle-to-full ratio: 14.09% (limit 15%)
+    workload      7903.308    37406.796     5.5045     2.0685     4.2473    11.8198
+    idle         12904.248    15844.248     0.4157     0.6579     0.5900     1.6635
+    Idle-to-full ratio: 14.07% (limit 15%)
 
 Hand-off views
 --------------

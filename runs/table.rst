@@ -29,5 +29,6 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``layout_signoff``, first full run       sign   +28.0  0      +5.1      --        0    9,661
 ``layout_signoff``, final netlist        final  +14.8  0      +3.6      0         0    9,502
 ``layout_signoff``, final run            sign   +20.9  0      +4.6      --        0    9,502
-``layout_closure``, closing run          sign   +57.7  0      +5.2      --        0    9,396
+``layout_closure``, first closing run    sign   +57.7  0      +5.2      --        0    9,396
+``layout_closure``, trees balanced       sign   +57.7  0      +5.2      --        0    9,395
 =======================================  =====  =====  =====  ========  ========  ===  ========

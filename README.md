@@ -9,10 +9,10 @@ switches off.
 
 ![Routed layout: engines 0 and 1 with the shared logic above, the VDD_SW region with engines 2 and 3 along the south edge](doc/images/cabac_enc_routed.png)
 
-Release 1.0 is commit `9d1be17`. At that commit, `make signoff` ran as one command in a clean
+Release 1.0 is commit `65d837e`. At that commit, `make signoff` ran as one command in a clean
 checkout with `build/` linked to an empty folder. It gave **SIGNOFF PASS** (28 checks passed) in all
 three modes (func, func_sw_off, shift), with the frozen outline's die-area goal. Every own check and
-every hand-off read-back then passed on the same layout. The figures below come from that run,
+every hand-off read-back then passed on the same layout, in 39 minutes. The figures below come from that run,
 recorded in `runs/layout_closure.rst` and `runs/signoff.csv`. The RTL is frozen at `371c9df`.
 
 ## Targets and results
@@ -27,7 +27,7 @@ project's own check of that name, run by the same `make signoff`.
 | Engine throughput, residual-heavy stream | at least 1.5 bins per cycle | 1.62 (lowest engine), bypass share 54.9% | sign-off bench, `test=workload` |
 | Row QP latency, from the bit count at the rate controller | at most 12 core cycles | 8 cycles (four simultaneous row ends); 19 cycles from ROW_END at the ports, bound 28 | `make qp-latency`, run `row_ends` |
 | Engine count | 3 to 5, nearest 49,000 cells | 4 | `runs/synth_first.rst` |
-| Cells | 49,000 planned, 98,000 limit | 50,882 synthesized, 60,663 placed with tree, repair and scan | sign-off, size and placement |
+| Cells | 49,000 planned, 98,000 limit | 50,882 synthesized, 60,661 placed with tree, repair and scan | sign-off, size and placement |
 | SLVT share | at most 28% of cells | 1.1% of the routed netlist's cells, 7.7% at synthesis | closing run's netlist, `make synth` |
 | Starting utilization | 53% | 53.0% at floorplan, 54.4% placed, 57.3% routed | floorplan log, `make layout-check`, sign-off placement |
 | Outline (frozen) | about 1.4:1, die 24,335 to 24,337 um2 | core 177.768 x 127.170 um, die 182.088 x 133.650 um (24,336 um2) | sign-off, placement and goals |
@@ -35,9 +35,9 @@ project's own check of that name, run by the same `make signoff`.
 | SRAM power in the drop analysis | 15.2 mW | 15.23 mW | sign-off, `macro_power_mw` |
 | Power-off netlist simulation | no unknown past the clamps, all engines bit-exact | passes on the synthesized and on the routed netlist | `make power-off-sim`, `make power-off-sim-routed` |
 | Layout held to the UPF | every cell in its domain | pass, placed and routed, domains read from the layout | `make upf-layout-placed`, `make upf-layout` |
-| Idle standard-cell power | at most 15% of full load | 14.09% (1.67 mW idle, 11.82 mW workload) | `make power-ratio` on the routed netlist |
+| Idle standard-cell power | at most 15% of full load | 14.07% (1.66 mW idle, 11.82 mW workload) | `make power-ratio` on the routed netlist |
 | Clock skew, flops | bounded | 33.1 ps (sign-off); 35.0 ps slow, 18.3 ps fast | sign-off clocks, `make clock-report` |
-| Clock trees balanced | equal arrival | `ctl_clk` 47.7 ps after `core_clk` at SS (mean 335.8 and 288.1 ps) | `make clock-report` |
+| Clock trees balanced against each other | equal arrival | `ctl_clk` 1.0 ps before `core_clk` at SS (mean 287.1 and 288.1 ps), 6.1 ps at FF | `make clock-report` |
 | Scan | 16 chains, at most 800 flops, within domains | 16 chains, 12,247 flops, all shift correctly | `make scan-shift` |
 | Line and branch coverage | at least 90% | 98.1% lines, 97.3% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, `runs/bench_mutants.rst` |
@@ -52,15 +52,12 @@ which the limits now hold as a goal.
 
 ## What is open
 
-- `ctl_clk` reaches its registers 47.7 ps after `core_clk` at SS (22.2 ps at FF). The flow
-  balances the trees with buffers at the `ctl_clk` root on placement estimates, and the routed
-  trees drift apart. Timing passes, but the trees are not balanced as the specification asks.
 - Typical low-delay P streams code at about 1.13 bins per cycle, because 77% of their bins are
   context coded and the engine codes one context bin per cycle. The target covers the
   residual-heavy stream only (see the specification, Throughput).
 - Three mutants survive that no run can catch at the ports (`runs/bench_mutants.rst`).
-- Design review rows DR-11 (in the final run only through `make layout-check`), DR-13 and DR-14
-  are covered only in part, and one half of DR-18 only by RTL assertions (`doc/design_review.rst`).
+- Design review rows DR-13 and DR-14 are covered only in part, and one half of DR-18 only by RTL
+  assertions (`doc/design_review.rst`).
 - The Liberty models lump each port's net, so inputs with long nets are up to 16.7 ps
   pessimistic (`cx_data`) and three AXI valid inputs up to 6.6 ps optimistic in setup at SS
   (`doc/integration.rst`).
