@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+set ::before_spares 1
 source $::env(FLOW_DIR)/region_supply.tcl
 
 # BUMPS

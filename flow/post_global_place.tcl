@@ -4,3 +4,4 @@ source $::env(FLOW_DIR)/clamps.tcl
 mark_clamps
 source $::env(FLOW_DIR)/clamp_port_buffers.tcl
 source $::env(FLOW_DIR)/region_groups.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl

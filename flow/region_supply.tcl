@@ -26,16 +26,21 @@ foreach inst [$block getInsts] {
         continue
     }
     incr members
+
+    # A dont_touch spare's supply pin may be moved, so its mark is lifted for that and set again.
+    set kept [$inst isDoNotTouch]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "POWER"} {
             continue
         }
         if {[$iterm getNet] ne $switched} {
+            $inst setDoNotTouch 0
             $iterm disconnect
             $iterm connect $switched
             incr moved
         }
     }
+    $inst setDoNotTouch $kept
 }
 
 set on_switched 0
@@ -50,3 +55,9 @@ if {$strays > 0} {
 # Every stage that connects supplies ends here, so the clamps are checked here too.
 source $::env(FLOW_DIR)/clamps.tcl
 check_clamps
+
+# Spares are placed after global placement, so the grid's stage has none yet.
+source $::env(FLOW_DIR)/spares.tcl
+if {![info exists ::before_spares]} {
+    check_spares
+}

@@ -3,7 +3,7 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(PRE_FLOORPLAN_TCL) $(POST_F
     $(FLOW_DIR)/region_groups.tcl
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(FLOW_DIR)/bumps.py $(FLOW_DIR)/region_supply.tcl $(FLOW_DIR)/clamps.tcl
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/clamps.tcl $(FLOW_DIR)/clamp_port_buffers.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py \
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/clamps.tcl $(FLOW_DIR)/clamp_port_buffers.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py $(FLOW_DIR)/spare_cells.tcl \
     $(FLOW_DIR)/region_groups.tcl
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/clamps.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/region_groups.tcl $(FLOW_DIR)/region_supply.tcl $(FLOW_DIR)/clamps.tcl
