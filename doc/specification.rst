@@ -150,6 +150,48 @@ the domain boundary once. No macro lies within 5 um of the boundary, which is ke
 the broadcast crossing and the region's grid edge. Macros block M1 to M4 only, so buses cross
 them on M5 to M7.
 
+Spare cells
+-----------
+
+Late fixes are mostly small: an inverted or gated enable, a missing term in a decode, a mux
+select, a compare or parity bit, or one more register stage. The layout keeps clusters of the
+gates for these, so that such a change of a few dozen gates can be made in metal alone.
+The library has no mux cell, so a two-input mux is an AO22 with a spare inverter on its select.
+
+=========== ===== ======================================================
+Cell        Count Use
+=========== ===== ======================================================
+INVx1       2     inversions, mux select
+INVx2       1     a stronger inversion or a small buffer with the above
+NAND2x1     2     and terms, decode
+NOR2x1      2     or terms, decode
+AOI21x1     1     and-or terms
+OAI21x1     1     or-and terms
+AOI22x1     1     two and terms
+AO22x1      1     two-input mux
+XOR2x1      1     compare, parity
+SDFHx1      1     one more register stage (the design's scan flop)
+BUFx4       1     clock buffer for the spare flop (the tree's leaf buffer)
+TIELOx1     1     holds every input of the cluster low
+=========== ===== ======================================================
+
+A cluster is 15 cells in two adjacent rows, 6.26 um long in all (1.69 um2). Every input is
+tied low by the cluster's own tie cell, outputs are left open and each cell is dont_touch. The
+flop's clock pin is tied like its data pins, so no clock tree reaches it, and it costs no clock
+power. To use it, its clock pin is moved to the spare buffer, whose input joins the nearest leaf
+net of the tree. A cluster in the VDD_SW region is switched with engines 2 and 3 and serves
+fixes there only.
+
+A patch must be wired on M2 to M4, so a cell should lie within about a typical local net's
+length of a cluster of its own domain. The clusters stand on a grid of 22 um in each domain,
+which leaves every point of the grid within 22 um (Manhattan) of a cluster centre. A grid point
+on a macro moves to the nearest side of its keep-out, which can add a little, so the limit is
+24 um from any standard cell to a cluster of its domain. The 177.8 um wide core takes 8 columns,
+the VDD_SW band (48.4 um) 2 lines and the VDD band 4, which gives 16 and 32 clusters. The 48
+clusters hold 720 cells, about 1.2% of the block's cells, and take 81 um2, 0.36% of the core,
+which adds that much to the utilization. The floorplan check holds every placed layout to these
+counts, the cluster contents and the 24 um reach.
+
 Power domains
 -------------
 

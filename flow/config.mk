@@ -59,6 +59,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_groups.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_supply.tcl
 
+# SPARE CELLS
+# Clusters for metal-only changes, placed after global placement on a grid of this pitch in each domain.
+export SPARE_PITCH = 22
+
 # SCAN
 # Chains are formed by domain and location after global placement.
 export SCAN_CHAINS = 16
@@ -83,7 +87,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 
 # TIMING REPAIR
-# The constraints carry the 8 ps hold uncertainty already, so the repair keeps only a little more.
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# The constraints carry the 8 ps hold uncertainty already. The margin on top of it covers the 4 to 6 ps
+# by which a chip's flat timing reads hold inside a block worse than the block alone, with room for
+# the difference between the estimate here and the routed extraction.
+export HOLD_SLACK_MARGIN = 15
+# Setup is repaired to 45 ps at SS, which the routed layout must keep above 40 ps in the functional modes.
+export SETUP_SLACK_MARGIN = 45
 export TNS_END_PERCENT = 100
