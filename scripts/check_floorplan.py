@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from spare_query import find_clusters, pin_directions, read_nets
+
 UTILIZATION_BAND = (50.0, 57.0)
 REGION_SHARE_BAND = (0.33, 0.43)
 REGION_END = 0.7
@@ -15,6 +17,12 @@ BOUNDARY_CLEARANCE = 5.0
 SKETCH_WIDTH = 161.0
 POSITION_TOLERANCE = 0.05
 ORIENT = {"R0": "N", "MY": "FN"}
+
+# Spare clusters: the least number in each domain, the gates each must hold and the farthest that a
+# standard cell may stand from a cluster of its own domain (Manhattan, to the cluster's centre).
+SPARE_CLUSTERS = {"VDD_SW": 16, "VDD": 32}
+SPARE_KINDS = ("INV", "NAND2", "NOR2", "AOI21", "OAI21", "AOI22", "AO22", "XOR2", "SDFH", "BUF", "TIELO")
+SPARE_REACH = 24.0
 
 # Rows of macros from west to east. A group is one macro or a back-to-back pair, at its west edge in a
 # core 161 um wide.
@@ -165,6 +173,8 @@ def main():
         lefs = sorted(Path(args.lef_dir).glob("asap7sc7p5t_28_*_1x_*.lef")) + [
             Path(args.lef_dir) / f"{macro}.lef" for macro in ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64")]
         sizes = read_lef_sizes(lefs)
+        nets = read_nets(Path(args.def_file).read_text())
+        directions = pin_directions(lefs)
     except (OSError, ValueError, AttributeError) as error:
         sys.exit(f"check_floorplan: cannot read the inputs: {error}")
     if not rows:
@@ -324,6 +334,39 @@ def main():
                 break
     result.check(not intruders, f"{len(intruders)} cells in macro keep-outs, such as {intruders[:3]}")
 
+    # SPARE GRID
+    masters = {plain(name): value[0] for name, value in components.items()}
+    clusters = find_clusters(masters, nets, directions)
+    centres = {}
+    for tie, members in clusters.items():
+        boxes = [box_of(name) for name in [tie] + members]
+        centre = (sum(b[0] + b[2] for b in boxes) / 2 / len(boxes), sum(b[1] + b[3] for b in boxes) / 2 / len(boxes))
+        domain = "VDD_SW" if region_box and inside([centre[0], centre[1]] * 2, region_box) else "VDD"
+        centres.setdefault(domain, []).append(centre)
+        kinds = {re.sub(r"x[0-9p]+(f|DC)?_ASAP7.*$", "", masters[name]) for name in [tie] + members}
+        missing = [kind for kind in SPARE_KINDS if kind not in kinds]
+        result.check(not missing, f"spare cluster of {tie} lacks {', '.join(missing)}")
+    spare_cells = sum(len(members) + 1 for members in clusters.values())
+    for domain, least in SPARE_CLUSTERS.items():
+        result.check(len(centres.get(domain, [])) >= least,
+                     f"{len(centres.get(domain, []))} spare clusters in {domain}, {least} needed")
+    spare_names = {name for tie, members in clusters.items() for name in [tie] + members}
+    reach = 0.0
+    farthest = None
+    for name, (master, x, y, orient) in components.items():
+        if x is None or master.startswith(("fake", "TAPCELL", "FILL", "DECAP")) or plain(name) in spare_names:
+            continue
+        box = box_of(name)
+        point = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        domain = "VDD_SW" if region_box and inside([point[0], point[1]] * 2, region_box) else "VDD"
+        if not centres.get(domain):
+            continue
+        distance = min(abs(point[0] - cx) + abs(point[1] - cy) for cx, cy in centres[domain])
+        if distance > reach:
+            reach, farthest = distance, plain(name)
+    result.check(reach <= SPARE_REACH, f"{farthest} lies {reach:.1f} um from the nearest spare cluster of its domain, "
+                                       f"over {SPARE_REACH} um")
+
     # PINS
     region_top = region_box[3] if region_box else core[1]
     wrong = []
@@ -348,8 +391,13 @@ def main():
             wrong.append(f"{name} on {layer} at ({x:.2f}, {y:.2f})")
     result.check(not wrong, f"{len(wrong)} pins off their edge, such as {wrong[:3]}")
 
+    spare_area = sum(sizes[masters[name]][0] * sizes[masters[name]][1] for name in spare_names)
     print(f"check_floorplan: core {core_width:.2f} x {core_height:.2f} um, utilization {utilization:.1f}%, "
           f"{scan_flops} scan flops, {len(macros)} macros, {len(pins)} pins")
+    print(f"check_floorplan: {len(clusters)} spare clusters ({len(centres.get('VDD_SW', []))} in VDD_SW, "
+          f"{len(centres.get('VDD', []))} in VDD), {spare_cells} spare and tie cells of {len(components)}, "
+          f"{spare_area:.1f} um2 ({100.0 * spare_area / (core_width * core_height):.2f}% of the core), "
+          f"farthest cell {reach:.1f} um from a cluster")
     for failure in result.failures:
         print(f"FAIL {failure}")
     print(f"{result.passes} passed, {len(result.failures)} failed")

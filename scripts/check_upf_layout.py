@@ -6,6 +6,7 @@ import re
 import sys
 
 from power_domain import read
+from spare_query import find_clusters, pin_directions
 
 LEF_GLOBS = ("platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef", "platforms/asap7/lef/fake*.lef")
 
@@ -282,6 +283,20 @@ def main():
                 if domain.get(comp) != always_on:
                     faults.append("port cell %s on %s is on %s" % (comp, port, domain.get(comp)))
 
+    # SPARES
+    # A spare cluster must lie in one domain with its own tie cell: a spare tied across the boundary would read
+    # the other domain's supply, and a switched tie would float an always-on spare's inputs.
+    lef_paths = [path for pattern in LEF_GLOBS for path in glob.glob(os.path.join(os.environ["FLOW_HOME"], pattern))]
+    clusters = find_clusters({comp: value[0] for comp, value in components.items()}, nets, pin_directions(lef_paths))
+    spares_in = {}
+    for tie, members in clusters.items():
+        tie_domain = domain.get(tie)
+        for comp in members:
+            spares_in[domain.get(comp)] = spares_in.get(domain.get(comp), 0) + 1
+            if domain.get(comp) != tie_domain:
+                faults.append("spare %s on %s is tied by %s on %s" % (comp, domain.get(comp), tie, tie_domain))
+    counts["spares"] = ", ".join("%d on %s" % (number, supply) for supply, number in sorted(spares_in.items(), key=str)) or "none"
+
     # SHARED GROUND
     ground_specials = [net for net, (use, _) in special.items() if use == "GROUND"]
     if sorted(ground_specials) != sorted(grounds):
@@ -290,7 +305,7 @@ def main():
     print("check_upf_layout: %s" % def_file)
     print("check_upf_layout: %(switched)d switched and %(always-on)d always-on cells by place and supply, "
           "%(netlist elements)d cells of the switched elements, %(clamps)d clamps on %(enable cells)d enable cells, "
-          "%(switched nets)d switched nets, %(port cells)d port cells" % counts)
+          "%(switched nets)d switched nets, %(port cells)d port cells, spares %(spares)s" % counts)
     for fault in faults[:50]:
         print("  " + fault)
     if counts["switched"] == 0 or counts["clamps"] == 0 or counts["netlist elements"] == 0:
