@@ -128,7 +128,7 @@ ECO_RESULTS := $(LAYOUT_WORK)/results/asap7/cabac_enc/eco
 ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
 ECO_CORNER ?= fast
 ECO_MODE ?= func
-ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 12
 
 .PHONY: layout-eco
 layout-eco: $(ECO_RESULTS)/6_final.gds
