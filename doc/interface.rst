@@ -350,6 +350,37 @@ qp_max    highest QP
 F         RC_REFRESH: target bits of the refresh column in one row
 ========= ================================================================
 
+Row counts outside 2 to 34
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes RC_ROWS with the number of rows that mode decision sends in each frame of
+the stream. The controller uses R only to find the last row of a frame, row R - 1 taken in
+six bits. The end of that row completes the frame, and from then on the stream's QPs take
+the previous-frame correction and the refresh offset.
+
+In release 1.1, a write to RC_ROWS stores bits [5:0] of the written value as they are, and a
+read returns them, for every value from 0 to 63. With a count outside 2 to 34 the controller
+never stalls, and it answers every complexity with a QP. What it does with the frames
+depends on the count:
+
+- With 0, the last row is 63. Frames of 64 rows are coded as with a supported count. Shorter
+  frames never complete, so every QP of the stream stays at qp_init plus the buffer term.
+- With 1, every row completes a frame. Frames of one row are coded as with a supported count.
+  In longer frames, the QP of row 1 and later takes the statistics entry of its row from a
+  frame that has not written it, so the first such QP follows whatever that RAM word holds.
+- With 35 to 63, frames of R rows are coded as with a supported count, because each stream
+  has 64 statistics entries. Shorter frames never complete, as with 0.
+
+From release 1.2, a write to RC_ROWS stores Clip3(2, 34, v), where v is bits [5:0] of the
+written value, and a read returns the stored value. Writes of 0 and 1 store 2, and writes of
+35 to 63 store 34. Frames of 2 to 34 rows are then coded as with the supported count that is
+stored. Frames longer than 34 rows (or of 64 rows with 0) are no longer coded as in 1.1,
+because the frame completes at row 33 (or row 1) and the QPs of the rows after it take
+statistics entries that the stream has not written. Nothing else changes.
+
+``make rc-rows-unit`` runs the register and the rate controller under both rules, release
+1.1 on the frozen RTL and release 1.2 on the patched copy.
+
 Algorithm
 ~~~~~~~~~
 
@@ -424,7 +455,7 @@ Address         Name     Side   Reset        Function
                                              completed frame, expects row 0); reads 0
 0x020 + 0x20s   RC_TARGET ctl   0            [23:0] T of stream s
 0x024 + 0x20s   RC_BUFFER ctl   0            [23:0] B
-0x028 + 0x20s   RC_ROWS  ctl    34           [5:0] R
+0x028 + 0x20s   RC_ROWS  ctl    34           [5:0] R, held to 2..34 from release 1.2
 0x02C + 0x20s   RC_QP    ctl    0x0033_0020  [5:0] qp_init, [13:8] qp_min, [21:16] qp_max
 0x030 + 0x20s   RC_REFRESH ctl  0            [23:0] F
 0x034 + 0x20s   RC_STATUS core  0            RO; [25:0] V of stream s
