@@ -9,6 +9,7 @@ ICG_VIEWS = build/views/icg_views.txt
 
 # The synthesis and layout includes in tools/ hold the tool commands.
 include $(wildcard tools/*.mk)
+include eco.mk
 
 # SRAM VIEWS
 # Run-time copies of the kit's SRAM views without their placeholder power.
@@ -32,14 +33,14 @@ signoff-early: synth
 	signoff run signoff/cabac_enc.toml --early $(SYNTH_DIR)/cabac_enc.v
 
 # CONTINUOUS INTEGRATION
-# The model's tests, the lock, the bench with its coverage and mutants, then synthesis and the flow
-# through placement, held to the floorplan targets and the UPF, equivalence with the RTL and the early
-# sign-off.
+# The model's tests, the lock, the bench with its coverage and mutants, the RC_ROWS ECO's copy with its model
+# tests, unit testbench, lock, design and bench, then synthesis and the flow through placement, held to the
+# floorplan targets and the UPF, equivalence with the RTL and the early sign-off.
 CI_DIR = build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-model ci-layout
-ci: ci-model ci-function ci-layout
+ci: ci-model ci-function ci-eco ci-layout
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
