@@ -16,6 +16,9 @@ eco-sources:
 	cp doc/interface.rst $(ECO_SRC)/doc/
 	for file in $(ECO_PATCHES); do patch -p1 -s -F0 -d $(ECO_SRC) < $$file || exit 1; done
 	python3 $(ECO_SRC)/tests/cases/generate.py rc_rows > $(ECO_SRC)/tests/cases/rc_rows.txt
+	cd $(ECO_SRC)/tests/cases && for file in rows_2160/*.hex; do \
+	    [ $$file = rows_2160/meta.hex ] || cmp $$file rc_rows/$${file#*/} || exit 1; \
+	done
 	python3 scripts/eco_design.py design.json $(ECO_SRC) --replace-run +test=rows_2160 +test=rc_rows \
 	    > $(ECO_SRC)/design.json.tmp
 	mv $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json

@@ -62,12 +62,23 @@ which the limits now hold as a goal.
   pessimistic (`cx_data`) and three AXI valid inputs up to 6.6 ps optimistic in setup at SS
   (`doc/integration.rst`).
 
+## Release 1.2 ECO
+
+Release 1.2 clamps a write to RC_ROWS to 2..34 rows, as a metal-only ECO on the routed layout. The
+frozen RTL, model and bench are not edited. The change is three patches in `eco/`, which
+`make eco-sources` applies to a copy in `build/eco/src` with its own `design.json`, and
+`signoff/cabac_enc_rc_rows.toml` judges that copy. Its lock, design and bench checks pass, and the
+copy's bench replaces the `rows_2160` run with `rc_rows`, which codes the same records. The layout
+checks of the ECO are not set up yet. `runs/eco_rc_rows.rst` records what release 1.1 does with
+such writes, the clamp's logic and the registers it feeds.
+
 ## Using the repository
 
 `make ci` is the test command: the model's tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, synthesis, the flow through placement, the floorplan check, the layout
-check against the UPF, equivalence of the placed netlist with the RTL and the early sign-off of the
-placed DEF. It takes about 20 minutes on eight threads.
+coverage and mutant checks, the ECO copy's model tests, unit testbench, lock, design and bench,
+synthesis, the flow through placement, the floorplan check, the layout check against the UPF,
+equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF. It takes
+about 20 minutes on eight threads.
 
 | Target | What it does |
 |---|---|
@@ -86,6 +97,9 @@ placed DEF. It takes about 20 minutes on eight threads.
 | `make scan-shift` | shift through every scan chain of the layout's netlist |
 | `make power-ratio` | idle-to-full standard-cell power from the netlist's activity |
 | `make clock-report` | insertion and skew per clock and corner, SRAM clock pins included |
+| `make eco-sources` | the copy of the sources with the release 1.2 patches applied, in `build/eco/src` |
+| `make eco-function` | the sign-off command's lock, design and bench checks on that copy |
+| `make rc-rows-unit` | RC_ROWS and the rate controller alone, release 1.1 on the frozen RTL and 1.2 on the copy |
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, KLayout, Verilator, ImageMagick for the README's pictures, Python 3 with
