@@ -24,7 +24,7 @@ the four streams then code frames with rows of T bits and equal complexity, so a
 - 1 with one-row frames, 35 and 63 with frames of 35 and 63 rows, and 0 with 64-row frames:
   28 in the first frame and 36 in the second, as with a supported count.
 
-``doc/interface.rst`` (Row rate control, Row counts outside 2 to 34) now states this for 1.1
+The ERLANGEN-CABAC interface (Row rate control, Row counts outside 2 to 34) now states this for 1.1
 and the clamp for 1.2.
 
 The change

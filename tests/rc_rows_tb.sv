@@ -15,7 +15,7 @@ module rc_rows_tb;
   localparam int QP_TIMEOUT = 200;
   localparam int AXI_TIMEOUT = 100;
 
-  // Written-value rule under test: 11 stores the field as written, 12 stores Clip3(2, 34, field).
+  // Release whose rule is checked: 1.1 stores the field as written, 1.2 stores Clip3(2, 34, field).
   int release_minor = 1;
 
   logic clk = 1'b0;
