@@ -147,27 +147,33 @@ $(ECO_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_1_fill.odb flow/eco.tcl flow/eco
 # Each mode at each corner in a session of its own, as sign-off times the routed database. The session is
 # OpenROAD's on the routed DEF: laypnr's own timer read the same database and constraints up to 41 ps apart
 # from sign-off's (shift setup at SS; 7.7 ps on func setup at SS, 5.1 ps on hold at FF), where OpenROAD's
-# matched it to 0.1 ps. The summary lists the worst setup and hold path of each.
+# matched it to 0.1 ps. The summary lists the worst setup and hold path of each, over all paths and over
+# the paths between core_clk and ctl_clk each way, with the number of endpoints below 10, 15 and 20 ps.
+# database.sha256 names the layout that was timed. Each session runs on ECO_TIMING_THREADS threads, so
+# that make -j 4 stays within four.
 ECO_TIMING_MODES = func func_sw_off shift
 ECO_TIMING_CORNERS = slow fast
 ECO_TIMING_DB ?= $(LAYOUT_RESULTS)/6_final.def
 ECO_TIMING_DIR ?= $(LAYOUT_WORK)/eco_timing
+ECO_TIMING_THREADS ?= 1
 ECO_TIMING_REPORTS = $(foreach mode,$(ECO_TIMING_MODES),$(foreach corner,$(ECO_TIMING_CORNERS),$(ECO_TIMING_DIR)/$(mode).$(corner).csv))
 
 .PHONY: layout-eco-timing
 layout-eco-timing: $(ECO_TIMING_DIR)/summary.csv
 
 $(ECO_TIMING_DIR)/summary.csv: $(ECO_TIMING_REPORTS)
+	sha256sum $(abspath $(ECO_TIMING_DB)) > $(@D)/database.sha256
 	head -1 $< > $@.tmp
 	for report in $^; do tail -n +2 $$report >> $@.tmp; done
 	mv $@.tmp $@
-	cat $@
+	column -s, -t $@ | cut -c1-160
 
 $(ECO_TIMING_DIR)/%.csv: $(ECO_TIMING_DB) flow/eco_timing.tcl flow/eco_view.tcl flow/via_resistance.tcl flow/view_libraries.tcl $(wildcard constraints/*) $(ICG_VIEWS)
 	mkdir -p $(@D)
 	VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_DB=$(abspath $(ECO_TIMING_DB)) ECO_VIEW_MODE=$(basename $*) \
 	    ECO_VIEW_SPEF=$(abspath $(@:.csv=.tmp.spef)) ECO_TIMING_REPORT=$(abspath $(@:.csv=.tmp.csv)) \
 	    $(LAYOUT_MAKE) CORNERS=$(subst .,,$(suffix $*)) OPENROAD_EXE=$(shell command -v openroad) \
+	    NUM_CORES=$(ECO_TIMING_THREADS) RUN_LOG_NAME_STEM=eco_timing_$(subst .,_,$*) \
 	    run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) \
 	    > $(@:.csv=.log) 2>&1 || { tail -20 $(@:.csv=.log); exit 1; }
 	mv $(@:.csv=.tmp.csv) $@
