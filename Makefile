@@ -115,4 +115,11 @@ signoff: layout-finish
 	    $(MAKE) -k signoff-own || status=1; $(MAKE) -k -j 4 handoff || status=1; exit $$status
 
 signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
-    clock-report layout-eco-timing
+    clock-report layout-eco-timing clock-pin-skew
+
+# CLOCK PIN SKEW
+# The skew between the core_clk and ctl_clk pins that the paths between the clocks leave to the chip, from
+# the ECO timing view.
+.PHONY: clock-pin-skew
+clock-pin-skew: layout-eco-timing
+	python3 scripts/clock_pin_skew.py --view $(ECO_TIMING_DIR)

@@ -76,7 +76,8 @@ placed DEF. It takes about 20 minutes on eight threads.
 | `make layout-finish` | clock tree, routing, GDS |
 | `make signoff` | from a clean checkout to GDS, the sign-off command, every check below and the hand-off views |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff`, each read back |
-| `make layout-eco-timing` | the routed database timed per mode and corner as sign-off times it |
+| `make layout-eco-timing` | the routed database timed per mode and corner as sign-off times it, with the paths between the clocks and the hold endpoints below 10, 15 and 20 ps |
+| `make clock-pin-skew` | the skew between the two clock pins that the paths between the clocks allow, each way |
 | `make layout-eco` | a repair round on the routed database (hold at FF or setup at SS), judged again by that view |
 | `make qp-latency` | QP latency at the rate controller in every testbench run, against 12 cycles |
 | `make layout-check` | the placed design held to the floorplan targets |
