@@ -8,8 +8,9 @@ board switches. Everything else runs on VDD, and VSS is shared. The chip carries
 per encode pipeline, and places, powers, clocks, tests and times each of them as described here.
 
 The figures are in the tables at the end. They are written by ``scripts/integration_tables.py`` from
-the routed layout and a sign-off run, and each table names the run that made it. Only a run whose
-verdict is PASS is signed off, and the tables say when theirs is not.
+the routed layout, a sign-off run and the ECO timing view of the same layout, and each table names
+the run that made it. Only a run whose verdict is PASS is signed off, and the tables say when theirs
+is not.
 
 Outline and pins
 ----------------
@@ -91,13 +92,26 @@ The chip's clock unit must provide the following for each instance:
   ``core_clk`` rising edge at the block's two clock pins. Sign-off timed the block with both pins
   switching together, so the difference between the two trees' means is already inside the block's
   timing.
-- Skew between the two clock pins small enough for the paths between the clocks. Any skew left there
-  comes straight off their slack, which is at least the worst slack in `Block slack`_. Until those
-  paths are reported on their own, we ask for less skew between the two pins than the worst hold
-  slack at FF.
+- Skew between the two clock pins within what the paths between the clocks allow. The ``ctl_clk``
+  pin may switch at most |ctl_clk later| after the ``core_clk`` pin and at most |ctl_clk earlier|
+  before it (|clock pin skew run|, `Clock pin skew`_).
 - Balance of each instance's clock pins against the chip's registers that share paths with the
   block. The chip's tree must treat each clock pin as a sink with the block's mean arrival as its
   insertion delay, so that the block's registers and the chip's switch together.
+
+A ``ctl_clk`` pin that switches later than ``core_clk`` moves every ``ctl_clk`` register later by
+the same amount. This costs hold on the paths from ``core_clk`` to ``ctl_clk`` and setup on the
+paths back, and an earlier pin costs the other two. Each limit is therefore the smaller of the two
+slacks it costs, worst over every mode at SS and FF (`Clock pin slack`_). Shift mode counts as well,
+because hold does not depend on the clock period. The two trees share no buffer inside the block, so
+the timer takes no reconvergence credit between them and the skew comes off these slacks in full.
+
+The slacks already have the constraints' uncertainty taken off (35 ps for setup, 8 ps for hold).
+That uncertainty stays the block's own margin and is not spent on the pins, so the limits are the
+slacks as reported. The chip's figure must cover every source of skew between the two pins, its
+variation across corners included. The limits come from the ECO timing view of the routed layout,
+which times each mode and corner as sign-off does. `Hold endpoints`_ gives the same view's count of
+hold endpoints with little slack.
 
 Resets
 ------

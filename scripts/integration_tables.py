@@ -11,6 +11,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import clock_pin_skew
+
 ROOT = Path(__file__).resolve().parent.parent
 LAYOUT = "build/layout/results/asap7/cabac_enc/base"
 RUN = "sign-off run of commit COMMIT"
@@ -523,6 +525,8 @@ def main():
     parser.add_argument("--bumps", default=f"{LAYOUT}/bumps.csv")
     parser.add_argument("--scan-chains", default=f"{LAYOUT}/scan_chains.csv")
     parser.add_argument("--signoff", default="build/signoff/cabac_enc", help="folder of the sign-off run")
+    parser.add_argument("--eco-timing", default="build/layout/eco_timing",
+                        help="folder of the ECO timing view of the same layout")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--modes", nargs="+", default=["func", "func_sw_off", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
@@ -535,7 +539,7 @@ def main():
 
     try:
         text = generate(args)
-    except (InputError, OSError) as error:
+    except (InputError, clock_pin_skew.InputError, OSError) as error:
         sys.exit(f"integration_tables: {error}")
     out = ROOT / args.out
     out.write_text(text)
@@ -547,7 +551,7 @@ def generate(args):
         raise InputError(f"--commit {args.commit} is not a commit hash")
     run = RUN.replace("COMMIT", args.commit[:7])
     path = {name: ROOT / getattr(args, name)
-            for name in ("def_file", "bumps", "scan_chains", "signoff", "constraints")}
+            for name in ("def_file", "bumps", "scan_chains", "signoff", "constraints", "eco_timing")}
     if not path["signoff"].is_dir():
         raise InputError(f"sign-off folder not found: {shown(path['signoff'])}")
 
@@ -559,6 +563,13 @@ def generate(args):
     sinks = read_sinks(path["signoff"], args.modes, args.corners)
     drops, feeds = read_drops(report, args.ir_scale, args.ir_limit)
     port_rows, periods, constraint_files = budgets(path["constraints"], args.modes)
+    view_corners = {"SS": "slow", "FF": "fast"}
+    unknown = [corner for corner in args.corners if corner not in view_corners]
+    if unknown:
+        raise InputError(f"the ECO timing view has no corner for {', '.join(unknown)}")
+    view = clock_pin_skew.read_view(path["eco_timing"], args.modes, [view_corners[corner] for corner in args.corners])
+    digest_file = existing(path["eco_timing"] / "database.sha256", "digest of the layout the ECO view timed")
+    view_digest = (digest_file.read_text().split() or [""])[0]
 
     # INPUTS AGAINST THE RUN
     # A layout rebuilt after the run, or constraints edited since, would put figures of one layout beside
@@ -581,6 +592,11 @@ def generate(args):
         else:
             status[item] = "changed since the run read it"
             changed.append(shown(item))
+    if view_digest == def_digests[0]:
+        status["eco_timing"] = "layout as read by the run"
+    else:
+        status["eco_timing"] = "another layout than the run read"
+        changed.append(f"{shown(path['eco_timing'])} (timed layout)")
     if changed and not args.allow_changed:
         raise InputError(f"changed since the sign-off run read them: {', '.join(changed)} "
                          "(run sign-off again, or pass --allow-changed to tabulate them as they are)")
@@ -605,6 +621,7 @@ def generate(args):
         f"   {shown(path['def_file'])} (sha256 {sha256(path['def_file'])[:12]}, {status[path['def_file']]})",
         f"   {shown(path['bumps'])}",
         f"   {shown(path['scan_chains'])}",
+        f"   {shown(path['eco_timing'])}/MODE.CORNER.csv (sha256 {view_digest[:12]}, {status['eco_timing']})",
     ]
     out += [f"   {shown(item)} ({status[item]})" for item in constraint_files]
     out.append("")
@@ -757,6 +774,48 @@ def generate(args):
                          ps(figure(report, f"hold_slack_{mode}_{corner}_ns"))])
     out += list_table("block slack", f"Worst slack inside the block and at its ports in ps ({run})",
                       ["Mode", "Corner", "Setup", "Hold"], rows)
+
+    # PATHS BETWEEN THE CLOCKS
+    if status["eco_timing"] == "layout as read by the run":
+        view_run = f"ECO timing view of the layout of the {run}"
+    else:
+        view_run = f"ECO timing view of another layout than the {run}"
+    forward, backward = clock_pin_skew.FORWARD, clock_pin_skew.BACKWARD
+    skew_view = {}
+    rows = []
+    for mode in args.modes:
+        for corner in args.corners:
+            reports = view[(mode, view_corners[corner])]
+            skew_view[(mode, corner)] = reports
+            rows.append([mode, corner] + [f"{reports[(check, clocks)]['slack_ps']:.1f}"
+                                          for clocks in (forward, backward) for check in ("setup", "hold")])
+    arrow = {forward: "core_clk to ctl_clk", backward: "ctl_clk to core_clk"}
+    out += list_table("clock pin slack", f"Worst slack of the paths between the clocks in ps ({view_run})",
+                      ["Mode", "Corner"] + [f"{check.capitalize()} {arrow[clocks]}"
+                                            for clocks in (forward, backward) for check in ("setup", "hold")], rows)
+
+    # The integration notes quote both limits in their text through these substitutions.
+    rows = []
+    for direction, (slack, mode, corner, row) in clock_pin_skew.allowance(skew_view).items():
+        rows.append([f"``ctl_clk`` {direction} than ``core_clk``", f"{slack:.1f}",
+                     f"{row['check']} from {arrow[row['clocks']]}", mode, corner,
+                     f"``{row['startpoint']}`` to ``{row['endpoint']}``"])
+        if slack < 0:
+            raise InputError(f"the paths between the clocks fail in {mode} at {corner} with both pins together")
+        out += [f".. |ctl_clk {direction}| replace:: {slack:.1f} ps"]
+    out += [f".. |clock pin skew run| replace:: {view_run}", ""]
+    out += list_table("clock pin skew", f"Skew allowed between the clock pins in ps, worst over the modes and "
+                      f"corners of the table above ({view_run})",
+                      ["Pin", "At most", "Limited by", "Mode", "Corner", "Path"], rows)
+
+    rows = []
+    for mode in args.modes:
+        for corner in args.corners:
+            reports = view[(mode, view_corners[corner])]
+            rows.append([mode, corner, f"{reports[('hold', 'all')]['slack_ps']:.1f}"]
+                        + [f"{reports[('hold', 'all')]['below'][bin]:,}" for bin in clock_pin_skew.BINS])
+    out += list_table("hold endpoints", f"Hold endpoints with slack below each bin ({view_run})",
+                      ["Mode", "Corner", "Worst (ps)"] + [f"Below {bin} ps" for bin in clock_pin_skew.BINS], rows)
 
     return "\n".join(out).rstrip() + "\n"
 
