@@ -46,7 +46,7 @@ foreach {check min_max} {setup max hold min} {
         }
 
         set counts [lmap bin $bins {dict size [dict get $below $bin]}]
-        puts $handle [join [concat [list $::env(ECO_VIEW_MODE) $corner $check $name [format %.1f $slack]] $counts $ends] ,]
+        puts $handle [join [concat [list $::env(ECO_VIEW_MODE) $corner $check $name [format %.2f $slack]] $counts $ends] ,]
     }
 }
 close $handle

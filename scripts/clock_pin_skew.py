@@ -77,13 +77,19 @@ def read_view(folder, modes, corners):
 
 
 def allowance(view):
-    """{direction: (slack, mode, corner, row)} of the path that limits the ctl_clk pin each way."""
+    """{direction: (skew, mode, corner, row)} of the path that limits the ctl_clk pin each way."""
     limits = {}
     for direction, keys in DIRECTIONS.items():
         candidates = [(reports[key]["slack_ps"], mode, corner, reports[key])
                       for (mode, corner), reports in view.items() for key in keys]
-        limits[direction] = min(candidates, key=lambda item: item[0])
+        slack, mode, corner, row = min(candidates, key=lambda item: item[0])
+        limits[direction] = (floored(slack), mode, corner, row)
     return limits
+
+
+# A limit is rounded down, because a skew of the slack rounded to nearest can overrun it by 0.05 ps.
+def floored(slack):
+    return math.floor(round(slack * 10, 6)) / 10
 
 
 def table(header, rows):
@@ -111,7 +117,7 @@ def main():
     for (mode, corner), reports in view.items():
         rows.append([mode, corner] + [f"{reports[(check, clocks)]['slack_ps']:.1f}"
                                       for clocks in (FORWARD, BACKWARD) for check in CHECKS]
-                    + [f"{min(reports[key]['slack_ps'] for key in keys):.1f}" for keys in DIRECTIONS.values()])
+                    + [f"{floored(min(reports[key]['slack_ps'] for key in keys)):.1f}" for keys in DIRECTIONS.values()])
     print(f"Slack of the paths between the clocks in ps ({shown(args.view)})\n")
     print(table(["Mode", "Corner", f"Setup {FORWARD}", f"Hold {FORWARD}", f"Setup {BACKWARD}",
                  f"Hold {BACKWARD}", "ctl_clk later", "ctl_clk earlier"], rows))
