@@ -108,10 +108,10 @@ the timer takes no reconvergence credit between them and the skew comes off thes
 
 The slacks already have the constraints' uncertainty taken off (35 ps for setup, 8 ps for hold).
 That uncertainty stays the block's own margin and is not spent on the pins, so the limits are the
-slacks as reported. The chip's figure must cover every source of skew between the two pins, its
-variation across corners included. The limits come from the ECO timing view of the routed layout,
-which times each mode and corner as sign-off does. `Hold endpoints`_ gives the same view's count of
-hold endpoints with little slack.
+slacks as reported, rounded down to 0.1 ps. The chip's figure must cover every source of skew
+between the two pins, its variation across corners included. The limits come from the ECO timing
+view of the routed layout, which times each mode and corner as sign-off does. `Hold endpoints`_
+gives the same view's count of hold endpoints with little slack.
 
 Resets
 ------
