@@ -1,5 +1,5 @@
 # WRAPPER TIMING
-# The block's model with a register on every port, timed without derates: the model holds them already.
+# The block's model under the hand-off SDC, each pin a port of the wrapper, timed as the flat netlist is.
 foreach lib $::env(HANDOFF_CELL_LIBS) {
     read_liberty $lib
 }
@@ -14,15 +14,22 @@ proc ps {seconds} {
     format %.3f [expr {$seconds * 1e12}]
 }
 
-# PIN FIGURES
-# The same figures as the flat timing gives at the ports: required times at inputs, arrivals at outputs.
+# PORT FIGURES
+# The same figures as the flat timing gives: required times at inputs, arrivals at outputs.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach pin [$clock sources] {
+        dict set clock_ports [get_full_name $pin] 1
+    }
+}
 set lines {}
-foreach pin [get_pins u_block/*] {
-    set name [string range [get_full_name $pin] [string length u_block/] end]
-    set vertex [lindex [$pin vertices] 0]
-    if {[sta::is_clock $pin]} {
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[dict exists $clock_ports $name]} {
         continue
     }
+    set pin [sta::get_port_pin_error port $port]
+    set vertex [lindex [$pin vertices] 0]
     if {[sta::pin_direction $pin] eq "input"} {
         foreach {side kind} {max setup min hold} {
             set path [sta::vertex_worst_slack_path $vertex $side]

@@ -9,9 +9,10 @@ from pathlib import Path
 
 KINDS = ("setup", "hold", "late", "early")
 
-# A model figure is optimistic where it asks less of the top than the flat timing: a smaller setup, hold or
-# late clock-to-output, or a larger early clock-to-output.
-OPTIMISTIC_SIGN = {"setup": -1, "hold": -1, "late": -1, "early": 1}
+# A model figure is optimistic where it asks less of the top than the flat timing. Setup and hold figures are
+# required times at the input, so a later latest time (setup) or an earlier earliest time (hold) is optimistic.
+# Output figures are arrivals, so an earlier late arrival or a later early arrival is.
+OPTIMISTIC_SIGN = {"setup": 1, "hold": -1, "late": -1, "early": 1}
 
 
 def read_figures(path):
@@ -71,34 +72,41 @@ def main():
     missing = sorted(set(flat) - set(model))
     extra = sorted(set(model) - set(flat))
 
+    # Each difference is signed so that a positive one is optimistic.
     groups = defaultdict(list)
     for key in set(flat) & set(model):
         kind, port = key
-        groups[(kind, re.sub(r"\[\d+\]$", "", port))].append((model[key][0] - flat[key][0], port, flat[key][1]))
+        difference = (model[key][0] - flat[key][0]) * OPTIMISTIC_SIGN[kind]
+        groups[(kind, re.sub(r"\[\d+\]$", "", port))].append((difference, port, flat[key][1]))
 
     print(f"Model {args.model} against the flat timing {args.flat}, tolerance {args.optimistic:g} ps optimistic, "
           f"{args.pessimistic:g} ps pessimistic")
-    print(f"{'figure':7s} {'group':16s} {'ports':>5s} {'mean ps':>8s} {'worst ps':>9s}  worst port")
-    worst = (0.0, "", "")
+    print(f"{'figure':7s} {'group':16s} {'ports':>5s} {'optimistic ps':>14s}  {'port':16s} "
+          f"{'pessimistic ps':>15s}  port")
+    worst = {"optimistic": (0.0, ""), "pessimistic": (0.0, "")}
     over = []
     for (kind, group), entries in sorted(groups.items()):
-        difference, port, sram = max(entries, key=lambda entry: abs(entry[0]))
-        mean = sum(entry[0] for entry in entries) / len(entries)
+        high, high_port, _ = max(entries)
+        low, low_port, _ = min(entries)
         mark = " SRAM" if any(entry[2] for entry in entries) else ""
-        print(f"{kind:7s} {group:16s} {len(entries):5d} {mean:+8.2f} {difference:+9.2f}  {port}{mark}")
-        if abs(difference) > abs(worst[0]):
-            worst = (difference, kind, port)
-        for difference, port, sram in entries:
-            optimistic = difference * OPTIMISTIC_SIGN[kind] > 0
-            if abs(difference) > (args.optimistic if optimistic else args.pessimistic):
+        print(f"{kind:7s} {group:16s} {len(entries):5d} {max(high, 0):14.2f}  {high_port if high > 0 else '-':16s} "
+              f"{max(-low, 0):15.2f}  {low_port if low < 0 else '-'}{mark}")
+        if high > worst["optimistic"][0]:
+            worst["optimistic"] = (high, f"{kind} of {high_port}")
+        if -low > worst["pessimistic"][0]:
+            worst["pessimistic"] = (-low, f"{kind} of {low_port}")
+        for difference, port, _ in entries:
+            if difference > args.optimistic or -difference > args.pessimistic:
                 over.append((kind, port, difference))
-    print(f"Worst difference {worst[0]:+.2f} ps ({worst[1]} of {worst[2]}), {len(over)} figures over the "
+    print(f"Worst optimistic {worst['optimistic'][0]:.2f} ps ({worst['optimistic'][1] or 'none'}), worst pessimistic "
+          f"{worst['pessimistic'][0]:.2f} ps ({worst['pessimistic'][1] or 'none'}), {len(over)} figures over the "
           f"tolerance, {len(missing)} only in the flat timing, {len(extra)} only in the model")
 
     if over or missing or extra:
         print(f"FAIL {args.model}")
         for kind, port, difference in sorted(over, key=lambda entry: -abs(entry[2])):
-            print(f"  {kind} of {port}: {difference:+.2f} ps")
+            side = "optimistic" if difference > 0 else "pessimistic"
+            print(f"  {kind} of {port}: {abs(difference):.2f} ps {side}")
         for kind, port in missing:
             print(f"  {kind} of {port}: no figure in the model")
         for kind, port in extra:

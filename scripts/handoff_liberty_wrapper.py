@@ -4,8 +4,8 @@ import re
 import sys
 from pathlib import Path
 
-LAUNCH = "DFFHQNx1_ASAP7_75t_L"
-DRIVER = "BUFx4_ASAP7_75t_R"
+KNOWN = ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_case_analysis", "set_timing_derate",
+         "set_driving_cell", "set_load", "set_input_delay", "set_output_delay")
 
 
 def fail(message):
@@ -62,34 +62,32 @@ def read_model(path):
     return cell, clocks, ports
 
 
-def read_sdc(path):
-    """Clock of each port's delay, each output's load, each clock's period and uncertainties, and the derates."""
-    port_clock, loads, clocks, derates = {}, {}, {}, []
-    for line in Path(path).read_text().splitlines():
-        if re.match(r"set_timing_derate -(early|late) [\d.]+$", line):
-            derates.append(line)
+def read_sdc(path, ports):
+    """The lines of the mode's hand-off SDC that a top applies to the model's pins.
+
+    Case analysis on inner pins and derates of the SRAM cells are left out: the model was written under
+    them, and the wrapper has neither."""
+    kept = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line or line.startswith("#") or line.startswith("current_design"):
             continue
-        match = re.match(r"set_(input|output)_delay \S+ -clock \[get_clocks \{(\w+)\}\] .*\[get_ports \{([^}]+)\}\]$", line)
-        if match:
-            port_clock.setdefault(match.group(3), set()).add(match.group(2))
+        command = line.split()[0]
+        if command not in KNOWN:
+            fail(f"{path} line {number}: unexpected command {command}")
+        if command == "set_case_analysis" and "[get_pins" in line:
             continue
-        match = re.match(r"set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]$", line)
-        if match:
-            loads[match.group(2)] = float(match.group(1))
+        if command == "set_timing_derate" and "[get_lib_cells" in line:
             continue
-        match = re.match(r"create_clock -name (\w+) -period (\S+) \[get_ports \{(\w+)\}\]$", line)
-        if match:
-            clocks[match.group(1)] = {"period": float(match.group(2)), "port": match.group(3)}
-            continue
-        match = re.match(r"set_clock_uncertainty -(setup|hold) (\S+) (\w+)$", line)
-        if match:
-            clocks[match.group(3)][match.group(1)] = float(match.group(2))
-    for port, names in port_clock.items():
-        if len(names) != 1:
-            fail(f"port {port} has delays against {sorted(names)}")
-    if not derates:
+        for name in re.findall(r"\[get_ports \{([^}]+)\}\]", line):
+            for port in name.split():
+                if port not in ports:
+                    fail(f"{path} line {number}: port {port} is not a pin of the model")
+        kept.append(line)
+    if not any(line.startswith("set_timing_derate") for line in kept):
         fail(f"no design-wide derate in {path}")
-    return {port: names.pop() for port, names in port_clock.items()}, loads, clocks, derates
+    if not any(line.startswith("set_driving_cell") for line in kept):
+        fail(f"no driving cell in {path}")
+    return kept
 
 
 def main():
@@ -101,67 +99,25 @@ def main():
     args = parser.parse_args()
 
     cell, clock_pins, ports = read_model(args.model)
-    port_clock, loads, clocks, derates = read_sdc(args.sdc)
-    clock_of_pin = {info["port"]: name for name, info in clocks.items()}
+    bits = set()
+    for name, (direction, width) in ports.items():
+        bits.update([f"{name}[{bit}]" for bit in range(min(width), max(width) + 1)] if width else [name])
+    constraints = read_sdc(args.sdc, bits)
+    clocked = {port for line in constraints if line.startswith("create_clock")
+               for port in re.findall(r"\[get_ports \{([^}]+)\}\]", line)}
     for pin in clock_pins:
-        if pin not in clock_of_pin:
+        if pin not in clocked:
             fail(f"clock pin {pin} has no clock in {args.sdc}")
 
-    wires, cells, connections, outputs = [], [], [], []
+    # Every pin of the model is a port of the wrapper under the same name.
+    declarations = []
     for name, (direction, width) in sorted(ports.items()):
-        if name in clock_pins:
-            connections.append(f".{name}({name}_model)")
-            continue
-        bits = [(f"{name}[{bit}]", bit) for bit in range(min(width), max(width) + 1)] if width else [(name, None)]
-        wire = f"w_{name}"
-        if width:
-            wires.append(f"  wire [{width[0]}:{width[1]}] {wire};")
-        else:
-            wires.append(f"  wire {wire};")
-        connections.append(f".{name}({wire})")
-        for port, bit in bits:
-            net = wire if bit is None else f"{wire}[{bit}]"
-            label = port.replace("[", "_").replace("]", "")
-            if port not in port_clock:
-                fail(f"port {port} has no delay in {args.sdc}")
-            clock = port_clock[port]
-            register = f"{clocks[clock]['port']}_reg"
-            if direction == "input":
-                cells.append(f"  {LAUNCH} launch_{label} (.CLK({register}), .D(seed), .QN(q_{label}));")
-                cells.append(f"  {DRIVER} drive_{label} (.A(q_{label}), .Y({net}));")
-                wires.append(f"  wire q_{label};")
-            else:
-                cells.append(f"  {LAUNCH} capture_{label} (.CLK({register}), .D({net}), .QN());")
-                if port not in loads:
-                    fail(f"output {port} has no load in {args.sdc}")
-                outputs.append((net, loads[port]))
-
-    clock_ports = [info["port"] for info in clocks.values()]
-    header = ", ".join([f"{port}_reg, {port}_model" for port in clock_ports] + ["seed"])
-    verilog = [f"module {cell}_wrapper ({header});"]
-    verilog += [f"  input {port}_reg, {port}_model;" for port in clock_ports]
-    verilog += ["  input seed;"] + wires + cells
-    verilog += [f"  {cell} u_block ({', '.join(connections)});", "endmodule"]
+        declarations.append(f"  {direction} [{width[0]}:{width[1]}] {name};" if width else f"  {direction} {name};")
+    connections = ", ".join(f".{name}({name})" for name in sorted(ports))
+    verilog = [f"module {cell}_wrapper ({', '.join(sorted(ports))});", *declarations,
+               f"  {cell} u_block ({connections});", "endmodule"]
     Path(args.verilog).write_text("\n".join(verilog) + "\n")
-
-    # Each clock has two sources: the registers' port, ideal, and the block's port with the sign-off driver.
-    # The drive delay on the block side then counts as it does in the flat timing.
-    lines = []
-    for name, info in sorted(clocks.items()):
-        port = info["port"]
-        lines.append(f"create_clock -name {name} -period {info['period']} [get_ports {{{port}_reg {port}_model}}]")
-        lines.append(f"set_clock_uncertainty -setup {info['setup']} [get_clocks {name}]")
-        lines.append(f"set_clock_uncertainty -hold {info['hold']} [get_clocks {name}]")
-        lines.append(f"set_driving_cell -lib_cell {DRIVER} -pin Y [get_ports {port}_model]")
-    lines.append("set_propagated_clock [all_clocks]")
-    # The model's checks carry the block's derates, and its delay arcs take the top's, as here.
-    lines += derates
-    # The capture register's pin is part of the load, so the net gets the rest.
-    lines.append(f"set capture_pin [lindex [get_lib_pins */{LAUNCH}/D] 0]")
-    lines.append("set capture_load [get_property $capture_pin capacitance]")
-    for net, load in outputs:
-        lines.append(f"set_load [expr {{{load} - $capture_load}}] [get_nets {{{net}}}]")
-    Path(args.constraints).write_text("\n".join(lines) + "\n")
+    Path(args.constraints).write_text("\n".join(constraints) + "\n")
 
 
 if __name__ == "__main__":
