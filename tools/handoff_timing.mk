@@ -8,13 +8,13 @@ HANDOFF_MODES = func func_sw_off shift
 HANDOFF_MODEL_MODES = func func_sw_off
 HANDOFF_CORNERS = slow fast
 
-# A model figure may be optimistic against the flat timing by no more than the constraints' smaller clock
-# uncertainty (8 ps, for hold), which a top that times the model with the same uncertainty then covers. The
-# three AXI valid inputs are 6.8 ps optimistic in setup at SS, against 35 ps of setup uncertainty. A pessimistic
-# error costs the top only margin. The model lumps a port's net, which made inputs with long nets (scan_in,
-# cx_data, s_axi_araddr) up to 30 ps pessimistic, so 40 ps (3.4% of the core period) is allowed that way.
-HANDOFF_OPTIMISTIC_PS = 8
-HANDOFF_PESSIMISTIC_PS = 40
+# The read-back times each model under the hand-off SDC and compares it with the flat timing port by port.
+# A figure may be optimistic by 0.5 ps at most, which covers interpolation between table points but no
+# missing delay: the clock uncertainty belongs to the top's own margins and must not be spent on the model.
+# A pessimistic figure costs the top only margin, so 25 ps (2% of the core period, under the 35 ps setup
+# uncertainty) is allowed that way.
+HANDOFF_OPTIMISTIC_PS = 0.5
+HANDOFF_PESSIMISTIC_PS = 25
 
 # The database lies in build/layout, whose include may come after this one, so its path is expanded late.
 .SECONDEXPANSION:
@@ -23,8 +23,9 @@ HANDOFF_WORK := $(HANDOFF_ROOT)/work
 HANDOFF_SOURCE = $(abspath $(HANDOFF_DB))
 HANDOFF_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_LIBS_slow = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_*VT_SS_nldm_*.lib*) $(abspath $(SRAM_VIEWS))
-HANDOFF_CELL_LIBS_slow = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_*.lib* $(HANDOFF_NLDM)/asap7sc7p5t_SEQ_LVT_SS_*.lib*)
-HANDOFF_CELL_LIBS_fast = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_RVT_FF_*.lib* $(HANDOFF_NLDM)/asap7sc7p5t_SEQ_LVT_FF_*.lib*)
+# The wrapper needs only the library of the SDC's driving cell.
+HANDOFF_CELL_LIBS_slow = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_*.lib*)
+HANDOFF_CELL_LIBS_fast = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_RVT_FF_*.lib*)
 
 # The flow's run target writes its log and folders under the paths given here, never under build/layout.
 HANDOFF_RUN = $(LAYOUT_MAKE) run NUM_CORES=2 RESULTS_DIR=$(HANDOFF_SOURCE) \
