@@ -1,7 +1,9 @@
 # HAND-OFF TIMING VIEWS
 # SDC for every mode and Liberty models at both corners, from the routed database, each read back.
 # The flat timing runs in openroad, as sign-off does, on the routed netlist with the hand-off SPEF. The
-# models are written by laypnr from the same netlist and SPEF, each corner in a session of its own.
+# models are written by laypnr from the same netlist and SPEF, each corner in a session of its own, and
+# scripts/handoff_liberty_pins.py then gives every input pin the near capacitance of its port net as its
+# lower capacitance.
 HANDOFF_DB ?= $(LAYOUT_RESULTS)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES = func func_sw_off shift
@@ -11,8 +13,9 @@ HANDOFF_CORNERS = slow fast
 # The read-back times each model under the hand-off SDC and compares it with the flat timing port by port.
 # A figure may be optimistic by 0.5 ps at most, which covers interpolation between table points but no
 # missing delay: the clock uncertainty belongs to the top's own margins and must not be spent on the model.
-# A pessimistic figure costs the top only margin, so 25 ps (2% of the core period, under the 35 ps setup
-# uncertainty) is allowed that way.
+# A pessimistic figure costs the top only margin. The near capacitance on early paths makes the hold of a
+# long port net pessimistic by the driver's delay into the rest of that net, so 25 ps (2% of the core
+# period, under the 35 ps setup uncertainty) is allowed that way.
 HANDOFF_OPTIMISTIC_PS = 0.5
 HANDOFF_PESSIMISTIC_PS = 25
 
@@ -40,7 +43,7 @@ HANDOFF_LIBERTY_CHECKS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,
 
 # The sessions' outputs stay, though make would take them for intermediate files.
 .PRECIOUS: $(HANDOFF_WORK)/%.flat.tsv $(HANDOFF_WORK)/%.effective.sdc $(HANDOFF_WORK)/%.model.sdc \
-    $(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)/wrapper_%.tcl
+    $(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)/wrapper_%.tcl $(HANDOFF_WORK)/timing_model_%.lib
 
 .PHONY: handoff-timing handoff-timing-views
 handoff-timing: $(HANDOFF_SDC_CHECKS) $(HANDOFF_LIBERTY_CHECKS) $(HANDOFF_WORK)/model_modes.txt
@@ -82,7 +85,7 @@ $(HANDOFF_WORK)/sdc_check_%.rpt: $(HANDOFF_ROOT)/sdc/%.sdc $(HANDOFF_ROOT)/cabac
 handoff_corner = $(lastword $(subst _, ,$(1)))
 handoff_mode = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 
-$(HANDOFF_ROOT)/lib/cabac_enc_%.lib: $$(HANDOFF_WORK)/$$(call handoff_mode,$$*).model.sdc \
+$(HANDOFF_WORK)/timing_model_%.lib: $$(HANDOFF_WORK)/$$(call handoff_mode,$$*).model.sdc \
         $$(HANDOFF_SOURCE)/6_final.v $$(HANDOFF_ROOT)/cabac_enc_$$(call handoff_corner,$$*).spef \
         flow/handoff_timing_model.tcl flow/view_libraries.tcl $(ICG_VIEWS)
 	mkdir -p $(@D)
@@ -92,6 +95,16 @@ $(HANDOFF_ROOT)/lib/cabac_enc_%.lib: $$(HANDOFF_WORK)/$$(call handoff_mode,$$*).
 	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(call handoff_mode,$*).model.sdc $(HANDOFF_RUN) \
 	    CORNERS=$(call handoff_corner,$*) RUN_SCRIPT=$(abspath flow/handoff_timing_model.tcl) RUN_LOG_NAME_STEM=model_$*
 	test -s $@
+
+# laypnr lumps each port net into its pin's capacitance. The top's driver sees less than that through the
+# net's resistance, so early paths (hold at inputs, the capture clock in setup, the launch clock of early
+# outputs) take the near capacitance of the net's pi model instead, the least that any driver can see.
+$(HANDOFF_ROOT)/lib/cabac_enc_%.lib: $(HANDOFF_WORK)/timing_model_%.lib \
+        $$(HANDOFF_ROOT)/cabac_enc_$$(call handoff_corner,$$*).spef scripts/handoff_liberty_pins.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_liberty_pins.py --model $< --spef $(HANDOFF_ROOT)/cabac_enc_$(call handoff_corner,$*).spef \
+	    --out $@.part --report $(HANDOFF_WORK)/liberty_pins_$*.txt
+	mv $@.part $@
 
 $(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)/wrapper_%.tcl: $(HANDOFF_ROOT)/lib/cabac_enc_%.lib \
         $$(HANDOFF_ROOT)/sdc/$$(call handoff_mode,$$*).sdc scripts/handoff_liberty_wrapper.py
@@ -112,7 +125,8 @@ $(HANDOFF_WORK)/liberty_check_%.rpt: $(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)
 $(HANDOFF_WORK)/model_modes.txt: $(HANDOFF_MODELS)
 	for corner in $(HANDOFF_CORNERS); do \
 	    for mode in func func_sw_off; do \
-	        sed -e 1,4d -e "s/cabac_enc_$${mode}_$$corner/MODEL/" $(HANDOFF_ROOT)/lib/cabac_enc_$${mode}_$$corner.lib \
+	        sed -n -e "/^library (/,\$$p" $(HANDOFF_ROOT)/lib/cabac_enc_$${mode}_$$corner.lib \
+	            | sed -e "s/cabac_enc_$${mode}_$$corner/MODEL/" \
 	            > $(HANDOFF_WORK)/model_$$mode.$$corner.bare; \
 	    done; \
 	    if cmp -s $(HANDOFF_WORK)/model_func.$$corner.bare $(HANDOFF_WORK)/model_func_sw_off.$$corner.bare; \
