@@ -42,7 +42,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-model ci-function ci-layout
 
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py
 
 ci-function:
 	signoff lock

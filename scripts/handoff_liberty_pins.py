@@ -89,14 +89,14 @@ def node_caps(net, pin_cap):
 
 
 def moments(caps, resistors, root):
-    """First three moments (y1, y2, y3) of the admittance seen at root, in fF and ohms.
-
-    A resistor that closes a loop is left out, which only adds resistance between the root and the far
-    capacitance, so the near capacitance derived from the moments can only fall."""
+    """First three moments (y1, y2, y3) of the admittance seen at root, in fF and ohms, or None for a net
+    whose resistors form a loop."""
     edges = defaultdict(list)
     for a, b, ohms in resistors:
         edges[a].append((b, ohms))
         edges[b].append((a, ohms))
+    if len(resistors) >= len(edges) and resistors:
+        return None
     parent = {root: (None, 0.0)}
     order, stack = [], [root]
     while stack:
@@ -122,8 +122,13 @@ def moments(caps, resistors, root):
 
 
 def near_capacitance(caps, resistors, root):
-    """Near capacitance of the pi model matched to the first three moments, in fF."""
-    y1, y2, y3 = moments(caps, resistors, root)
+    """Near capacitance of the pi model matched to the first three moments, in fF.
+
+    A net with a loop has no tree to reduce, so it keeps only the capacitance on the port's own node."""
+    found = moments(caps, resistors, root)
+    if found is None:
+        return caps.get(root, 0.0)
+    y1, y2, y3 = found
     if y3 <= 0 or y2 >= 0:
         return y1
     return y1 - y2 * y2 / y3
