@@ -298,17 +298,63 @@ each back with a tool other than the one that wrote it.
    * - Timing models
      - ``lib/cabac_enc_func_slow.lib``, ``lib/cabac_enc_func_fast.lib``,
        ``lib/cabac_enc_func_sw_off_slow.lib``, ``lib/cabac_enc_func_sw_off_fast.lib``
-     - one per functional mode and corner (slow is SS, fast is FF). Against the flat timing a
-       figure may be at most 8 ps optimistic (the constraints' hold uncertainty) and 40 ps
-       pessimistic. The models lump each port's net. In the closing run inputs with long nets
-       (``cx_data``) were up to 16.7 ps pessimistic in setup at SS, and ``s_axi_arvalid``,
-       ``s_axi_awvalid`` and ``s_axi_wvalid`` up to 6.6 ps optimistic. Clock-to-output agreed
-       within 1 ps. The delays carry no derate, so the chip applies the constraints' 5%.
-       There is no model of shift mode
+     - one per functional mode and corner (slow is SS, fast is FF), see `Timing model accuracy`_.
+       The delays carry no derate, so the chip applies the constraints' 5%. There is no model of
+       shift mode
    * - Power intent
      - ``cabac_enc.upf``
      - supply ports VDD, VDD_SW and VSS, domains PD_TOP, PD_ENGINE_2 and PD_ENGINE_3, clamps inside the
        block
+
+Timing model accuracy
+---------------------
+
+The router writes each model from the routed netlist and its SPEF, with an ideal ramp at every input
+port and the SDC's load at every output. The arcs of a port therefore include its port net, the wire
+between the pin and the port buffer, with the delay and slew degradation that the extraction gives it.
+
+What a Liberty pin cannot carry is the net's resistance as seen by the top's driver. The pin has one
+capacitance, so the driver sees the whole port net, while through the resistance it sees less. On late
+paths this is pessimistic. On early paths it is optimistic: hold at an input, the capture clock of a
+setup check and the launch clock of an early output. We therefore give every input pin, the clocks
+included, two capacitances:
+
+- the whole port net and buffer pin (the upper end of ``rise_capacitance_range`` and
+  ``fall_capacitance_range``), for late paths
+- the near capacitance of the net's pi model, reduced from the same corner's SPEF (the lower end),
+  for early paths. No driver sees less.
+
+``scripts/handoff_liberty_pins.py`` sets the lower ends after the router has written the model, and
+says so in the model's header. The chip's timer must use the capacitance ranges for early paths. A
+timer that reads only the ``capacitance`` attribute takes the whole net on early paths too. The
+models stood so before this change, and at commit ``ea40c05`` the read-back found them up to 1.0 ps
+optimistic on the release 1.0 database (hold of ``cx_data[18]`` at FF).
+
+``make handoff-timing`` reads each model back. The model is instantiated in a wrapper whose ports are
+its pins and timed under the mode's hand-off SDC, so its inputs see the same BUFx4 drivers and its
+outputs the same loads as the flat timing of the routed netlist with its SPEF. The two are compared
+port by port: the setup and hold required times at every input and the late and early arrivals at
+every output. The read-back fails where a figure is more than 0.5 ps optimistic or more than 25 ps
+pessimistic.
+
+On the routed database of the release 1.0 closing run, ``make handoff-timing`` at commit ``ee4fdd8``
+found no optimistic figure in either mode at either corner. The worst pessimism of func was:
+
+======  ===============================  ================================  ===========================  ============================
+Corner  Setup at inputs                  Hold at inputs                    Late at outputs              Early at outputs
+======  ===============================  ================================  ===========================  ============================
+SS      11.1 ps (``s_axi_arvalid``)      16.6 ps (``cx_data[19]``)         1.1 ps (``bs_data[85]``)     7.3 ps (``qp_data[0]``)
+FF      6.1 ps (``s_axi_arvalid``)       9.0 ps (``s_axi_arvalid``)        0.6 ps (``qp_valid``)        3.2 ps (``bs_data[84]``)
+======  ===============================  ================================  ===========================  ============================
+
+func_sw_off was no worse than func in any figure. Most of the pessimism is the near capacitance: in
+hold at the long west inputs (``cx_data``, ``cx_valid``), and through the clock pins in setup and
+early outputs. The AXI valid inputs are pessimistic in the router's own model already, before the
+pin capacitances are changed.
+
+The release 1.0 read-back compared the flat required time before the driver's delay with the model's
+behind a driver cell, and counted a later setup required time as pessimistic. The figures in the
+hand-off section of the release 1.0 record therefore do not measure the models' error.
 
 Estimates and open items
 ------------------------
