@@ -58,9 +58,9 @@ which the limits now hold as a goal.
 - Three mutants survive that no run can catch at the ports (`runs/bench_mutants.rst`).
 - Design review rows DR-13 and DR-14 are covered only in part, and one half of DR-18 only by RTL
   assertions (`doc/design_review.rst`).
-- The Liberty models lump each port's net, so inputs with long nets are up to 16.7 ps
-  pessimistic (`cx_data`) and three AXI valid inputs up to 6.6 ps optimistic in setup at SS
-  (`doc/integration.rst`).
+- The Liberty models rely on the chip's timer to take each input pin's lower capacitance on early
+  paths. The read-back of release 1.0 misread their error, and the corrected one has been run on
+  the release 1.0 database only, not in a closing run (`doc/integration.rst`, Timing model accuracy).
 
 ## Using the repository
 
@@ -104,7 +104,7 @@ time the block with them.
 | Netlist | `cabac_enc.v`, `cabac_enc_supply.v` | the routed netlist, and a copy with supply connections for the UPF | the simulator, with the cell and SRAM models |
 | SPEF | `cabac_enc_slow.spef`, `cabac_enc_fast.spef` | the extraction at SS and FF, as sign-off extracts | OpenSTA, every driver annotated |
 | SDC | `sdc/func.sdc`, `sdc/func_sw_off.sdc`, `sdc/shift.sdc` | one per mode, self-contained, port budgets as numbers against the clock ports | OpenSTA, no warning |
-| Liberty | `lib/cabac_enc_MODE_CORNER.lib` | timing models of func and func_sw_off at SS and FF | OpenSTA times a wrapper that registers every port, against the flat timing |
+| Liberty | `lib/cabac_enc_MODE_CORNER.lib` | timing models of func and func_sw_off at SS and FF | OpenSTA times each model under the hand-off SDC, against the flat timing port by port |
 | UPF | `cabac_enc.upf` | the power intent, supply ports named as the LEF's power pins | OpenROAD |
 
 ## Documents
