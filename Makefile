@@ -43,7 +43,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-model ci-function ci-eco ci-layout
 
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py
 
 ci-function:
 	signoff lock
