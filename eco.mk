@@ -10,18 +10,22 @@ ECO_CONFIG = signoff/cabac_enc_rc_rows.toml
 # The rc_rows case replaces rows_2160 among the bench's twelve runs. It codes the same records and expects the
 # same words, QPs and statistics, with RC_ROWS written outside 2..34.
 eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/doc
-	cp -r rtl model tb tests flow constraints $(ECO_SRC)/
-	cp doc/interface.rst $(ECO_SRC)/doc/
-	for file in $(ECO_PATCHES); do patch -p1 -s -F0 -d $(ECO_SRC) < $$file || exit 1; done
-	python3 $(ECO_SRC)/tests/cases/generate.py rc_rows > $(ECO_SRC)/tests/cases/rc_rows.txt
-	cd $(ECO_SRC)/tests/cases && for file in rows_2160/*.hex; do \
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new/doc
+	cp -r rtl model tb tests flow constraints $(ECO_SRC).new/
+	cp doc/interface.rst $(ECO_SRC).new/doc/
+	for file in $(ECO_PATCHES); do patch -p1 -s -F0 -d $(ECO_SRC).new < $$file || exit 1; done
+	python3 $(ECO_SRC).new/tests/cases/generate.py rc_rows > $(ECO_SRC).new/tests/cases/rc_rows.txt
+	cd $(ECO_SRC).new/tests/cases && for file in rows_2160/*.hex; do \
 	    [ $$file = rows_2160/meta.hex ] || cmp $$file rc_rows/$${file#*/} || exit 1; \
 	done
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete --exclude /design.json $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
 	python3 scripts/eco_design.py design.json $(ECO_SRC) --replace-run +test=rows_2160 +test=rc_rows \
 	    > $(ECO_SRC)/design.json.tmp
-	mv $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json
+	cmp -s $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json && rm $(ECO_SRC)/design.json.tmp \
+	    || mv $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json
 
 eco-function: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/eco/signoff_function -j 4
@@ -52,3 +56,41 @@ rc-rows-unit: eco-sources
 # CONTINUOUS INTEGRATION
 ci-eco: eco-model rc-rows-unit
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco_function -j 4
+
+# SYNTHESIS OF THE PATCHED COPY
+# The sign-off configuration of the ECO proves the layout against this netlist. The copy keeps the dates of
+# files whose content is unchanged, so the netlist is made again only when the patches change.
+ECO_SYNTH_DIR = build/eco/synth
+
+.PHONY: eco-synth
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    SYNTH_RTL="$$(python3 -c 'import json; print(*json.load(open("$(ECO_SRC)/design.json"))["files"])')"
+
+# METAL-ONLY LAYOUT CHANGE
+# The patch's gates are mapped onto the spare cells nearest the RC_ROWS registers of the routed release 1.1
+# database, and the changed nets are routed again in a flow variant of their own, which then gets its final
+# report and GDS.
+ECO_VARIANT = rc_rows
+ECO_LAYOUT = $(LAYOUT_WORK)/results/asap7/cabac_enc/$(ECO_VARIANT)
+ECO_GATES = eco/rc_rows_clamp_gates.v
+ECO_TOP_LAYER ?= M4
+ECO_LEF = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT)/6_final.gds
+
+$(ECO_LAYOUT)/edits.tcl: $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.def $(ECO_GATES) scripts/eco_patch.py \
+        scripts/spare_query.py
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --netlist $(LAYOUT_RESULTS)/6_final.v --def $(LAYOUT_RESULTS)/6_final.def \
+	    --patch $(ECO_GATES) --lef $(ECO_LEF) --tcl $@.tmp --table $(@D)/patch.csv
+	mv $@.tmp $@
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/edits.tcl $(LAYOUT_RESULTS)/6_final.odb flow/eco_metal.tcl flow/spares.tcl tools/eco_route_layers.tcl \
+        flow/region_supply.tcl
+	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_LAYOUT)/6_0_start.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_LAYOUT)/6_0_start.sdc
+	cp $(LAYOUT_RESULTS)/bumps.csv $(ECO_LAYOUT)/
+	ECO_EDITS=$< ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_HOOK=$(abspath tools/eco_route_layers.tcl) $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl)
+	$(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
