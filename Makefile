@@ -58,29 +58,36 @@ doc/images/cabac_enc_routed.png: $(LAYOUT_WORK)/cabac_enc_routed.png
 
 # OWN CHECKS
 # Unknowns after reset, the UPF read into OpenROAD, the power-off netlist simulation and the layout
-# held to the UPF.
+# held to the UPF. OWN_NETLIST, OWN_DESIGN and OWN_RESULTS point the checks at another synthesized netlist,
+# RTL and routed database (the ECO's), with their work in OWN_WORK.
+OWN_NETLIST ?= $(SYNTH_DIR)/cabac_enc.v
+OWN_DESIGN ?= design.json
+OWN_RESULTS ?= $(LAYOUT_RESULTS)
+OWN_WORK ?= build/verif
+OWN_LAYOUT_WORK ?= build/layout_scripts
+
 .PHONY: reset-xcheck upf-read power-off-sim upf-layout
 reset-xcheck: synth
-	python3 scripts/reset_xcheck.py
+	python3 scripts/reset_xcheck.py --design $(OWN_DESIGN) --netlist $(OWN_NETLIST) --work $(OWN_WORK)/reset_xcheck
 
 upf-read: synth
-	mkdir -p build/verif/upf
-	UPF_NETLIST=$(SYNTH_DIR)/cabac_enc.v UPF_FILE=power/cabac_enc.upf UPF_OUT=build/verif/upf/openroad.upf \
+	mkdir -p $(OWN_WORK)/upf
+	UPF_NETLIST=$(OWN_NETLIST) UPF_FILE=power/cabac_enc.upf UPF_OUT=$(OWN_WORK)/upf/openroad.upf \
 	    openroad -no_init -exit scripts/upf_read.tcl
 
 power-off-sim: synth
-	python3 scripts/power_off_sim.py
+	python3 scripts/power_off_sim.py --netlist $(OWN_NETLIST) --work $(OWN_WORK)/power_off
 
 # The routed netlist takes its switched cells from the DEF beside it.
 .PHONY: power-off-sim-routed
 power-off-sim-routed:
-	python3 scripts/power_off_sim.py --netlist $(LAYOUT_RESULTS)/6_final.v --work build/verif/power_off_routed
+	python3 scripts/power_off_sim.py --netlist $(OWN_RESULTS)/6_final.v --work $(OWN_WORK)/power_off_routed
 
 # Each cell's domain is read from the layout (its place against the region and its supply pins), on the
 # routed DEF for sign-off and on the placed one in CI.
 .PHONY: upf-layout-placed
 upf-layout:
-	python3 scripts/check_upf_layout.py --def $(LAYOUT_RESULTS)/6_final.def --netlist $(SYNTH_DIR)/cabac_enc.v
+	python3 scripts/check_upf_layout.py --def $(OWN_RESULTS)/6_final.def --netlist $(OWN_NETLIST)
 
 upf-layout-placed: layout-place
 	python3 scripts/check_upf_layout.py --def $(LAYOUT_WORK)/cabac_enc_placed.def --netlist $(SYNTH_DIR)/cabac_enc.v
@@ -96,13 +103,13 @@ qp-latency:
 # stage database that the flow has left, and none of them runs the flow.
 .PHONY: scan-shift power-ratio clock-report
 scan-shift:
-	python3 scripts/scan_shift_sim.py
+	python3 scripts/scan_shift_sim.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/scan_shift
 
 power-ratio: $(SRAM_VIEWS)
-	python3 scripts/power_ratio.py
+	python3 scripts/power_ratio.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/power_ratio
 
 clock-report: $(SRAM_VIEWS)
-	python3 scripts/clock_report.py
+	python3 scripts/clock_report.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/clock_report
 
 # SIGN-OFF
 # From a clean checkout to GDS, then the sign-off command on the routed layout in every mode, the ECO
@@ -113,7 +120,7 @@ SIGNOFF_ARGS ?= --record
 .PHONY: signoff signoff-own
 signoff: layout-finish
 	signoff run signoff/cabac_enc.toml -j 8 $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) -k signoff-own || status=1; $(MAKE) -k -j 4 handoff || status=1; exit $$status
+	    $(MAKE) -k -j 4 signoff-own || status=1; $(MAKE) -k -j 4 handoff || status=1; exit $$status
 
 signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing clock-pin-skew

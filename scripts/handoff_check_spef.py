@@ -37,16 +37,36 @@ def main():
     faults = []
     if result.returncode != 0:
         faults.append("the timer exited with %d" % result.returncode)
-    counts = {}
+    # An output pin that the netlist leaves open (an unused spare, a full adder's unused carry) has no net and
+    # so nothing to annotate. Every other unannotated driver is a fault.
+    counts, listed, current = {}, {}, None
     for line in lines:
         found = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers\.$", line)
         if found:
-            counts[found.group(2)] = int(found.group(1))
+            current = found.group(2)
+            counts[current] = int(found.group(1))
+            listed[current] = []
+        elif current and line.startswith(" ") and line.strip():
+            listed[current].append(line.strip().replace("\\", ""))
+        else:
+            current = None
+    connected = set()
+    with open(args.netlist) as handle:
+        for name, body in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\((.*?)\);", handle.read(), re.M | re.S):
+            for pin in re.findall(r"\.(\w+)\s*\(\s*[^\s)]", body):
+                connected.add("%s/%s" % (name.replace("\\", ""), pin))
+    open_outputs = 0
     for kind in ("unannotated", "partially unannotated"):
         if kind not in counts:
             faults.append("no count of %s drivers in the report" % kind)
-        elif counts[kind]:
-            faults.append("%d %s drivers" % (counts[kind], kind))
+            continue
+        if len(listed[kind]) != counts[kind]:
+            faults.append("%d %s drivers counted, %d listed" % (counts[kind], kind, len(listed[kind])))
+        for pin in listed[kind]:
+            if kind == "unannotated" and pin not in connected:
+                open_outputs += 1
+            else:
+                faults.append("%s driver %s" % (kind, pin))
 
     # MESSAGES AFTER THE LIBERTY
     start = next((index for index, line in enumerate(lines) if line.startswith("Hand-off: reading")), None)
@@ -63,6 +83,7 @@ def main():
     print("SPEF: %s read on %s with %d Liberty files" % (args.spef, args.netlist, len(libraries)))
     for kind in ("unannotated", "partially unannotated"):
         print("SPEF: %s drivers: %s" % (kind, counts.get(kind, "not reported")))
+    print("SPEF: of those, %d are open output pins with no net" % open_outputs)
     for fault in sorted(set(faults))[:20]:
         print("SPEF FAULT: %s" % fault)
     if faults:
