@@ -112,15 +112,34 @@ clock-report: $(SRAM_VIEWS)
 	python3 scripts/clock_report.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/clock_report
 
 # SIGN-OFF
-# From a clean checkout to GDS, then the sign-off command on the routed layout in every mode, the ECO
-# timing view beside it, the project's own checks and the hand-off views. The run records its figures in
-# runs/signoff.csv. Failures here are the next work.
+# From a clean checkout to the release 1.1 GDS and its sign-off in every mode; then the release 1.2 ECO on
+# that routed database, its own sign-off, every own check on the ECO's database, and the hand-off views of
+# both databases, with the 1.2 timing models compared arc by arc against 1.1's. Both runs record their
+# figures in runs/signoff.csv. Failures here are the next work.
 SIGNOFF_ARGS ?= --record
+ECO_OWN = OWN_NETLIST=$(ECO_SYNTH_DIR)/cabac_enc.v OWN_DESIGN=$(ECO_SRC)/design.json OWN_RESULTS=$(ECO_LAYOUT) \
+    OWN_WORK=build/eco/verif OWN_LAYOUT_WORK=build/eco/layout_scripts ECO_TIMING_DB=$(ECO_LAYOUT)/6_final.def \
+    ECO_TIMING_DIR=$(LAYOUT_WORK)/eco_timing_$(ECO_VARIANT)
+HANDOFF_BASE_DIR = build/handoff_1_1
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-own signoff-eco-own handoff-compare
 signoff: layout-finish
 	signoff run signoff/cabac_enc.toml -j 8 $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) -k -j 4 signoff-own || status=1; $(MAKE) -k -j 4 handoff || status=1; exit $$status
+	    $(MAKE) eco-layout eco-synth || status=1; \
+	    signoff run signoff/cabac_enc_rc_rows.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) -k -j 4 signoff-eco-own || status=1; \
+	    $(MAKE) -k -j 4 handoff HANDOFF_DB=$(ECO_LAYOUT) || status=1; \
+	    $(MAKE) -k -j 4 handoff HANDOFF_DIR=$(HANDOFF_BASE_DIR) || status=1; \
+	    $(MAKE) handoff-compare || status=1; exit $$status
+
+signoff-eco-own:
+	$(MAKE) -k signoff-own $(ECO_OWN)
+
+# The ECO changes no boundary path, so every arc and pin capacitance of the 1.2 models must equal 1.1's.
+handoff-compare:
+	status=0; for model in $(notdir $(HANDOFF_MODELS)); do \
+	    echo "$$model"; python3 scripts/liberty_diff.py $(HANDOFF_BASE_DIR)/lib/$$model $(HANDOFF_DIR)/lib/$$model || status=1; \
+	done; exit $$status
 
 signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing clock-pin-skew

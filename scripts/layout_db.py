@@ -17,11 +17,14 @@ def newest_stage(results, first="3_place"):
     """Name and path of the last stage database that is no older than every earlier one.
 
     While the flow reruns, a later stage of the previous run is still on disk and older than the stage
-    just rewritten, so the search stops there."""
+    just rewritten, so the search stops there. A folder that starts at a later stage (an ECO's variant holds
+    only its final database) starts the search there."""
     found = None
     previous = 0.0
     for stage in STAGES[STAGES.index(first):]:
         path = os.path.join(ROOT, results, stage + ".odb")
+        if found is None and not os.path.exists(path):
+            continue
         if not os.path.exists(path) or os.path.getmtime(path) < previous:
             break
         found = (stage, path)
