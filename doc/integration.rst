@@ -251,6 +251,23 @@ domain reset registers are on chains as well, so the block must be reset after a
 used. In functional modes ``scan_en`` and ``test_mode`` are held low, and ``scan_out`` follows the
 last flop of each chain.
 
+Spare cells
+-----------
+
+The block carries 48 clusters of spare cells for metal-only changes, 16 in VDD_SW and 32 in VDD, on
+a grid of about 22 um in each domain, so that every standard cell lies within 24 um of a cluster of
+its own domain. A cluster holds two INVx1, an INVx2, two NAND2x1, two NOR2x1, an AOI21x1, an
+OAI21x1, an AOI22x1, an AO22x1 (the two-input mux, with an inverter on its select), an XOR2x1, an
+SDFHx1 and a BUFx4 to clock it, all LVT. Every input is tied low by the cluster's own TIELOx1 and
+every output is open. The flop's clock pin is tied as well, so it draws no clock power; to use it, its
+clock pin is moved to the spare buffer, whose input joins the nearest leaf net of the tree. A cluster
+in VDD_SW is switched with engines 2 and 3 and may only serve a change there.
+
+The spares are dont_touch in the database, and the flow finds them by structure (inputs on a tie
+cell, outputs open), not by name. They count in the netlist and the hand-off views: 720 cells, of
+which 48 tie cells, with their open outputs listed as such by the SPEF read-back. A chip-level flow
+that removes unloaded cells or ties must keep them.
+
 Port timing
 -----------
 
