@@ -94,3 +94,26 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/edits.tcl $(LAYOUT_RESULTS)/6_final.odb
 	cp $(LAYOUT_RESULTS)/bumps.csv $(LAYOUT_RESULTS)/scan_*.csv $(ECO_LAYOUT)/
 	ECO_EDITS=$< ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_HOOK=$(abspath tools/eco_route_layers.tcl) $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl)
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# TIMING THROUGH THE CHANGE
+# The worst setup (SS) and hold (FF) path into every register that the ECO feeds, in func, on the start
+# database and on the ECO's, each in a session of its own as sign-off times it.
+ECO_PATH_DIR = build/eco/path_timing
+ECO_PATH_REGISTERS = u_axi_regs.rows_q*
+
+.PHONY: eco-path-timing
+eco-path-timing: $(ECO_PATH_DIR)/base.slow.csv $(ECO_PATH_DIR)/base.fast.csv \
+        $(ECO_PATH_DIR)/$(ECO_VARIANT).slow.csv $(ECO_PATH_DIR)/$(ECO_VARIANT).fast.csv scripts/eco_path_table.py
+	python3 scripts/eco_path_table.py --before $(ECO_PATH_DIR)/base --after $(ECO_PATH_DIR)/$(ECO_VARIANT)
+
+$(ECO_PATH_DIR)/%.csv: flow/eco_path_timing.tcl flow/eco_view.tcl $(LAYOUT_WORK)/results/asap7/cabac_enc/$$(basename $$*)/6_final.def
+	mkdir -p $(@D)
+	VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_MODE=func \
+	    ECO_VIEW_DB=$(LAYOUT_WORK)/results/asap7/cabac_enc/$(basename $*)/6_final.def \
+	    ECO_VIEW_SPEF=$(abspath $(@:.csv=.tmp.spef)) ECO_PATH_REPORT=$(abspath $(@:.csv=.tmp.csv)) \
+	    ECO_PATH_REGISTERS='$(ECO_PATH_REGISTERS)' \
+	    $(LAYOUT_MAKE) CORNERS=$(subst .,,$(suffix $*)) OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=1 \
+	    RUN_LOG_NAME_STEM=eco_path_$(subst .,_,$*) run RUN_SCRIPT=$(abspath flow/eco_path_timing.tcl) \
+	    > $(@:.csv=.log) 2>&1 || { tail -20 $(@:.csv=.log); exit 1; }
+	mv $(@:.csv=.tmp.csv) $@
+	rm -f $(@:.csv=.tmp.spef)
