@@ -31,4 +31,5 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``layout_signoff``, final run            sign   +20.9  0      +4.6      --        0    9,502
 ``layout_closure``, first closing run    sign   +57.7  0      +5.2      --        0    9,396
 ``layout_closure``, trees balanced       sign   +57.7  0      +5.2      --        0    9,395
+``release_1_1``, spares, hold margin     sign   +73.5  0      +12.2     --        0    10,008
 =======================================  =====  =====  =====  ========  ========  ===  ========

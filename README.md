@@ -9,35 +9,49 @@ switches off.
 
 ![Routed layout: engines 0 and 1 with the shared logic above, the VDD_SW region with engines 2 and 3 along the south edge](doc/images/cabac_enc_routed.png)
 
-Release 1.0 is commit `65d837e`. At that commit, `make signoff` ran as one command in a clean
-checkout with `build/` linked to an empty folder. It gave **SIGNOFF PASS** (28 checks passed) in all
-three modes (func, func_sw_off, shift), with the frozen outline's die-area goal. Every own check and
-every hand-off read-back then passed on the same layout, in 39 minutes. The figures below come from that run,
-recorded in `runs/layout_closure.rst` and `runs/signoff.csv`. The RTL is frozen at `371c9df`.
+## Releases
+
+| Release | Commit | What changed |
+|---|---|---|
+| 1.2 | RELEASE_12 | RC_ROWS writes clamped to 2..34 rows, as a metal-only ECO on the spare cells of 1.1 |
+| 1.1 | `60c8f28` | spare cells, hold repaired to +12 ps at FF, hand-off models that are never optimistic, clock-pin skew limits |
+| 1.0 | `65d837e` | first signed-off layout |
+
+Each release is built by `make signoff` at its commit, in a clean checkout with `build/` linked to
+an empty folder. At `60c8f28` it gave **SIGNOFF PASS** (28 checks passed) in all three modes
+(func, func_sw_off, shift) with the frozen outline's die-area goal, and every own check and every
+hand-off read-back passed on the same layout, in 35 minutes (`runs/release_1_1.rst`). Release 1.0
+stays buildable from its commit (`runs/release_1_0.rst`). RELEASE_12_TEXT The RTL is frozen at
+`371c9df`; release 1.2's change lives as patches in `eco/`.
 
 ## Targets and results
 
-Sign-off means the sign-off command's check of that name in the closing run. `make X` means the
-project's own check of that name, run by the same `make signoff`.
+Sign-off means the sign-off command's check of that name in the release 1.1 run at `60c8f28`. `make X`
+means the project's own check of that name, run by the same `make signoff`. Release 1.0's figure follows
+where 1.1 changed it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1176 ps | +57.7 ps (func and func_sw_off), shift +6.47 ns | sign-off, slack |
-| Hold at SS and FF, 8 ps uncertainty | met | +5.2 ps at FF, +16.4 ps at SS, every mode | sign-off, slack |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1176 ps, and +40 ps kept in func and func_sw_off | +73.5 ps (func and func_sw_off), shift +6.54 ns (1.0: +57.7 ps) | sign-off, slack |
+| Hold at SS and FF, 8 ps uncertainty | at least +10 ps, for a chip's flat timing | +12.2 ps at FF, +28.6 ps at SS, every mode (1.0: +5.2 and +16.4 ps) | sign-off, slack |
+| Hold endpoints at FF, func | recorded | 0 below 10 ps, 296 below 15 ps, 6,743 below 20 ps (1.0: 1,544, 5,294, 12,184) | `make layout-eco-timing` |
 | Engine throughput, residual-heavy stream | at least 1.5 bins per cycle | 1.62 (lowest engine), bypass share 54.9% | sign-off bench, `test=workload` |
 | Row QP latency, from the bit count at the rate controller | at most 12 core cycles | 8 cycles (four simultaneous row ends); 19 cycles from ROW_END at the ports, bound 28 | `make qp-latency`, run `row_ends` |
 | Engine count | 3 to 5, nearest 49,000 cells | 4 | `runs/synth_first.rst` |
-| Cells | 49,000 planned, 98,000 limit | 50,882 synthesized, 60,661 placed with tree, repair and scan | sign-off, size and placement |
-| SLVT share | at most 28% of cells | 1.1% of the routed netlist's cells, 7.7% at synthesis | closing run's netlist, `make synth` |
-| Starting utilization | 53% | 53.0% at floorplan, 54.4% placed, 57.3% routed | floorplan log, `make layout-check`, sign-off placement |
+| Cells | 49,000 planned, 98,000 limit | 50,882 synthesized; 67,180 routed with tree, repair and scan (1.0: 60,661), and 720 spare cells on their own | sign-off, size and placement; `make layout-check` |
+| Spare cells | 1 to 2% of the cells, in both domains | 48 clusters (16 VDD_SW, 32 VDD) of 15 cells, 720 cells (1.1%), 81 um2 (0.36% of the core); every cell within 22.7 um of a cluster of its domain (limit 24) | `make layout-check`, `make upf-layout` |
+| SLVT share | at most 28% of cells | 3.3% of the routed netlist's cells (1.0: 1.1%), 7.7% at synthesis | the run's netlist, `make synth` |
+| Starting utilization | 53% | 53.0% at floorplan, 54.8% placed, 60.1% routed (1.0: 57.3%) | floorplan log, `make layout-check`, sign-off placement |
 | Outline (frozen) | about 1.4:1, die 24,335 to 24,337 um2 | core 177.768 x 127.170 um, die 182.088 x 133.650 um (24,336 um2) | sign-off, placement and goals |
-| Static IR drop at 1x (3% at 1.25x), fed at the bump pads | at most 2.4% on each rail | VDD 0.73%, VDD_SW 0.80%, VSS 1.12% | sign-off, ir |
+| Static IR drop at 1x (3% at 1.25x), fed at the bump pads | at most 2.4% on each rail | VDD 0.73%, VDD_SW 0.86%, VSS 0.93% | sign-off, ir |
 | SRAM power in the drop analysis | 15.2 mW | 15.23 mW | sign-off, `macro_power_mw` |
 | Power-off netlist simulation | no unknown past the clamps, all engines bit-exact | passes on the synthesized and on the routed netlist | `make power-off-sim`, `make power-off-sim-routed` |
 | Layout held to the UPF | every cell in its domain | pass, placed and routed, domains read from the layout | `make upf-layout-placed`, `make upf-layout` |
-| Idle standard-cell power | at most 15% of full load | 14.07% (1.66 mW idle, 11.82 mW workload) | `make power-ratio` on the routed netlist |
-| Clock skew, flops | bounded | 33.1 ps (sign-off); 35.0 ps slow, 18.3 ps fast | sign-off clocks, `make clock-report` |
-| Clock trees balanced against each other | equal arrival | `ctl_clk` 1.0 ps before `core_clk` at SS (mean 287.1 and 288.1 ps), 6.1 ps at FF | `make clock-report` |
+| Idle standard-cell power | at most 15% of full load | 14.53% (1.78 mW idle, 12.25 mW workload; 1.0: 14.07%) | `make power-ratio` on the routed netlist |
+| Clock skew, flops | bounded | 35.0 ps (sign-off); 30.2 ps slow, 22.2 ps fast | sign-off clocks, `make clock-report` |
+| Clock trees balanced against each other | equal arrival | `ctl_clk` 1.6 ps before `core_clk` at SS (mean 264.8 and 266.4 ps), 4.7 ps at FF | `make clock-report` |
+| Skew allowed between the clock pins | given to integration | `ctl_clk` up to 37.0 ps later or 17.5 ps earlier than `core_clk` | `make clock-pin-skew` |
+| Liberty models against flat timing | at most 0.5 ps optimistic, 25 ps pessimistic | 0.23 ps optimistic, 16.1 ps pessimistic (1.0 models, read back the same way: 1.01 and 14.6 ps) | `make handoff` |
 | Scan | 16 chains, at most 800 flops, within domains | 16 chains, 12,247 flops, all shift correctly | `make scan-shift` |
 | Line and branch coverage | at least 90% | 98.1% lines, 97.3% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, `runs/bench_mutants.rst` |
