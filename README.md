@@ -13,7 +13,7 @@ switches off.
 
 | Release | Commit | What changed |
 |---|---|---|
-| 1.2 | RELEASE_12 | RC_ROWS writes clamped to 2..34 rows, as a metal-only ECO on the spare cells of 1.1 |
+| 1.2 | not released yet | RC_ROWS writes clamped to 2..34 rows, as a metal-only ECO on the spare cells of 1.1 |
 | 1.1 | `60c8f28` | spare cells, hold repaired to +12 ps at FF, hand-off models that are never optimistic, clock-pin skew limits |
 | 1.0 | `65d837e` | first signed-off layout |
 
@@ -21,7 +21,7 @@ Each release is built by `make signoff` at its commit, in a clean checkout with 
 an empty folder. At `60c8f28` it gave **SIGNOFF PASS** (28 checks passed) in all three modes
 (func, func_sw_off, shift) with the frozen outline's die-area goal, and every own check and every
 hand-off read-back passed on the same layout, in 35 minutes (`runs/release_1_1.rst`). Release 1.0
-stays buildable from its commit (`runs/release_1_0.rst`). RELEASE_12_TEXT The RTL is frozen at
+stays buildable from its commit (`runs/release_1_0.rst`). The RTL is frozen at
 `371c9df`; release 1.2's change lives as patches in `eco/`.
 
 ## Targets and results
