@@ -135,10 +135,17 @@ signoff: layout-finish
 signoff-eco-own:
 	$(MAKE) -k signoff-own $(ECO_OWN)
 
-# The ECO changes no boundary path, so every arc and pin capacitance of the 1.2 models must equal 1.1's.
+# The 1.2 models may differ from 1.1's only on the arcs of paths through the ECO: ctl_rst_n, whose reset term
+# enters the patched gates, and ctl_clk, whose minimum period covers every ctl_clk register path, the patched
+# ones too. Every other arc may move by no more than the models' own accuracy bound, 0.5 ps, which the
+# coupling of nets beside the changed wires takes.
+HANDOFF_ECO_PINS = ctl_rst_n ctl_clk
+HANDOFF_ECO_TOLERANCE = 0.5
+
 handoff-compare:
 	status=0; for model in $(notdir $(HANDOFF_MODELS)); do \
-	    echo "$$model"; python3 scripts/liberty_diff.py $(HANDOFF_BASE_DIR)/lib/$$model $(HANDOFF_DIR)/lib/$$model || status=1; \
+	    echo "$$model"; python3 scripts/liberty_diff.py $(HANDOFF_BASE_DIR)/lib/$$model $(HANDOFF_DIR)/lib/$$model \
+	        --tolerance $(HANDOFF_ECO_TOLERANCE) --allow $(HANDOFF_ECO_PINS) || status=1; \
 	done; exit $$status
 
 signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \

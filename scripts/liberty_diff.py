@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compare two timing models of one block, arc by arc: every table of every timing group of every pin,
 with its indices, and the pins' capacitances. Prints the arcs that moved and by how much, and exits 1 if
-any moved by more than --tolerance ps (or fF), or if a pin or arc is in one model only."""
+an arc of a pin that --allow does not name moved by more than --tolerance ps (or fF), or if a pin or arc
+is in one model only."""
 import argparse
 import re
 import sys
@@ -98,6 +99,7 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--tolerance", type=float, default=0.0, help="largest change that counts as none")
+    parser.add_argument("--allow", nargs="*", default=[], help="pins whose arcs may move by any amount")
     args = parser.parse_args()
     before, after = read_model(args.before), read_model(args.after)
     if not before or not after:
@@ -116,13 +118,16 @@ def main():
                             for a, b in zip(first, second)), default=0.0)
         if change > args.tolerance or index_change > args.tolerance:
             moved.append((change, index_change, key))
+    over = [entry for entry in moved if entry[2][0] not in args.allow]
     print(f"liberty_diff: {len(before)} arcs and capacitances compared, {len(moved)} moved by more than "
-          f"{args.tolerance}, {len(faults)} in one model only")
+          f"{args.tolerance}, {len(moved) - len(over)} of them on {' '.join(args.allow) or 'no pin'} as allowed, "
+          f"{len(faults)} in one model only")
     for change, index_change, (pin, arc) in sorted(moved, reverse=True):
-        print(f"  {pin} {arc}: values up to {change:.2f}, indices up to {index_change:.2f}")
+        mark = "allowed" if pin in args.allow else "FAIL"
+        print(f"  {mark} {pin} {arc}: values up to {change:.2f}, indices up to {index_change:.2f}")
     for fault in faults[:20]:
-        print(f"  {fault}")
-    sys.exit(1 if moved or faults else 0)
+        print(f"  FAIL {fault}")
+    sys.exit(1 if over or faults else 0)
 
 
 if __name__ == "__main__":
