@@ -387,6 +387,31 @@ The release 1.0 read-back compared the flat required time before the driver's de
 behind a driver cell, and counted a later setup required time as pessimistic. The figures in the
 hand-off section of the release 1.0 record therefore do not measure the models' error.
 
+Changes between releases
+------------------------
+
+Release 1.1 keeps the outline, pins, bumps and RTL of release 1.0. It adds the spare cells, repairs
+hold to at least +12 ps at FF, and its Liberty models take each input's near port-net capacitance as
+the lower end of the pin's range. A chip that took release 1.0 must replace every view.
+
+Release 1.2 makes a write to RC_ROWS store Clip3(2, 34) of the written count (ERLANGEN-CABAC
+interface, Row rate control). It is a metal-only ECO on release 1.1: 14 spare cells of two clusters
+are rewired on M1 to M4, and no cell, pin, bump, via above V5 or wire above M6 changes. A count
+outside 2 to 34 now reads back as 2 or 34, and frames longer than 34 rows are no longer coded as in
+release 1.1 (ERLANGEN-CABAC interface, Row counts outside 2 to 34).
+
+A chip that took release 1.1 replaces these views:
+
+- the GDS, both netlists and both SPEF files, which carry the new connections and wires;
+- the four Liberty models. The setup arcs of ``ctl_rst_n`` moved by up to 72 ps at SS and 31 ps at
+  FF, because its reset term now reaches the RC_ROWS registers through two spare gates, and the
+  minimum-period arc of ``ctl_clk`` by up to 1.5 ps. Every other arc moved by less than 0.5 ps, from
+  the coupling of nets beside the changed wires;
+- ``sdc/func_sw_off.sdc``, whose mean ``core_clk`` arrival at SS moved by 0.01 ps, and every port
+  delay with it.
+
+The LEF abstract, the UPF and the SDC of func and shift are the same files as in release 1.1.
+
 Estimates and open items
 ------------------------
 

@@ -226,6 +226,13 @@ SRAM read data            --             218 ps clock-to-output plus 10% (typica
                                          update
 ========================= ============== ================================================
 
+Hold is repaired to at least +10 ps at FF and SS in every mode, on top of the 8 ps hold
+uncertainty. A chip's flat timing reads hold inside a block 4 to 6 ps worse than the block timed
+alone, and the repair estimates wires on the global routes, which read hold up to 3 ps better than
+the routed extraction. The flow therefore repairs with a 15 ps margin and the ECO round with 12 ps.
+Setup is repaired with 45 ps, so that the routed layout keeps at least +40 ps at SS in the
+functional modes.
+
 IR drop budget
 --------------
 
