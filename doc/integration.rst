@@ -1,11 +1,12 @@
 ERLANGEN-CABAC integration notes
 ================================
 
-``cabac_enc`` is a flat ASAP7 block of about 60,000 cells and 10 SRAM macros. It holds four CABAC
-slice engines, a row rate controller and AXI4-Lite registers. Engines 2 and 3 with their four SRAMs
-sit in the fence region VDD_SW along the south edge and run on the rail of the same name, which the
-board switches. Everything else runs on VDD, and VSS is shared. The chip carries four instances, one
-per encode pipeline, and places, powers, clocks, tests and times each of them as described here.
+``cabac_enc`` is a flat ASAP7 block of about 68,000 cells, 720 of them spare, and 10 SRAM macros. It
+holds four CABAC slice engines, a row rate controller and AXI4-Lite registers. Engines 2 and 3 with
+their four SRAMs sit in the fence region VDD_SW along the south edge and run on the rail of the same
+name, which the board switches. Everything else runs on VDD, and VSS is shared. The chip carries
+four instances, one per encode pipeline, and places, powers, clocks, tests and times each of them as
+described here.
 
 The figures are in the tables at the end. They are written by ``scripts/integration_tables.py`` from
 the routed layout, a sign-off run and the ECO timing view of the same layout, and each table names
@@ -368,20 +369,20 @@ port by port: the setup and hold required times at every input and the late and 
 every output. The read-back fails where a figure is more than 0.5 ps optimistic or more than 25 ps
 pessimistic.
 
-On the routed database of the release 1.0 closing run, ``make handoff-timing`` at commit ``ee4fdd8``
-found no optimistic figure in either mode at either corner. The worst pessimism of func was:
+In the release 1.2 run (``make signoff`` at commit ``c6bc3a2``), the read-back of the 1.2 models and
+of the 1.1 models built in the same run gave the same figures. The only optimistic figure is 0.23 ps,
+late at ``qp_data[8]`` at SS. The worst pessimism of func was:
 
 ======  ===============================  ================================  ===========================  ============================
 Corner  Setup at inputs                  Hold at inputs                    Late at outputs              Early at outputs
 ======  ===============================  ================================  ===========================  ============================
-SS      11.1 ps (``s_axi_arvalid``)      16.6 ps (``cx_data[19]``)         1.1 ps (``bs_data[85]``)     7.3 ps (``qp_data[0]``)
-FF      6.1 ps (``s_axi_arvalid``)       9.0 ps (``s_axi_arvalid``)        0.6 ps (``qp_valid``)        3.2 ps (``bs_data[84]``)
+SS      11.0 ps (``s_axi_arvalid``)      16.1 ps (``s_axi_arvalid``)       1.1 ps (``scan_out[5]``)     6.2 ps (``qp_data[8]``)
+FF      5.9 ps (``s_axi_arvalid``)       8.9 ps (``s_axi_arvalid``)        0.5 ps (``scan_out[3]``)     3.1 ps (``cx_ready``)
 ======  ===============================  ================================  ===========================  ============================
 
-func_sw_off was no worse than func in any figure. Most of the pessimism is the near capacitance: in
-hold at the long west inputs (``cx_data``, ``cx_valid``), and through the clock pins in setup and
-early outputs. The AXI valid inputs are pessimistic in the router's own model already, before the
-pin capacitances are changed.
+func_sw_off was no worse than func in any figure. Part of the pessimism is the near capacitance,
+through the clock pins in setup and early outputs. The AXI valid inputs are pessimistic in the
+router's own model already, before the pin capacitances are changed.
 
 The release 1.0 read-back compared the flat required time before the driver's delay with the model's
 behind a driver cell, and counted a later setup required time as pessimistic. The figures in the

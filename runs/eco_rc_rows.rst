@@ -2,10 +2,14 @@ RC_ROWS clamp for release 1.2
 =============================
 
 Release 1.2 makes a write to RC_ROWS store Clip3(2, 34, v), with v the field's six bits, and
-it is made as a metal-only ECO on the routed layout of release 1.0. The RTL, the model and the
+it is made as a metal-only ECO on the routed layout of release 1.1. The RTL, the model and the
 bench stay frozen, so the change lives as three patches in ``eco/``. ``make eco-sources``
 applies them to a copy in ``build/eco/src`` with its own ``design.json``, and
-``signoff/cabac_enc_rc_rows.toml`` judges that copy.
+``signoff/cabac_enc_rc_rows.toml`` judges that copy with the ECO's layout. The sign-off figures below
+come from ``make signoff`` in a clean checkout of commit ``c6bc3a2`` with ``build/`` linked to an
+empty folder: it rebuilt release 1.1, signed it off, applied the ECO, signed that off, ran every own
+check on the ECO's database and built and read back the hand-off views of both, and exited 0 after
+55 minutes.
 
 Release 1.1 today
 -----------------
@@ -49,11 +53,8 @@ c1       v1 OR XNOR(v5, v4 OR v3 OR v2)        ``rows_q[0..3][1]``
 c0       v0 AND XOR(v5, v4 OR v3 OR v2 OR v1)  ``rows_q[0..3][0]``
 ======== ===================================== ============================
 
-That is ten cells (one inverter, four AND2, one OR3, two OR2, one XOR2 and one XNOR2), four
-levels deep, on ``ctl_clk``. It moves 20 data pins, bits 4 to 0 of the four streams. In the
-netlist each of these bits sits behind the write-enable and reset logic of its register, so
-the cut is at the ``access_data_q`` leg of that logic. We read no netlist for this, and no
-synthesis or layout was run.
+That is ten cells of the library's common kinds, four levels deep, on ``ctl_clk``. It moves 20
+data pins, bits 4 to 0 of the four streams.
 
 ``eco/rc_rows_clamp_model.patch`` makes ``RateController.write_settings`` store the clamped
 count and adds three model tests. ``eco/rc_rows_clamp_bench.patch`` adds the bench's
@@ -97,16 +98,106 @@ two, because the lock ties a locked limits file to the configuration of the same
 compares the locked file with the project's copy, but does not check that this configuration
 includes it. A ``name`` of ``cabac_enc-rc_rows`` did not change that.
 
+Metal-only change
+-----------------
+
+The clamp is mapped by hand onto the spare kinds in ``eco/rc_rows_clamp_gates.v``: 14 gates
+(four NOR2, three NAND2, four inverters, two XOR2 and an AO22 used as an AND2 with its other pair
+left on the tie). In the routed netlist each bit of ``rows_q[s][4:0]`` takes the written bit through
+a leg that is shared by the four streams and by the other settings of the same bit:
+``AND2(access_data_q[k], reset term)`` for bits 0, 2, 3 and 4, and ``access_data_q[1]`` itself for
+bit 1, whose reset sets it through another input. The patch therefore takes each leg as an input and
+replaces it at the 20 data gates of ``rows_q`` only (``l0_new`` = ``l0`` AND ``y``, and so on).
+``scripts/eco_patch.py`` checks the gates against Clip3(2, 34) for all 64 values with the reset term
+both ways, binds the ports by role in the routed netlist (it refuses a leg of another form) and takes
+free spares of each kind from the clusters nearest the 20 gates. It failed, as it should, on a copy of
+the patch with ``qn5`` swapped for ``v5`` in one gate (``value 4 reset term 1: l2_new is 0, not 1``).
+
+Spares used (clusters 38 at x 145 um, y 99.6 um and 46 at x 147 um, y 119.3 um, both on VDD; the
+20 data gates stand at y 103 to 110 um):
+
+=========  ==========  ===================  ===========================================
+Gate       Cell        Spare                Function
+=========  ==========  ===================  ===========================================
+u_t43      NOR2x1      spare38_nor2_1       NOT (v4 OR v3)
+u_o432     NAND2x1     spare38_nand2_1      v4 OR v3 OR v2
+u_z        NOR2x1      spare38_nor2_2       NOT (v4 OR v3 OR v2 OR v1)
+u_y        XOR2x1      spare38_xor2_1       v5 XOR (v4 OR v3 OR v2 OR v1)
+u_l0n      NAND2x1     spare38_nand2_2      bit 0
+u_l0       INVx2       spare38_inv_1        bit 0, to the four ``rows_q[s][0]``
+u_x        XOR2x1      spare46_xor2_1       v5 XNOR (v4 OR v3 OR v2)
+u_c1n      NOR2x1      spare46_nor2_1       bit 1
+u_l1       INVx1       spare38_inv_2        bit 1, to the four ``rows_q[s][1]``
+u_l2n      NAND2x1     spare46_nand2_1      bit 2
+u_l2       INVx1       spare38_inv_3        bit 2, to the four ``rows_q[s][2]``
+u_l3i      INVx1       spare46_inv_1        bit 3
+u_l3       NOR2x1      spare46_nor2_2       bit 3, to the four ``rows_q[s][3]``
+u_l4       AO22x1      spare38_ao22_1       bit 4, to the four ``rows_q[s][4]``
+=========  ==========  ===================  ===========================================
+
+``flow/eco_metal.tcl`` makes the edits on the routed release 1.1 database in the router, in the flow
+variant ``rc_rows``: it lifts the dont_touch marks of each spare and tie net for its reconnection
+and sets them again, holds every other signal net under dont_touch for the route, gives the changed
+nets the layers M2 to M4, takes the wires off the nets that lost a pin and routes. It stops if any
+instance was added, removed, resized, moved or turned. The spare check then counts 705 spare and
+tie cells, 15 fewer: the 14 gates and the tie cell of cluster 38, which still holds the AO22's
+unused pair.
+
+Of the 26 nets whose pins changed, 14 are new and 12 gained or lost pins. Every one is routed on M2
+to M4, with pin access on M1 and vias V1 to V3, and no other net moved::
+
+    $ python3 scripts/eco_wiring.py .../base/6_final.def .../rc_rows/6_final.def
+    # 14 new, 0 removed, 12 reconnected, 0 rerouted
+
+Seven of the reconnected nets had wires on M5 or M6 before (bits 1, 3, 4 and 5 of ``access_data_q``
+at its inverters, and the legs of bits 2 to 4), and the route took those wires away with the rest of each
+net, so M5, V4, M6 and V5 lost shapes. The router reroutes a net whole once its layer range lies below
+its wires, and a net that only gained pins but kept its wires got new branches on M5 to M7 in a
+try without the range. So V6 and everything above are unchanged, and M5 and M6 changed only by
+removal. Two earlier tries are recorded in ``tools/README.rst``: a top routing layer of M4 for the
+whole route left 197 port pins on M5 and M7 without access, and a route without dont_touch on the
+other nets rerouted one of them.
+
+Sign-off of the ECO's configuration (``signoff/cabac_enc_rc_rows.toml``, the patched copy as its
+design, the synthesized patched RTL for equivalence, the release 1.1 DEF as the [frozen] start):
+
+::
+
+    SIGNOFF PASS cabac_enc_rc_rows: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    frozen: ports, pins, pin_order, outline, placement, base_layers, clock_tree: 0 changes
+    frozen: layer V6, M7, V7, M8, V8, M9, V9: 0 changes
+    goals:  cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 (at most 0 each)
+            nets_rerouted 26 (at most 26)
+
+Equivalence (the routed ECO netlist against the synthesized patched RTL, 50,961 cells), the RTL
+check, gate-level simulation of the patched bench and every timing, layout and deck check passed in
+all three modes. Setup (+73.5 ps at SS) and hold (+12.2 ps at FF, +28.6 ps at SS) are those of
+release 1.1, because no worst path passes the change; drop is unchanged to the reported digit.
+
+Timing into the changed registers, func, from ``make eco-path-timing``:
+
+Worst slack over the four streams, in ps. The worst setup path into each of these registers
+starts at ``ctl_rst_n``, whose reset term now passes a spare NAND2 and inverter (or the AO22) on its
+way in, so bits 0, 2, 3 and 4 lost 37 to 75 ps of their 1.3 ns of slack. Hold moved by under 1 ps.
+
+=============  =============  =============  ============  ============
+Bit of rows_q  Setup SS, 1.1  Setup SS, 1.2  Hold FF, 1.1  Hold FF, 1.2
+=============  =============  =============  ============  ============
+0              1364.8         1316.9         41.3          41.3
+1              1479.7         1480.8         40.3          40.4
+2              1365.5         1291.0         43.0          43.0
+3              1364.7         1327.2         42.2          42.5
+4              1362.6         1321.4         42.2          42.3
+5              1409.0         1409.4         36.8          37.6
+=============  =============  =============  ============  ============
+
 Not run
 -------
 
-- Coverage, mutants, gatesim and every logic, layout and timing check on the copy. The
-  layout part of the configuration ([files], [frozen], modes and goals) is still to come.
 - The unit testbench runs in the simulator only, and the sign-off bench in Verilator only.
 - The clamp's frames of two rows with 0 and 1 written are coded in the unit testbench only.
   The full bench codes the clamp to 34 and checks the clamp to 2 by read-back, and set_rows is
   the register's output itself.
-- Spare cells. Nothing in the flow places them, so the metal-only ECO needs cells that the
-  routed layout may not have.
 - The copy's ``flow/`` and ``constraints/`` are copied for ``design.json`` only. The flow is not
   meant to run there.

@@ -32,4 +32,5 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``layout_closure``, first closing run    sign   +57.7  0      +5.2      --        0    9,396
 ``layout_closure``, trees balanced       sign   +57.7  0      +5.2      --        0    9,395
 ``release_1_1``, spares, hold margin     sign   +73.5  0      +12.2     --        0    10,008
+``eco_rc_rows``, release 1.2 ECO         sign   +73.5  0      +12.2     --        0    10,008
 =======================================  =====  =====  =====  ========  ========  ===  ========

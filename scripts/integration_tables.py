@@ -577,9 +577,14 @@ def generate(args):
     read_by_run = {}
     for key, digest in report["inputs"].items():
         read_by_run[(ROOT / key).resolve()] = digest
-    def_digests = [digest for key, digest in report["inputs"].items() if key.endswith(".def")]
+    # An ECO's run reads its start DEF too, so the DEF is the one whose path ends as the given one does.
+    def_inputs = {key: digest for key, digest in report["inputs"].items() if key.endswith(".def")}
+    def_digests = [digest for key, digest in def_inputs.items() if str(path["def_file"]).endswith(key)]
+    if len(def_inputs) == 1:
+        def_digests = list(def_inputs.values())
     if len(def_digests) != 1:
-        raise InputError(f"the sign-off report lists {len(def_digests)} DEF inputs, not one")
+        raise InputError(f"the sign-off report lists DEF inputs {sorted(def_inputs)}, and not one of them is "
+                         f"{shown(path['def_file'])}")
     status = {}
     changed = []
     for item in [path["def_file"]] + constraint_files:

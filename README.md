@@ -13,7 +13,7 @@ switches off.
 
 | Release | Commit | What changed |
 |---|---|---|
-| 1.2 | not released yet | RC_ROWS writes clamped to 2..34 rows, as a metal-only ECO on the spare cells of 1.1 |
+| 1.2 | `c6bc3a2` | RC_ROWS writes clamped to 2..34 rows, as a metal-only ECO on the spare cells of 1.1 |
 | 1.1 | `60c8f28` | spare cells, hold repaired to +12 ps at FF, hand-off models that are never optimistic, clock-pin skew limits |
 | 1.0 | `65d837e` | first signed-off layout |
 
@@ -21,7 +21,10 @@ Each release is built by `make signoff` at its commit, in a clean checkout with 
 an empty folder. At `60c8f28` it gave **SIGNOFF PASS** (28 checks passed) in all three modes
 (func, func_sw_off, shift) with the frozen outline's die-area goal, and every own check and every
 hand-off read-back passed on the same layout, in 35 minutes (`runs/release_1_1.rst`). Release 1.0
-stays buildable from its commit (`runs/release_1_0.rst`). The RTL is frozen at
+stays buildable from its commit (`runs/release_1_0.rst`). At `c6bc3a2`, `make signoff` rebuilt
+release 1.1 (the same figures), applied the release 1.2 ECO and gave **SIGNOFF PASS** for both
+configurations in all three modes, with every own check on the ECO's database and every hand-off
+read-back of both databases passing, in 55 minutes (`runs/eco_rc_rows.rst`). The RTL is frozen at
 `371c9df`; release 1.2's change lives as patches in `eco/`.
 
 ## Targets and results
@@ -73,18 +76,26 @@ which the limits now hold as a goal.
 - Design review rows DR-13 and DR-14 are covered only in part, and one half of DR-18 only by RTL
   assertions (`doc/design_review.rst`).
 - The Liberty models rely on the chip's timer to take each input pin's lower capacitance on early
-  paths. The read-back of release 1.0 misread their error, and the corrected one has been run on
-  the release 1.0 database only, not in a closing run (`doc/integration.rst`, Timing model accuracy).
+  paths; only OpenSTA was tried (`doc/integration.rst`, Timing model accuracy).
+- The release 1.2 ECO removed the M5 and M6 wires of seven nets that it routed again on M2 to M4, so
+  those two masks change by removal; V6 and above are unchanged (`runs/eco_rc_rows.rst`).
 
 ## Release 1.2 ECO
 
-Release 1.2 clamps a write to RC_ROWS to 2..34 rows, as a metal-only ECO on the routed layout. The
-frozen RTL, model and bench are not edited. The change is three patches in `eco/`, which
-`make eco-sources` applies to a copy in `build/eco/src` with its own `design.json`, and
-`signoff/cabac_enc_rc_rows.toml` judges that copy. Its lock, design and bench checks pass, and the
-copy's bench replaces the `rows_2160` run with `rc_rows`, which codes the same records. The layout
-checks of the ECO are not set up yet. `runs/eco_rc_rows.rst` records what release 1.1 does with
-such writes, the clamp's logic and the registers it feeds.
+Release 1.2 clamps a write to RC_ROWS to 2..34 rows (`doc/interface.rst`, Row rate control), as a
+metal-only ECO on the routed release 1.1 database. The frozen RTL, model and bench are not edited:
+the change is three patches in `eco/`, which `make eco-sources` applies to a copy in
+`build/eco/src` with its own `design.json`. The clamp is 14 gates of spare cells
+(`eco/rc_rows_clamp_gates.v`), which `make eco-layout` maps onto the two spare clusters nearest the
+RC_ROWS registers and routes on M2 to M4 in the flow variant `rc_rows`. `signoff/cabac_enc_rc_rows.toml`
+judges the patched copy and that layout, with a [frozen] table that starts from the 1.1 DEF and goals
+of no cell added, removed, moved or resized and at most the 26 nets whose pins change. In the run
+at `c6bc3a2` it gave SIGNOFF PASS (29 checks): no cell added, removed, resized or moved, 26 nets
+rerouted, no change to ports, pins, outline, placement, base layers, the clock tree or any layer from
+V6 up, equivalence with the synthesized patched RTL, and timing and drop as in 1.1. The 1.2 timing
+models differ from 1.1's on the setup arcs of `ctl_rst_n` (up to 72 ps at SS, its reset term now
+passes two spare gates) and the `ctl_clk` period arc (1.5 ps), and by under 0.5 ps elsewhere. `runs/eco_rc_rows.rst` records the patch, the spares, the nets and layers, and the timing
+through the change.
 
 ## Using the repository
 
@@ -99,7 +110,7 @@ about 20 minutes on eight threads.
 | `make synth` | synthesis, with the cell count per unit |
 | `make place` | floorplan, power grid, scan flop swap and stitch, placement |
 | `make layout-finish` | clock tree, routing, GDS |
-| `make signoff` | from a clean checkout to GDS, the sign-off command, every check below and the hand-off views |
+| `make signoff` | from a clean checkout to the release 1.1 GDS and its sign-off, then the release 1.2 ECO, its sign-off, every check below on the ECO's database, and the hand-off views of both |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff`, each read back |
 | `make layout-eco-timing` | the routed database timed per mode and corner as sign-off times it, with the paths between the clocks and the hold endpoints below 10, 15 and 20 ps |
 | `make clock-pin-skew` | the skew between the two clock pins that the paths between the clocks allow, each way |
@@ -115,6 +126,10 @@ about 20 minutes on eight threads.
 | `make eco-sources` | the copy of the sources with the release 1.2 patches applied, in `build/eco/src` |
 | `make eco-function` | the sign-off command's lock, design and bench checks on that copy |
 | `make rc-rows-unit` | RC_ROWS and the rate controller alone, release 1.1 on the frozen RTL and 1.2 on the copy |
+| `make eco-synth` | synthesis of the patched copy, the ECO's reference for equivalence |
+| `make eco-layout` | the metal-only ECO on the routed release 1.1 database, in `build/layout/results/asap7/cabac_enc/rc_rows` |
+| `make eco-path-timing` | setup at SS and hold at FF into every RC_ROWS register, before and after the ECO |
+| `make handoff-compare` | the release 1.2 timing models against 1.1's, arc by arc |
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, KLayout, Verilator, ImageMagick for the README's pictures, Python 3 with
@@ -122,8 +137,9 @@ pytest, and the four tools that tools/README.rst lists with their versions and s
 
 ## Hand-off views
 
-`make handoff` (also run by `make signoff`) writes the views that chip integration takes into
-`build/handoff`. None is committed. `doc/integration.rst` says how to place, power, clock, test and
+`make handoff` writes the views that chip integration takes into `build/handoff`. `make signoff`
+writes those of release 1.2 there and those of release 1.1 into `build/handoff_1_1`, and compares
+the two releases' timing models arc by arc (`make handoff-compare`). None is committed. `doc/integration.rst` says how to place, power, clock, test and
 time the block with them.
 
 | View | File | What it is | Read back by |
