@@ -150,13 +150,13 @@ to M4, with pin access on M1 and vias V1 to V3, and no other net moved::
     # 14 new, 0 removed, 12 reconnected, 0 rerouted
 
 Seven of the reconnected nets had wires on M5 or M6 before (bits 1, 3, 4 and 5 of ``access_data_q``
-at its inverters, and the legs of bits 2 to 4), and the route took those wires away with the rest of each
-net, so M5, V4, M6 and V5 lost shapes. The router reroutes a net whole once its layer range lies below
-its wires, and a net that only gained pins but kept its wires got new branches on M5 to M7 in a
-try without the range. So V6 and everything above are unchanged, and M5 and M6 changed only by
-removal. Two earlier tries are recorded in ``tools/README.rst``: a top routing layer of M4 for the
-whole route left 197 port pins on M5 and M7 without access, and a route without dont_touch on the
-other nets rerouted one of them.
+at its inverters, and the legs of bits 2 to 4), and the route took those wires away with the rest of
+each net, so M5, V4, M6 and V5 lost shapes. The router reroutes a net whole once its layer range
+lies below its wires, and a net that only gained pins but kept its wires got new branches on M5 to
+M7 in a try without the range. So V6 and everything above are unchanged, and M5 and M6 changed only
+by removal. Two earlier tries are recorded in the tools notes (Tools, Metal-only ECO): a top routing
+layer of M4 for the whole route left 197 port pins on M5 and M7 without access, and a route without
+dont_touch on the other nets rerouted one of them.
 
 Sign-off of the ECO's configuration (``signoff/cabac_enc_rc_rows.toml``, the patched copy as its
 design, the synthesized patched RTL for equivalence, the release 1.1 DEF as the [frozen] start):
