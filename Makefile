@@ -37,7 +37,7 @@ signoff-early: synth
 # tests, unit testbench, lock, design and bench, then synthesis and the flow through placement, held to the
 # floorplan targets and the UPF, equivalence with the RTL and the early sign-off.
 CI_DIR = build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 .PHONY: ci ci-function ci-model ci-layout
 ci: ci-model ci-function ci-eco ci-layout
@@ -45,9 +45,12 @@ ci: ci-model ci-function ci-eco ci-layout
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py
 
+# The mutant check runs on two cores. At eight, the sign-off command once failed to start a run's script
+# ('Text file busy') while another run was being forked, and fewer runs side by side make that rarer.
 ci-function:
 	signoff lock
 	signoff run signoff/cabac_enc.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 8
+	signoff run signoff/cabac_enc.toml --only mutants --out $(CI_DIR)/mutants -j 2
 
 ci-layout: synth layout-place layout-check upf-layout-placed layout-equiv
 	signoff run signoff/cabac_enc.toml --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(CI_DIR)/early -j 8

@@ -77,6 +77,9 @@ which the limits now hold as a goal.
   assertions (`doc/design_review.rst`).
 - The Liberty models rely on the chip's timer to take each input pin's lower capacitance on early
   paths; only OpenSTA was tried (`doc/integration.rst`, Timing model accuracy).
+- The sign-off command's mutant check can fail to start a bench run ('Text file busy') when it runs
+  many benches side by side, which is a race in the command itself. CI runs that check on two threads
+  to make it rarer, and a failure of that kind is not a verdict on the bench.
 - The release 1.2 ECO removed the M5 and M6 wires of seven nets that it routed again on M2 to M4, so
   those two masks change by removal; V6 and above are unchanged (`runs/eco_rc_rows.rst`).
 
@@ -103,7 +106,11 @@ through the change.
 coverage and mutant checks, the ECO copy's model tests, unit testbench, lock, design and bench,
 synthesis, the flow through placement, the floorplan check, the layout check against the UPF,
 equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF. It takes
-about 20 minutes on eight threads.
+about 20 minutes on eight threads. The mutant check runs on two threads of its own: at eight, the
+sign-off command's mutant check once failed to start a bench run ('Text file busy', at commit
+`cb15a8c`), because the script of one run was written while another run was being forked, and fewer
+runs side by side make that race rarer. Four more runs of the check at eight threads on that commit
+passed; at two it takes about seven minutes.
 
 | Target | What it does |
 |---|---|
