@@ -56,6 +56,10 @@ ci-layout: synth layout-place layout-check upf-layout-placed layout-equiv
 doc/images/cabac_enc_routed.png: $(LAYOUT_WORK)/cabac_enc_routed.png
 	convert $< -resize 640x -colors 64 $@
 
+# PICTURE OF THE TOP-LEVEL ROUTING TRIAL
+doc/images/cabac_quad_routed.png: $(TOP_WORK)/cabac_quad_routed.png
+	cp $< $@
+
 # OWN CHECKS
 # Unknowns after reset, the UPF read into OpenROAD, the power-off netlist simulation and the layout
 # held to the UPF. OWN_NETLIST, OWN_DESIGN and OWN_RESULTS point the checks at another synthesized netlist,

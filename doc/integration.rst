@@ -388,6 +388,38 @@ The release 1.0 read-back compared the flat required time before the driver's de
 behind a driver cell, and counted a later setup required time as pessimistic. The figures in the
 hand-off section of the release 1.0 record therefore do not measure the models' error.
 
+Top-level routing trial
+-----------------------
+
+``make top-trial`` places four instances of the abstract in a 2 x 2 top and routes every signal pin to a
+port of its own, or to one shared port for the clocks, resets, ``scan_en`` and ``test_mode``. The lower
+row is mirrored so that the two rows face each other on their south edges, which have no pins, and the
+right column is mirrored so that every west edge faces the die edge. In the run at commit ``fc3d195`` on
+the release 1.2 abstract of a clean ``make signoff`` run, all 2448 instance pins of the 2430 nets were
+reached from outside the outlines and routed on M2 to M7, with 85,838 um of wire, no wire over an
+obstruction and no marker of the router, on a die of 402.120 x 356.040 um. The run record Top-level
+routing trial derives the die and channels.
+
+.. image:: images/cabac_quad_routed.png
+   :alt: The four instances with their pins routed to the die edges, the east pins through the middle channel
+
+A chip that mirrors the block must allow for the following:
+
+- The outline is not a whole number of the 192 nm period of the pin layers' tracks. A mirrored instance
+  has its M6 pins (mirrored in y) or its M7 pins (mirrored in x) off the kit's tracks, and the router
+  reaches a block pin only from a track. The trial adds a second set of M6 and M7 tracks through those
+  pins.
+- The bump rows lie 25.65 um from the south edge and 8.0 um from the north edge. Two rows that face each
+  other on their south edges keep the 50 um bump grid only 48.7 um apart (or 50 um more). Columns must be
+  a whole number of 50 um apart, because the bumps are 16.044 um from both the west and the east edge.
+- The bump grid and the tracks cannot both be met exactly. The trial is 4 nm off the bump grid in y and
+  64 nm in x.
+
+The trial shows routability and pin access only. It has no timing at the top, no power grid and no
+supply connection to the bumps, no antenna check (neither the kit nor the abstract has the data) and no
+DRC with the sign-off deck. OpenROAD's DRC check of the routed top reports three end-of-line markers on
+M4 in one net that the router's own check does not report, so the trial's check has not passed.
+
 Changes between releases
 ------------------------
 
@@ -428,7 +460,7 @@ The following figures are estimates:
 
 The following was not run:
 
-- a top-level routing trial with the abstract, beyond reading it into a top of one instance
+- timing, a power grid and bump connections at the top, which the top-level routing trial leaves out
 - an antenna check, because the kit has no antenna rules, and the LEF carries no antenna data for
   the pins
 - a chip-level IR analysis, because the block's analysis assumes ideal supplies at its bumps

@@ -77,6 +77,9 @@ which the limits now hold as a goal.
   assertions (`doc/design_review.rst`).
 - The Liberty models rely on the chip's timer to take each input pin's lower capacitance on early
   paths; only OpenSTA was tried (`doc/integration.rst`, Timing model accuracy).
+- The top-level routing trial of four instances routes every pin of the abstract, but OpenROAD's DRC
+  check of the routed top reports three end-of-line markers in one net that the router's own check does
+  not, so the trial's check fails (run record Top-level routing trial).
 - The release 1.2 ECO removed the M5 and M6 wires of seven nets that it routed again on M2 to M4, so
   those two masks change by removal; V6 and above are unchanged (`runs/eco_rc_rows.rst`).
 
@@ -130,6 +133,8 @@ about 20 minutes on eight threads.
 | `make eco-layout` | the metal-only ECO on the routed release 1.1 database, in `build/layout/results/asap7/cabac_enc/rc_rows` |
 | `make eco-path-timing` | setup at SS and hold at FF into every RC_ROWS register, before and after the ECO |
 | `make handoff-compare` | the release 1.2 timing models against 1.1's, arc by arc |
+| `make top-trial` | four instances of the abstract (`TOP_ABSTRACT`, by default `build/handoff/cabac_enc.lef`) in a 2 x 2 top, routed, checked and drawn in `build/top_trial` |
+| `make top-trial-faults` | the trial's check on faulty copies of its inputs, each of which it must fail |
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, KLayout, Verilator, ImageMagick for the README's pictures, Python 3 with
