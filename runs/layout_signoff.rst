@@ -72,5 +72,5 @@ Not covered
 - Paths through the SRAMs rest on typical-only views, so their slack is an estimate, as sign-off notes.
 - The DRC deck ran on 54 of the 266 windows of the die. 40,838 markers in 13 rules that stock blocks also
   break are not judged.
-- No scan shift simulation was run on this netlist. The closing run (``runs/layout_closure.rst``)
+- No scan shift simulation was run on this netlist. The closing run (run record Closure of the routed layout)
   ran one on its own signed-off netlist, and it passed.

@@ -2,8 +2,8 @@ Release 1.0: exit criteria and hand-off views
 =============================================
 
 Every figure here comes from one command, ``make signoff``, run in a clean checkout of commit
-``65d837e`` with ``build/`` linked to an empty folder (the closing run of
-``runs/layout_closure.rst``). It built the layout, ran the sign-off command, the project's own
+``65d837e`` with ``build/`` linked to an empty folder (the closing run in the
+run record Closure of the routed layout). It built the layout, ran the sign-off command, the project's own
 checks and ``make handoff`` on that one routed database, and exited 0 after 39 minutes.
 
 Sign-off
@@ -14,7 +14,7 @@ Sign-off
     SIGNOFF PASS cabac_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 All three modes (func, func_sw_off, shift) were judged, with the die-area goal of the frozen
-outline. The worst paths and the ECO view beside them are in ``runs/layout_closure.rst``.
+outline. The worst paths and the ECO view beside them are in the run record Closure of the routed layout.
 
 Power-off simulation of the routed netlist
 ------------------------------------------

@@ -20,11 +20,11 @@ switches off.
 Each release is built by `make signoff` at its commit, in a clean checkout with `build/` linked to
 an empty folder. At `60c8f28` it gave **SIGNOFF PASS** (28 checks passed) in all three modes
 (func, func_sw_off, shift) with the frozen outline's die-area goal, and every own check and every
-hand-off read-back passed on the same layout, in 35 minutes (`runs/release_1_1.rst`). Release 1.0
-stays buildable from its commit (`runs/release_1_0.rst`). At `c6bc3a2`, `make signoff` rebuilt
+hand-off read-back passed on the same layout, in 35 minutes (run record Release 1.1). Release 1.0
+stays buildable from its commit (run record Release 1.0). At `c6bc3a2`, `make signoff` rebuilt
 release 1.1 (the same figures), applied the release 1.2 ECO and gave **SIGNOFF PASS** for both
 configurations in all three modes, with every own check on the ECO's database and every hand-off
-read-back of both databases passing, in 55 minutes (`runs/eco_rc_rows.rst`). The RTL is frozen at
+read-back of both databases passing, in 55 minutes (run record RC_ROWS clamp for release 1.2). The RTL is frozen at
 `371c9df`; release 1.2's change lives as patches in `eco/`.
 
 ## Targets and results
@@ -40,7 +40,7 @@ where 1.1 changed it.
 | Hold endpoints at FF, func | recorded | 0 below 10 ps, 296 below 15 ps, 6,743 below 20 ps (1.0: 1,544, 5,294, 12,184) | `make layout-eco-timing` |
 | Engine throughput, residual-heavy stream | at least 1.5 bins per cycle | 1.62 (lowest engine), bypass share 54.9% | sign-off bench, `test=workload` |
 | Row QP latency, from the bit count at the rate controller | at most 12 core cycles | 8 cycles (four simultaneous row ends); 19 cycles from ROW_END at the ports, bound 28 | `make qp-latency`, run `row_ends` |
-| Engine count | 3 to 5, nearest 49,000 cells | 4 | `runs/synth_first.rst` |
+| Engine count | 3 to 5, nearest 49,000 cells | 4 | run record First synthesis of the full RTL |
 | Cells | 49,000 planned, 98,000 limit | 50,882 synthesized; 67,180 routed with tree, repair and scan (1.0: 60,661), and 720 spare cells on their own | sign-off, size and placement; `make layout-check` |
 | Spare cells | 1 to 2% of the cells, in both domains | 48 clusters (16 VDD_SW, 32 VDD) of 15 cells, 720 cells (1.1%), 81 um2 (0.36% of the core); every cell within 22.7 um of a cluster of its domain (limit 24) | `make layout-check`, `make upf-layout` |
 | SLVT share | at most 28% of cells | 3.3% of the routed netlist's cells (1.0: 1.1%), 7.7% at synthesis | the run's netlist, `make synth` |
@@ -57,7 +57,7 @@ where 1.1 changed it.
 | Liberty models against flat timing | at most 0.5 ps optimistic, 25 ps pessimistic | 0.23 ps optimistic, 16.1 ps pessimistic (1.0 models, read back the same way: 1.01 and 14.6 ps) | `make handoff` |
 | Scan | 16 chains, at most 800 flops, within domains | 16 chains, 12,247 flops, all shift correctly | `make scan-shift` |
 | Line and branch coverage | at least 90% | 98.1% lines, 97.3% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, `runs/bench_mutants.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, run record Bench, coverage and mutants |
 | DRC, LVS, routing | clean | 0 markers, LVS clean | sign-off drc, lvs, routing |
 
 Figures of paths through the SRAMs rest on their typical-only timing views and are estimates.
@@ -72,11 +72,11 @@ which the limits now hold as a goal.
 - Typical low-delay P streams code at about 1.13 bins per cycle, because 77% of their bins are
   context coded and the engine codes one context bin per cycle. The target covers the
   residual-heavy stream only (see the specification, Throughput).
-- Three mutants survive that no run can catch at the ports (`runs/bench_mutants.rst`).
+- Three mutants survive that no run can catch at the ports (run record Bench, coverage and mutants).
 - Design review rows DR-13 and DR-14 are covered only in part, and one half of DR-18 only by RTL
-  assertions (`doc/design_review.rst`).
+  assertions (Design review).
 - The Liberty models rely on the chip's timer to take each input pin's lower capacitance on early
-  paths; only OpenSTA was tried (`doc/integration.rst`, Timing model accuracy).
+  paths; only OpenSTA was tried (integration notes, Timing model accuracy).
 - The sign-off command's mutant check can fail to start a bench run ('Text file busy') when it runs
   many benches side by side, which is a race in the command itself. CI runs that check on two threads
   to make it rarer, and a failure of that kind is not a verdict on the bench.
@@ -84,11 +84,11 @@ which the limits now hold as a goal.
   check of the routed top reports three end-of-line markers in one net that the router's own check does
   not, so the trial's check fails (run record Top-level routing trial).
 - The release 1.2 ECO removed the M5 and M6 wires of seven nets that it routed again on M2 to M4, so
-  those two masks change by removal; V6 and above are unchanged (`runs/eco_rc_rows.rst`).
+  those two masks change by removal; V6 and above are unchanged (run record RC_ROWS clamp for release 1.2).
 
 ## Release 1.2 ECO
 
-Release 1.2 clamps a write to RC_ROWS to 2..34 rows (`doc/interface.rst`, Row rate control), as a
+Release 1.2 clamps a write to RC_ROWS to 2..34 rows (ERLANGEN-CABAC interface, Row rate control), as a
 metal-only ECO on the routed release 1.1 database. The frozen RTL, model and bench are not edited:
 the change is three patches in `eco/`, which `make eco-sources` applies to a copy in
 `build/eco/src` with its own `design.json`. The clamp is 14 gates of spare cells
@@ -100,7 +100,7 @@ at `c6bc3a2` it gave SIGNOFF PASS (29 checks): no cell added, removed, resized o
 rerouted, no change to ports, pins, outline, placement, base layers, the clock tree or any layer from
 V6 up, equivalence with the synthesized patched RTL, and timing and drop as in 1.1. The 1.2 timing
 models differ from 1.1's on the setup arcs of `ctl_rst_n` (up to 72 ps at SS, its reset term now
-passes two spare gates) and the `ctl_clk` period arc (1.5 ps), and by under 0.5 ps elsewhere. `runs/eco_rc_rows.rst` records the patch, the spares, the nets and layers, and the timing
+passes two spare gates) and the `ctl_clk` period arc (1.5 ps), and by under 0.5 ps elsewhere. The run record RC_ROWS clamp for release 1.2 gives the patch, the spares, the nets and layers, and the timing
 through the change.
 
 ## Using the repository
@@ -145,13 +145,13 @@ passed; at two it takes about seven minutes.
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, KLayout, Verilator, ImageMagick for the README's pictures, Python 3 with
-pytest, and the four tools that tools/README.rst lists with their versions and steps.
+pytest, and the four tools that the tools notes (Tools, in `tools/`) list with their versions and steps.
 
 ## Hand-off views
 
 `make handoff` writes the views that chip integration takes into `build/handoff`. `make signoff`
 writes those of release 1.2 there and those of release 1.1 into `build/handoff_1_1`, and compares
-the two releases' timing models arc by arc (`make handoff-compare`). None is committed. `doc/integration.rst` says how to place, power, clock, test and
+the two releases' timing models arc by arc (`make handoff-compare`). None is committed. The integration notes say how to place, power, clock, test and
 time the block with them.
 
 | View | File | What it is | Read back by |
@@ -166,10 +166,10 @@ time the block with them.
 
 ## Documents
 
-- `doc/specification.rst`: the design, floorplan, clocks, power domains, budgets and throughput.
-- `doc/interface.rst`: ports, record formats, bitstream words, rate control, registers, resets
+- ERLANGEN-CABAC specification (`doc/specification.rst`): the design, floorplan, clocks, power domains, budgets and throughput.
+- ERLANGEN-CABAC interface (`doc/interface.rst`): ports, record formats, bitstream words, rate control, registers, resets
   and the power sequence.
-- `doc/design_review.rst`: the design review's cases, DR-01 to DR-18, and the run that covers each.
-- `doc/integration.rst`: integration notes for the chip team, with tables generated from the closing run.
+- Design review (`doc/design_review.rst`): the design review's cases, DR-01 to DR-18, and the run that covers each.
+- ERLANGEN-CABAC integration notes (`doc/integration.rst`): how the chip team places, powers, clocks, tests and times the block, with tables generated from the closing run.
 - `runs/`: the run table, a record of each run that decided something, and `signoff.csv`.
 - `power/cabac_enc.upf`: the power intent of both domains.
