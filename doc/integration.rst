@@ -342,7 +342,10 @@ Timing model accuracy
 ---------------------
 
 The router writes each model from the routed netlist and its SPEF, with an ideal ramp at every input
-port and the SDC's load at every output. The arcs of a port therefore include its port net, the wire
+port and the SDC's load at every output. Each corner's models are written in a session that has only
+that corner loaded. With both corners loaded, the router gives the fast model the slow corner's
+clock-to-output, and a chip would read hold at the block's outputs too well. The read-back below would
+show that as optimism at the outputs' early arrivals. The arcs of a port therefore include its port net, the wire
 between the pin and the port buffer, with the delay and slew degradation that the extraction gives it.
 
 What a Liberty pin cannot carry is the net's resistance as seen by the top's driver. The pin has one
