@@ -108,8 +108,8 @@ through the change.
 `make ci` is the test command: the model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the ECO copy's model tests, unit testbench, lock, design and bench,
 synthesis, the flow through placement, the floorplan check, the layout check against the UPF,
-equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF. It takes
-about 20 minutes on eight threads. The mutant check runs on two threads of its own: at eight, the
+equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF. It took
+12 minutes on eight threads in a clean clone at commit `927f952`. The mutant check runs on two threads of its own: at eight, the
 sign-off command's mutant check once failed to start a bench run ('Text file busy', at commit
 `cb15a8c`), because the script of one run was written while another run was being forked, and fewer
 runs side by side make that race rarer. Four more runs of the check at eight threads on that commit
