@@ -33,14 +33,14 @@ signoff-early: synth
 	signoff run signoff/cabac_enc.toml --early $(SYNTH_DIR)/cabac_enc.v
 
 # CONTINUOUS INTEGRATION
-# The model's tests, the lock, the bench with its coverage and mutants, the RC_ROWS ECO's copy with its model
-# tests, unit testbench, lock, design and bench, then synthesis and the flow through placement, held to the
-# floorplan targets and the UPF, equivalence with the RTL and the early sign-off.
+# The model's tests, the lock, the bench with its coverage and mutants, the RC_ROWS unit testbench, then synthesis
+# and the flow through placement, held to the floorplan targets and the UPF, equivalence with the RTL and the
+# early sign-off.
 CI_DIR = build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 .PHONY: ci ci-function ci-model ci-layout
-ci: ci-model ci-function ci-eco ci-layout
+ci: ci-model ci-function rc-rows-unit ci-layout
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py
@@ -119,41 +119,33 @@ clock-report: $(SRAM_VIEWS)
 	python3 scripts/clock_report.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/clock_report
 
 # SIGN-OFF
-# From a clean checkout to the release 1.1 GDS and its sign-off in every mode; then the release 1.2 ECO on
-# that routed database, its own sign-off, every own check on the ECO's database, and the hand-off views of
-# both databases, with the 1.2 timing models compared arc by arc against 1.1's. Both runs record their
-# figures in runs/signoff.csv. Failures here are the next work.
+# From a clean checkout to the GDS and its sign-off in every mode, every own check on the same database, the
+# hand-off views, each read back, and the timing models compared arc by arc against release 1.2's. The run records
+# its figures in runs/signoff.csv. Failures here are the next work.
 SIGNOFF_ARGS ?= --record
-ECO_OWN = OWN_NETLIST=$(ECO_SYNTH_DIR)/cabac_enc.v OWN_DESIGN=$(ECO_SRC)/design.json OWN_RESULTS=$(ECO_LAYOUT) \
-    OWN_WORK=build/eco/verif OWN_LAYOUT_WORK=build/eco/layout_scripts ECO_TIMING_DB=$(ECO_LAYOUT)/6_final.def \
-    ECO_TIMING_DIR=$(LAYOUT_WORK)/eco_timing_$(ECO_VARIANT)
-HANDOFF_BASE_DIR = build/handoff_1_1
 
-.PHONY: signoff signoff-own signoff-eco-own handoff-compare
+.PHONY: signoff signoff-own handoff-compare
 signoff: layout-finish
 	signoff run signoff/cabac_enc.toml -j 8 $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) eco-layout eco-synth || status=1; \
-	    signoff run signoff/cabac_enc_rc_rows.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) -k -j 4 signoff-eco-own || status=1; \
-	    $(MAKE) -k -j 4 handoff HANDOFF_DB=$(ECO_LAYOUT) || status=1; \
-	    $(MAKE) -k -j 4 handoff HANDOFF_DIR=$(HANDOFF_BASE_DIR) || status=1; \
+	    $(MAKE) -k -j 4 signoff-own || status=1; \
+	    $(MAKE) -k -j 4 handoff || status=1; \
 	    $(MAKE) handoff-compare || status=1; exit $$status
 
-signoff-eco-own:
-	$(MAKE) -k signoff-own $(ECO_OWN)
+# Release 1.3 is a new base-layer release, so every arc may move against release 1.2's models; the table lists
+# those that did. Release 1.2's models are kept compressed in tools/release_1_2 (they carry the name of the tool
+# that wrote them). A pin or arc in one model only still fails.
+HANDOFF_BASE_DIR = build/handoff_1_2
+HANDOFF_BASE_MODELS = $(wildcard tools/release_1_2/lib/*.lib.xz)
 
-# The 1.2 models may differ from 1.1's only on the arcs of paths through the ECO: ctl_rst_n, whose reset term
-# enters the patched gates, and ctl_clk, whose minimum period covers every ctl_clk register path, the patched
-# ones too. Every other arc may move by no more than the models' own accuracy bound, 0.5 ps, which the
-# coupling of nets beside the changed wires takes.
-HANDOFF_ECO_PINS = ctl_rst_n ctl_clk
-HANDOFF_ECO_TOLERANCE = 0.5
-
-handoff-compare:
+handoff-compare: $(HANDOFF_BASE_MODELS)
+	mkdir -p $(HANDOFF_BASE_DIR)/lib
+	for model in $(HANDOFF_BASE_MODELS); do xz -dc $$model > $(HANDOFF_BASE_DIR)/lib/$$(basename $$model .xz) || exit 1; done
+	rm -f $(HANDOFF_DIR)/compare_1_2.txt
 	status=0; for model in $(notdir $(HANDOFF_MODELS)); do \
-	    echo "$$model"; python3 scripts/liberty_diff.py $(HANDOFF_BASE_DIR)/lib/$$model $(HANDOFF_DIR)/lib/$$model \
-	        --tolerance $(HANDOFF_ECO_TOLERANCE) --allow $(HANDOFF_ECO_PINS) || status=1; \
-	done; exit $$status
+	    echo "$$model" >> $(HANDOFF_DIR)/compare_1_2.txt; \
+	    python3 scripts/liberty_diff.py $(HANDOFF_BASE_DIR)/lib/$$model $(HANDOFF_DIR)/lib/$$model --unbounded \
+	        >> $(HANDOFF_DIR)/compare_1_2.txt || status=1; \
+	done; grep -A8 "^cabac_enc" $(HANDOFF_DIR)/compare_1_2.txt; exit $$status
 
 signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing clock-pin-skew

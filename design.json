@@ -74,7 +74,7 @@
       "+test=init_phase",
       "+test=adjacent",
       "+test=axi_phase",
-      "+test=rows_2160",
+      "+test=rc_rows",
       "+test=idle"
     ],
     "timescale": "1ns/1ps"

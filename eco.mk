@@ -1,61 +1,47 @@
-# RC_ROWS CLAMP (RELEASE 1.2)
-# The change lives as patches in eco/. They are applied to a copy of the sources in ECO_SRC, which has its own
-# design.json, and never to rtl/, model/ or tb/.
+# METAL-ONLY ECO TOOLING
+# A change after a base-layer release is made as RTL, model and bench patches, applied to a copy of the sources
+# in ECO_SRC with its own design.json (never to rtl/, model/ or tb/), and as a gate-level patch on spare cells
+# that eco-layout maps onto the routed database. Release 1.2 (commit c6bc3a2) was made this way: its patches,
+# gate list, sign-off configuration and make signoff are there. Release 1.3 took that change into the sources,
+# so no patch is pending here and make signoff runs none of this. A next change names its patches, gate list,
+# flow variant and registers below.
 ECO_SRC ?= build/eco/src
-ECO_PATCHES ?= eco/rc_rows_clamp_rtl.patch eco/rc_rows_clamp_model.patch eco/rc_rows_clamp_bench.patch
-ECO_CONFIG = signoff/cabac_enc_rc_rows.toml
+ECO_PATCHES ?=
+ECO_RUN_REPLACE ?=
 
-.PHONY: eco-sources eco-function eco-model rc-rows-unit ci-eco
+.PHONY: eco-sources eco-model rc-rows-unit
 
-# The rc_rows case replaces rows_2160 among the bench's twelve runs. It codes the same records and expects the
-# same words, QPs and statistics, with RC_ROWS written outside 2..34.
 eco-sources:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new/doc
 	cp -r rtl model tb tests flow constraints $(ECO_SRC).new/
 	cp doc/interface.rst $(ECO_SRC).new/doc/
 	for file in $(ECO_PATCHES); do patch -p1 -s -F0 -d $(ECO_SRC).new < $$file || exit 1; done
-	python3 $(ECO_SRC).new/tests/cases/generate.py rc_rows > $(ECO_SRC).new/tests/cases/rc_rows.txt
-	cd $(ECO_SRC).new/tests/cases && for file in rows_2160/*.hex; do \
-	    [ $$file = rows_2160/meta.hex ] || cmp $$file rc_rows/$${file#*/} || exit 1; \
-	done
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete --exclude /design.json $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
-	python3 scripts/eco_design.py design.json $(ECO_SRC) --replace-run +test=rows_2160 +test=rc_rows \
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $(foreach pair,$(ECO_RUN_REPLACE),--replace-run $(subst =>, ,$(pair))) \
 	    > $(ECO_SRC)/design.json.tmp
 	cmp -s $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json && rm $(ECO_SRC)/design.json.tmp \
 	    || mv $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json
-
-eco-function: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/eco/signoff_function -j 4
 
 eco-model: eco-sources
 	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
 
 # UNIT BENCH
-# RC_ROWS and the rate controller alone, under each release's rule for the written count: 1.1 on the frozen RTL
-# and 1.2 on the copy.
+# RC_ROWS and the rate controller alone, under release 1.2's rule for the written count (stored as
+# Clip3(2, 34, field)), which the RTL has carried since release 1.3.
 RC_ROWS_RTL = rtl/cabac_pkg.sv rtl/log2q.sv rtl/axi_regs.sv rtl/rate_ctrl.sv rtl/sram_256x64.sv \
     rtl/models/fakeram_256x64.sv
-RC_ROWS_WORK = build/eco/rc_rows
+RC_ROWS_WORK = build/rc_rows
 
-rc-rows-unit: eco-sources
+rc-rows-unit:
 	mkdir -p $(RC_ROWS_WORK)
-	printf '%s\n' $(RC_ROWS_RTL) tests/rc_rows_tb.sv > $(RC_ROWS_WORK)/release_1_1.f
-	printf '%s\n' $(addprefix $(ECO_SRC)/,$(RC_ROWS_RTL)) tests/rc_rows_tb.sv > $(RC_ROWS_WORK)/release_1_2.f
-	status=0; for name in 1_1 1_2; do \
-	    log=$(RC_ROWS_WORK)/release_$$name.log; \
-	    release=$$(echo $$name | tr _ .); \
-	    tools/simulate.sh $(RC_ROWS_WORK)/release_$$name.f rc_rows_tb $$log +release=$$release || status=1; \
-	    grep -m 10 "^ERROR" $$log; \
-	    grep "^NOTE .*frames\|^RC ROWS" $$log; \
-	    grep -q "^RC ROWS PASS" $$log || status=1; \
-	done; exit $$status
-
-# CONTINUOUS INTEGRATION
-ci-eco: eco-model rc-rows-unit
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco_function -j 4
+	printf '%s\n' $(RC_ROWS_RTL) tests/rc_rows_tb.sv > $(RC_ROWS_WORK)/rc_rows.f
+	tools/simulate.sh $(RC_ROWS_WORK)/rc_rows.f rc_rows_tb $(RC_ROWS_WORK)/rc_rows.log +release=1.2; status=$$?; \
+	    grep -m 10 "^ERROR" $(RC_ROWS_WORK)/rc_rows.log; \
+	    grep "^NOTE .*frames\|^RC ROWS" $(RC_ROWS_WORK)/rc_rows.log; \
+	    grep -q "^RC ROWS PASS" $(RC_ROWS_WORK)/rc_rows.log && exit $$status || exit 1
 
 # SYNTHESIS OF THE PATCHED COPY
 # The sign-off configuration of the ECO proves the layout against this netlist. The copy keeps the dates of
@@ -68,12 +54,12 @@ eco-synth: eco-sources
 	    SYNTH_RTL="$$(python3 -c 'import json; print(*json.load(open("$(ECO_SRC)/design.json"))["files"])')"
 
 # METAL-ONLY LAYOUT CHANGE
-# The patch's gates are mapped onto the spare cells nearest the RC_ROWS registers of the routed release 1.1
-# database, and the changed nets are routed again in a flow variant of their own, which then gets its final
+# The patch's gates (ECO_GATES) are mapped onto the spare cells nearest the registers they feed in the routed
+# database, and the changed nets are routed again in the flow variant ECO_VARIANT, which then gets its final
 # report and GDS.
-ECO_VARIANT = rc_rows
+ECO_VARIANT ?= change
 ECO_LAYOUT = $(LAYOUT_WORK)/results/asap7/cabac_enc/$(ECO_VARIANT)
-ECO_GATES = eco/rc_rows_clamp_gates.v
+ECO_GATES ?=
 ECO_TOP_LAYER ?= M4
 ECO_LEF = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 
@@ -100,7 +86,7 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/edits.tcl $(LAYOUT_RESULTS)/6_final.odb
 # The worst setup (SS) and hold (FF) path into every register that the ECO feeds, in func, on the start
 # database and on the ECO's, each in a session of its own as sign-off times it.
 ECO_PATH_DIR = build/eco/path_timing
-ECO_PATH_REGISTERS = u_axi_regs.rows_q*
+ECO_PATH_REGISTERS ?=
 
 .PHONY: eco-path-timing
 eco-path-timing: $(ECO_PATH_DIR)/base.slow.csv $(ECO_PATH_DIR)/base.fast.csv \

@@ -1,7 +1,9 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 STREAMS = 4
 X_LIMIT = (1 << 24) - 1
+ROWS_MIN = 2
+ROWS_MAX = 34
 
 
 def log2q(value):
@@ -91,8 +93,9 @@ class RateController:
         self.overflow = [False] * STREAMS
         self.v_trace = [[] for _ in range(STREAMS)]
 
+    # RC_ROWS stores its six-bit field held to ROWS_MIN..ROWS_MAX.
     def write_settings(self, stream, settings):
-        self.registers[stream] = settings
+        self.registers[stream] = replace(settings, rows=clip3(ROWS_MIN, ROWS_MAX, settings.rows & 0x3F))
 
     def restart(self, stream):
         self.streams[stream].restart()

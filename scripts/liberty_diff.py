@@ -100,6 +100,8 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--tolerance", type=float, default=0.0, help="largest change that counts as none")
     parser.add_argument("--allow", nargs="*", default=[], help="pins whose arcs may move by any amount")
+    parser.add_argument("--unbounded", action="store_true",
+                        help="every arc may move by any amount (two base-layer releases); the table lists them")
     args = parser.parse_args()
     before, after = read_model(args.before), read_model(args.after)
     if not before or not after:
@@ -118,12 +120,14 @@ def main():
                             for a, b in zip(first, second)), default=0.0)
         if change > args.tolerance or index_change > args.tolerance:
             moved.append((change, index_change, key))
-    over = [entry for entry in moved if entry[2][0] not in args.allow]
+    allowed = (lambda pin: True) if args.unbounded else (lambda pin: pin in args.allow)
+    over = [entry for entry in moved if not allowed(entry[2][0])]
     print(f"liberty_diff: {len(before)} arcs and capacitances compared, {len(moved)} moved by more than "
-          f"{args.tolerance}, {len(moved) - len(over)} of them on {' '.join(args.allow) or 'no pin'} as allowed, "
+          f"{args.tolerance}, {len(moved) - len(over)} of them on "
+          f"{'any pin' if args.unbounded else ' '.join(args.allow) or 'no pin'} as allowed, "
           f"{len(faults)} in one model only")
     for change, index_change, (pin, arc) in sorted(moved, reverse=True):
-        mark = "allowed" if pin in args.allow else "FAIL"
+        mark = "moved" if args.unbounded else "allowed" if allowed(pin) else "FAIL"
         print(f"  {mark} {pin} {arc}: values up to {change:.2f}, indices up to {index_change:.2f}")
     for fault in faults[:20]:
         print(f"  FAIL {fault}")

@@ -9,6 +9,7 @@ module cabac_enc_tb;
   localparam int BS_MAX = 4096;
   localparam int CX_MAX = 256;
   localparam int META_LINES = 45;
+  localparam int ROWS_LINES = 28;
   localparam logic [63:0] SENTINEL = 64'hDEAD_BEEF_DEAD_BEEF;
   localparam logic [63:0] UNWRITTEN = 64'hFFFF_FFFF_FFFF_FFFF;
 
@@ -152,8 +153,10 @@ module cabac_enc_tb;
   int bins_total [ENGINES];
   int bins_bypass [ENGINES];
   logic [31:0] rc_setting [STREAMS][5];
+  logic [31:0] rows_line [ROWS_LINES];
   int frames = 0;
   string part_name = "-";
+  string case_root = "tests/cases";
 
   // DRIVER STATE
   int se_index [ENGINES];
@@ -298,7 +301,7 @@ module cabac_enc_tb;
 
   // CASE FILES
   function automatic string case_path(input string file);
-    return {"tests/cases/", test_name, "/", file};
+    return {case_root, "/", test_name, "/", file};
   endfunction
 
   task automatic load_hex(input string file, input int count);
@@ -353,6 +356,12 @@ module cabac_enc_tb;
         rc_setting[s][k] = meta_value[24 + 5 * s + k];
     end
     frames = meta_value[44];
+  endtask
+
+  task automatic load_rows();
+    load_hex("rows.hex", ROWS_LINES);
+    for (int i = 0; i < ROWS_LINES; i++)
+      rows_line[i] = load_buffer[i][31:0];
   endtask
 
   task automatic load_common();
@@ -1912,6 +1921,32 @@ module cabac_enc_tb;
     back_to_back_stats();
   endtask
 
+  // RC_ROWS CLAMP
+  // rows.hex gives each write to RC_ROWS with the value that the model reads back. A step writes all four streams
+  // before it reads them. The last step writes the case's counts, which the register must clamp, and the frames
+  // are then coded against the model.
+  task automatic run_rc_rows();
+    int s;
+    for (int step = 0; step < ROWS_LINES; step += STREAMS) begin
+      for (int k = step; k < step + STREAMS; k++)
+        expect_write(rc_address(rows_line[k][17:16], 2), {24'd0, rows_line[k][15:8]},
+                     $sformatf("RC_ROWS of stream %0d write of %0d", rows_line[k][17:16], rows_line[k][15:8]));
+      for (int k = step; k < step + STREAMS; k++)
+        expect_read(rc_address(rows_line[k][17:16], 2), {24'd0, rows_line[k][7:0]},
+                    $sformatf("RC_ROWS of stream %0d written %0d", rows_line[k][17:16], rows_line[k][15:8]));
+    end
+    for (int k = ROWS_LINES - STREAMS; k < ROWS_LINES; k++) begin
+      s = rows_line[k][17:16];
+      if (rows_line[k][15:8] != rc_setting[s][2][7:0])
+        report_error($sformatf("rows.hex ends with %0d for stream %0d, meta.hex writes %0d", rows_line[k][15:8], s,
+                               rc_setting[s][2]));
+      if (rows_line[k][7:0] == rows_line[k][15:8])
+        report_error($sformatf("the case's RC_ROWS %0d of stream %0d is not clamped", rows_line[k][15:8], s));
+      rc_setting[s][2] = {24'd0, rows_line[k][7:0]};
+    end
+    run_plain();
+  endtask
+
   // REFERENCE CODER
   // Slices built by the bench hold RAW bits and bypass bins only, so the range stays at 510 and the expected bits
   // follow from the bypass, terminate and flush procedures of ITU-T H.264, clauses 9.3.4.4 and 9.3.4.5.
@@ -2277,6 +2312,7 @@ module cabac_enc_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    void'($value$plusargs("cases=%s", case_root));
     $display("NOTE test %s, core_clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
 
     case (test_name)
@@ -2284,6 +2320,11 @@ module cabac_enc_tb;
       "idle": begin
         load_common();
         load_part("");
+      end
+      "rc_rows": begin
+        load_common();
+        load_part("");
+        load_rows();
       end
       "core_reset", "ctl_reset": begin
         load_common();
@@ -2305,6 +2346,7 @@ module cabac_enc_tb;
       "row_ends": run_row_ends();
       "init_phase": run_init_phase();
       "axi_phase": run_axi_phase();
+      "rc_rows": run_rc_rows();
       "idle": run_idle();
       default: run_plain();
     endcase

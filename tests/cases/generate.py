@@ -1,7 +1,7 @@
 import math
 import random
 import sys
-from dataclasses import dataclass, field as dataclass_field
+from dataclasses import dataclass, field as dataclass_field, replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -630,6 +630,34 @@ def rows_2160_case():
     return case
 
 
+# RC_ROWS written outside 2..34. The frames are those of rows_2160, with counts that the register clamps to 34.
+RC_ROWS_WRITTEN = (63, 35, 48, 36)
+RC_ROWS_SWEEP = (0, 1, 2, 34, 35, 63)
+
+
+def rc_rows_case():
+    case = rows_2160_case()
+    case.name = "rc_rows"
+    for stream, written in enumerate(RC_ROWS_WRITTEN):
+        case.settings[stream] = replace(case.settings[stream], rows=written)
+    return case
+
+
+# One line for each write: stream in bits 17:16, the value written in 15:8 and the model's read-back in 7:0.
+# Every step of four lines writes a different value to each stream, and the last step writes the case's counts.
+def write_rows(folder, case):
+    steps = [[RC_ROWS_SWEEP[(step + stream) % len(RC_ROWS_SWEEP)] for stream in range(STREAMS)]
+             for step in range(len(RC_ROWS_SWEEP))]
+    steps.append([case.settings[stream].rows for stream in range(STREAMS)])
+    lines = []
+    for values in steps:
+        controller = RateController()
+        for stream, value in enumerate(values):
+            controller.write_settings(stream, Settings(rows=value))
+            lines.append(stream << 16 | value << 8 | controller.registers[stream].rows)
+    write_hex(folder / "rows.hex", lines, 8)
+
+
 def idle_case():
     case = Case("idle")
     case.add(h264_plan(0, 2, 2, 1, slice_qp=30, coder=LIGHT_H264), 900)
@@ -703,7 +731,7 @@ def main():
         "backpressure": lambda: mixed_case("backpressure", 1, 1, 2, 300),
         "power": power_case, "row_ends": row_ends_case, "init_phase": init_phase_case,
         "adjacent": adjacent_case, "axi_phase": lambda: mixed_case("axi_phase", 1, 1, 1, 1000, False),
-        "rows_2160": rows_2160_case, "idle": idle_case,
+        "rows_2160": rows_2160_case, "idle": idle_case, "rc_rows": rc_rows_case,
     }
     names = sys.argv[1:] or list(single) + ["core_reset", "ctl_reset"]
     for name in names:
@@ -712,6 +740,8 @@ def main():
             case = single[name]()
             result = simulate(case)
             write_case(folder, case, result, result["controller"])
+            if name == "rc_rows":
+                write_rows(folder, case)
             report(case)
             if name == "workload":
                 report_mix(case)

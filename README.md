@@ -24,8 +24,15 @@ hand-off read-back passed on the same layout, in 35 minutes (run record Release 
 stays buildable from its commit (run record Release 1.0). At `c6bc3a2`, `make signoff` rebuilt
 release 1.1 (the same figures), applied the release 1.2 ECO and gave **SIGNOFF PASS** for both
 configurations in all three modes, with every own check on the ECO's database and every hand-off
-read-back of both databases passing, in 55 minutes (run record RC_ROWS clamp for release 1.2). The RTL is frozen at
-`371c9df`; release 1.2's change lives as patches in `eco/`.
+read-back of both databases passing, in 55 minutes (run record RC_ROWS clamp for release 1.2).
+
+Release 1.2 stays buildable from `c6bc3a2` in the same way. The sign-off command's lock check now fails
+there on the bench files (`tb/cabac_enc_tb.sv`, `tests/cases/`), because the locked bench is release
+1.2's own bench with its `rc_rows` run, which that commit kept as a patch in `eco/`. Copy the locked
+bench into that checkout to run the lock check there.
+
+Release 1.3 is a new base-layer release. Its RTL, model and bench carry release 1.2's RC_ROWS clamp,
+so the patches of `eco/` are gone from main and `make signoff` runs no ECO.
 
 ## Targets and results
 
@@ -88,26 +95,21 @@ which the limits now hold as a goal.
 
 ## Release 1.2 ECO
 
-Release 1.2 clamps a write to RC_ROWS to 2..34 rows (ERLANGEN-CABAC interface, Row rate control), as a
-metal-only ECO on the routed release 1.1 database. The frozen RTL, model and bench are not edited:
-the change is three patches in `eco/`, which `make eco-sources` applies to a copy in
-`build/eco/src` with its own `design.json`. The clamp is 14 gates of spare cells
-(`eco/rc_rows_clamp_gates.v`), which `make eco-layout` maps onto the two spare clusters nearest the
-RC_ROWS registers and routes on M2 to M4 in the flow variant `rc_rows`. `signoff/cabac_enc_rc_rows.toml`
-judges the patched copy and that layout, with a [frozen] table that starts from the 1.1 DEF and goals
-of no cell added, removed, moved or resized and at most the 26 nets whose pins change. In the run
-at `c6bc3a2` it gave SIGNOFF PASS (29 checks): no cell added, removed, resized or moved, 26 nets
-rerouted, no change to ports, pins, outline, placement, base layers, the clock tree or any layer from
-V6 up, equivalence with the synthesized patched RTL, and timing and drop as in 1.1. The 1.2 timing
-models differ from 1.1's on the setup arcs of `ctl_rst_n` (up to 72 ps at SS, its reset term now
-passes two spare gates) and the `ctl_clk` period arc (1.5 ps), and by under 0.5 ps elsewhere. The run record RC_ROWS clamp for release 1.2 gives the patch, the spares, the nets and layers, and the timing
-through the change.
+Release 1.2 clamps a write to RC_ROWS to 2..34 rows (ERLANGEN-CABAC interface, Row rate control). It was
+made as a metal-only ECO on the routed release 1.1 database, on 14 gates of spare cells, and signed off
+with a configuration of its own that held every cell, pin and layer from V6 up (run record RC_ROWS clamp
+for release 1.2). The 1.2 timing models differ from 1.1's on the setup arcs of `ctl_rst_n` (up to 72 ps
+at SS) and the `ctl_clk` period arc (1.5 ps), and by under 0.5 ps elsewhere. Since release 1.3 the clamp
+is in `rtl/axi_regs.sv`, `model/rate.py` and the bench. The ECO stages stay as the tooling for the next
+metal-only change (`eco.mk`): `make eco-sources` applies the patches named by `ECO_PATCHES` to a copy,
+and `make eco-layout` maps the gate list `ECO_GATES` onto spare cells of the routed database in the flow
+variant `ECO_VARIANT`. Commit `c6bc3a2` holds release 1.2's patches, gate list and sign-off configuration
+as the worked example.
 
 ## Using the repository
 
 `make ci` is the test command: the model's tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, the ECO copy's model tests, unit testbench, lock, design and bench,
-synthesis, the flow through placement, the floorplan check, the layout check against the UPF,
+coverage and mutant checks, the RC_ROWS unit testbench, synthesis, the flow through placement, the floorplan check, the layout check against the UPF,
 equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF. It took
 12 minutes on eight threads in a clean clone at commit `927f952`. The mutant check runs on two threads of its own: at eight, the
 sign-off command's mutant check once failed to start a bench run ('Text file busy', at commit
@@ -120,7 +122,7 @@ passed; at two it takes about seven minutes.
 | `make synth` | synthesis, with the cell count per unit |
 | `make place` | floorplan, power grid, scan flop swap and stitch, placement |
 | `make layout-finish` | clock tree, routing, GDS |
-| `make signoff` | from a clean checkout to the release 1.1 GDS and its sign-off, then the release 1.2 ECO, its sign-off, every check below on the ECO's database, and the hand-off views of both |
+| `make signoff` | from a clean checkout to the GDS and its sign-off, every check below on the same database, the hand-off views and the comparison with release 1.2's models |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff`, each read back |
 | `make layout-eco-timing` | the routed database timed per mode and corner as sign-off times it, with the paths between the clocks and the hold endpoints below 10, 15 and 20 ps |
 | `make clock-pin-skew` | the skew between the two clock pins that the paths between the clocks allow, each way |
@@ -133,13 +135,8 @@ passed; at two it takes about seven minutes.
 | `make scan-shift` | shift through every scan chain of the layout's netlist |
 | `make power-ratio` | idle-to-full standard-cell power from the netlist's activity |
 | `make clock-report` | insertion and skew per clock and corner, SRAM clock pins included |
-| `make eco-sources` | the copy of the sources with the release 1.2 patches applied, in `build/eco/src` |
-| `make eco-function` | the sign-off command's lock, design and bench checks on that copy |
-| `make rc-rows-unit` | RC_ROWS and the rate controller alone, release 1.1 on the frozen RTL and 1.2 on the copy |
-| `make eco-synth` | synthesis of the patched copy, the ECO's reference for equivalence |
-| `make eco-layout` | the metal-only ECO on the routed release 1.1 database, in `build/layout/results/asap7/cabac_enc/rc_rows` |
-| `make eco-path-timing` | setup at SS and hold at FF into every RC_ROWS register, before and after the ECO |
-| `make handoff-compare` | the release 1.2 timing models against 1.1's, arc by arc |
+| `make rc-rows-unit` | RC_ROWS and the rate controller alone, held to the clamp to 2..34 rows |
+| `make handoff-compare` | the timing models against release 1.2's, arc by arc, as a table of the arcs that moved |
 | `make top-trial` | four instances of the abstract (`TOP_ABSTRACT`, by default `build/handoff/cabac_enc.lef`) in a 2 x 2 top, routed, checked and drawn in `build/top_trial` |
 | `make top-trial-faults` | the trial's check on faulty copies of its inputs, each of which it must fail |
 
