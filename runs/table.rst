@@ -33,4 +33,6 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``layout_closure``, trees balanced       sign   +57.7  0      +5.2      --        0    9,395
 ``release_1_1``, spares, hold margin     sign   +73.5  0      +12.2     --        0    10,008
 ``eco_rc_rows``, release 1.2 ECO         sign   +73.5  0      +12.2     --        0    10,008
+``layout_scan_reorder``, placed order    cts    +65.4  0      +15.0     --        --   --
+``layout_scan_reorder``, reordered       cts    +69.6  0      +15.0     --        --   --
 =======================================  =====  =====  =====  ========  ========  ===  ========
