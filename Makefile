@@ -115,6 +115,15 @@ scan-shift:
 power-ratio: $(SRAM_VIEWS)
 	python3 scripts/power_ratio.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/power_ratio
 
+# Power by unit, clock, supply and cell class, and the nets that toggle in the idle window. The dumps of
+# power-ratio's work folder are taken where they are newer than the database.
+.PHONY: power-breakdown
+POWER_ACTIVITY ?= $(OWN_LAYOUT_WORK)/power_ratio
+
+power-breakdown: $(SRAM_VIEWS)
+	python3 scripts/power_breakdown.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/power_breakdown \
+	    --activity $(POWER_ACTIVITY)
+
 clock-report: $(SRAM_VIEWS)
 	python3 scripts/clock_report.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/clock_report
 

@@ -134,6 +134,7 @@ passed; at two it takes about seven minutes.
 | `make upf-read`, `make upf-layout` | the UPF read into OpenROAD, the routed layout held to it |
 | `make scan-shift` | shift through every scan chain of the layout's netlist |
 | `make power-ratio` | idle-to-full standard-cell power from the netlist's activity |
+| `make power-breakdown` | the same windows' power by unit, clock, supply and cell class, and the nets that toggle in the idle window ranked by cost |
 | `make clock-report` | insertion and skew per clock and corner, SRAM clock pins included |
 | `make rc-rows-unit` | RC_ROWS and the rate controller alone, held to the clamp to 2..34 rows |
 | `make handoff-compare` | the timing models against release 1.2's, arc by arc, as a table of the arcs that moved |
