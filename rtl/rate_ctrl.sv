@@ -104,6 +104,7 @@ module rate_ctrl
   logic        skid_pop;
   logic        skid_slot;
   logic        port_take;
+  (* keep *) logic [31:0] offered_data;
   logic [31:0] skid_data_next [2];
   logic [1:0]  skid_live_next;
 
@@ -146,9 +147,12 @@ module rate_ctrl
     end
   end
 
+  // cx_data reaches the port register only with cx_valid, so it stays still between complexities.
+  assign offered_data = cx_data & {32{cx_valid}};
+
   always_ff @(posedge free_clk) begin
     if (port_take) begin
-      port_data <= cx_data;
+      port_data <= offered_data;
     end
     skid_data <= skid_data_next;
     skid_live <= skid_live_next;

@@ -15,6 +15,7 @@ module skid_buffer (
 );
 
   logic        input_valid;
+  (* keep *) logic [63:0] offered_data;
   logic [63:0] input_data;
   logic [63:0] entry_data [2];
   logic        head;
@@ -36,9 +37,13 @@ module skid_buffer (
     end
   end
 
+  // The record pins may change every cycle while in_valid is low. They reach the input register only
+  // with in_valid, so its data pins and the hold buffers in front of them stay still between records.
+  assign offered_data = in_data & {64{in_valid}};
+
   always_ff @(posedge clk) begin
     if (in_valid && in_ready) begin
-      input_data <= in_data;
+      input_data <= offered_data;
     end
   end
 
