@@ -9,8 +9,9 @@ LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_CONFIG := $(abspath flow/config.mk)
 
 # The tree builder trades skew for slack unless it is bounded. 40 ps keeps the registers on port paths
-# within what sign-off allows around the mean arrival.
-LAYOUT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40
+# within what sign-off allows around the mean arrival. A 45 ps slew aim at the registers (sign-off allows 60 at
+# TT) lets each clock gate drive its registers without a buffer of its own.
+LAYOUT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 45
 
 # The netlist and SDC are staged by hand, and -o keeps the flow from running its own synthesis on them.
 # flow/stages.mk, read after the flow's Makefile, makes the project's hooks prerequisites of the stages

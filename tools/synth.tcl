@@ -22,7 +22,7 @@ set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
     DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDF* DHL* DLL* ICG*
 }
-set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_cell ICGx5_ASAP7_75t_L
 unset_dont_use $clock_gate_cell
 
 # WIRES
@@ -38,7 +38,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_reset_inputs {core_rst_n ctl_rst_n}
-set_clock_gating -cells $clock_gate_cell -min_bits 16
+set_clock_gating -cells $clock_gate_cell -min_bits 16 -max_bits 32
 
 # Modules are kept in name only, so that cells can be counted by unit and the
 # layout can find the switched engines by instance path.
