@@ -121,6 +121,11 @@ read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# HOLD CELLS
+# The kit's delay cells (HB1xp67 to HB4xp67) give hold repair up to twice the delay of a buffer of the same area,
+# at half the input capacitance. The platform's pattern for thin cells bars them, so they are freed here.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
 # REPAIR
 repair_timing_helper
 source $::env(FLOW_DIR)/region_groups.tcl

@@ -57,6 +57,11 @@ while {$control_latency - $core_latency > 12.0} {
 puts [format "Global-route clock balance: core_clk %.1f ps, ctl_clk %.1f ps before and %.1f ps after removing %d buffers" \
     $core_latency $start_latency $control_latency $removed]
 
+# HOLD CELLS
+# The kit's delay cells (HB1xp67 to HB4xp67) give hold repair up to twice the delay of a buffer of the same area,
+# at half the input capacitance. The platform's pattern for thin cells bars them, so they are freed here.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
 # REPAIR
 estimate_parasitics -global_routing
 repair_design_helper
