@@ -121,6 +121,11 @@ read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCAN ORDER
+# Chains were stitched before the tree. They are reordered here by leaf, so that most links join registers
+# of one leaf and need no hold buffer.
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # HOLD CELLS
 # The kit's delay cells (HB1xp67 to HB4xp67) give hold repair up to twice the delay of a buffer of the same area,
 # at half the input capacitance. The platform's pattern for thin cells bars them, so they are freed here.
