@@ -392,6 +392,7 @@ module cabac_enc #(
   ) u_core_access (
     .clk              (core_clk),
     .rst_n            (shared_reset_n_q),
+    .scan_en          (scan_en),
     .ctl_toggle       (ctl_toggle),
     .link_up          (link_up),
     .request_tag      (request_tag),

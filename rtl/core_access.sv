@@ -4,6 +4,7 @@ module core_access #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // control domain
   input  logic                       ctl_toggle,       // flips at every ctl_clk edge out of reset
@@ -183,18 +184,31 @@ module core_access #(
   end
 
   // REQUEST REGISTERS
-  always_ff @(posedge clk) begin
-    if (state_q == STATE_IDLE && new_request) begin
-      write_q          <= request_write;
-      high_half_q      <= request_address[2];
-      target_power_q   <= is_power;
-      target_engines_q <= is_engines;
-      target_status_q  <= is_status;
-      stream_q         <= block[1:0] - 2'd1;
-      power_write_data <= request_data[2:0];
-      word_address_q   <= request_address[10:3];
-      table_wdata      <= {request_data, held_low};
-    end
+  // Their clock gate is written out, with the whole load condition as its enable. Left to synthesis, the
+  // gate took the state term alone and clocked them in every idle cycle.
+  logic take_request;
+  logic request_clk;
+
+  assign take_request = state_q == STATE_IDLE && new_request;
+
+  clock_gate u_request_gate (
+    .clk          (clk),
+    .enable       (take_request),
+    .reset_active (1'b0),
+    .scan_en      (scan_en),
+    .gclk         (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    write_q          <= request_write;
+    high_half_q      <= request_address[2];
+    target_power_q   <= is_power;
+    target_engines_q <= is_engines;
+    target_status_q  <= is_status;
+    stream_q         <= block[1:0] - 2'd1;
+    power_write_data <= request_data[2:0];
+    word_address_q   <= request_address[10:3];
+    table_wdata      <= {request_data, held_low};
   end
 
   // TAGS AND RESPONSE
