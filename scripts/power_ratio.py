@@ -10,6 +10,11 @@ from layout_db import (PLATFORM_DIR, RESULTS, ROOT, liberty_files, newest_stage,
                        write_netlist)
 
 LIMIT_PCT = 15.0
+
+# Release 1.3's recovery targets, each at least 5% under release 1.1's figures (14.53%, 12.25 mW, 1.78 mW). They
+# are printed beside the specification's limit and do not decide the exit status.
+TARGETS = (("idle-to-full ratio", "%", 12.0), ("workload standard-cell power", "mW", 11.64),
+           ("idle standard-cell power", "mW", 1.40))
 WINDOWS = (("workload", "workload_start_ns", "workload_end_ns"), ("idle", "idle_start_ns", "idle_end_ns"))
 SCOPE = "power_activity_tb/bench/dut"
 
@@ -110,6 +115,11 @@ for test, (start_ns, end_ns, cell_power, rows) in results.items():
         rows["clock"][3] * 1e3, cell_power * 1e3, rows["macro"][3] * 1e3))
 lines.append("")
 lines.append("Idle-to-full ratio: %.2f%% (limit %.0f%%)" % (ratio, LIMIT_PCT))
+lines.append("")
+lines.append("Release 1.3 targets:")
+for (name, unit, bound), value in zip(TARGETS, (ratio, results["workload"][2] * 1e3, results["idle"][2] * 1e3)):
+    lines.append("  %-30s %8.2f %-2s at most %6.2f %-2s %s" % (name, value, unit, bound, unit,
+                                                               "met" if value <= bound else "missed"))
 if not clock_tree:
     lines.append("The placed netlist has no clock tree, so the power of its buffers is missing from both windows.")
 with open(os.path.join(work, "power_ratio.rpt"), "w") as handle:
