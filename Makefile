@@ -118,6 +118,22 @@ power-ratio: $(SRAM_VIEWS)
 clock-report: $(SRAM_VIEWS)
 	python3 scripts/clock_report.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/clock_report
 
+# HOLD BUFFERS AND CLOCK TREES
+# The hold buffers of the routed database by the kind of path that needed them, each mode and corner in a
+# session of its own, four side by side. Then the clock trees' skew, insertion, leaves and gates, with the
+# power per level from the workload window of a finished power-ratio run (CLOCK_ACTIVITY) on the database
+# that it simulated (CLOCK_POWER_RESULTS), whose tree must equal that of OWN_RESULTS.
+CLOCK_ACTIVITY ?= $(OWN_LAYOUT_WORK)/power_ratio
+CLOCK_POWER_RESULTS ?= $(OWN_RESULTS)
+
+.PHONY: hold-kinds clock-tree-stats
+hold-kinds: $(SRAM_VIEWS) $(ICG_VIEWS)
+	python3 scripts/hold_kinds.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/hold_kinds --jobs 4
+
+clock-tree-stats: $(SRAM_VIEWS)
+	python3 scripts/clock_tree_stats.py --results $(OWN_RESULTS) --power-results $(CLOCK_POWER_RESULTS) \
+	    --activity $(CLOCK_ACTIVITY) --work $(OWN_LAYOUT_WORK)/clock_tree_stats
+
 # SIGN-OFF
 # From a clean checkout to the GDS and its sign-off in every mode, every own check on the same database, the
 # hand-off views, each read back, and the timing models compared arc by arc against release 1.2's. The run records

@@ -135,6 +135,8 @@ passed; at two it takes about seven minutes.
 | `make scan-shift` | shift through every scan chain of the layout's netlist |
 | `make power-ratio` | idle-to-full standard-cell power from the netlist's activity |
 | `make clock-report` | insertion and skew per clock and corner, SRAM clock pins included |
+| `make hold-kinds` | the routed database's hold buffers by the kind of path that needed them, with each endpoint's hold slack without them per mode and corner |
+| `make clock-tree-stats` | the clock trees' levels, leaf nets and clock gates, with the tree's power per level in a power-ratio run's workload window |
 | `make rc-rows-unit` | RC_ROWS and the rate controller alone, held to the clamp to 2..34 rows |
 | `make handoff-compare` | the timing models against release 1.2's, arc by arc, as a table of the arcs that moved |
 | `make top-trial` | four instances of the abstract (`TOP_ABSTRACT`, by default `build/handoff/cabac_enc.lef`) in a 2 x 2 top, routed, checked and drawn in `build/top_trial` |
