@@ -34,6 +34,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/grid_finish.tcl
 export TARGET_UTILIZATION = 0.53
+# Frozen outline of release 1.0: core 177.768 x 127.170 um.
+export FROZEN_CORE_ROWS = 471
+export FROZEN_CORE_SITES = 3292
 export DIE_MARGIN = 2.16
 export REGION_SHARE = 0.38
 export BUMP_PITCH = 50

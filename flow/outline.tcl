@@ -55,6 +55,15 @@ set core_target [expr {($cell_area + $macro_area) / $::env(TARGET_UTILIZATION)}]
 set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_target / $core_height / $site_width)}]
+
+# The outline was frozen with the RTL of release 1.0. Later netlists keep it, and what their own area would
+# give is only reported.
+if {[info exists ::env(FROZEN_CORE_ROWS)]} {
+    puts [format "Outline: the netlist alone would give %d rows of %d sites" $rows $sites]
+    set rows $::env(FROZEN_CORE_ROWS)
+    set sites $::env(FROZEN_CORE_SITES)
+    set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 set margin $::env(DIE_MARGIN)
 
