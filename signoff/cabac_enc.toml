@@ -33,7 +33,8 @@ model = ["rtl/models/fakeram_256x64.sv"]
 # Release 1.3 holds standard-cell power under the workload and cell area at least 5% below release 1.1's
 # (9.88 mW and 10,008 um2), spare cells included.
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
 max = 9.39
 
 [[goal]]
