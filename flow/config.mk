@@ -94,6 +94,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 # by which a chip's flat timing reads hold inside a block worse than the block alone, with room for
 # the difference between the estimate here and the routed extraction.
 export HOLD_SLACK_MARGIN = 15
+# After detailed routing, endpoints that the extraction reads under 12 ps get a last repair on routed wires.
+export ROUTED_HOLD_MARGIN = 12
 # Setup is repaired to 30 ps at SS on placement and global-route estimates. The routed layout of release 1.1
 # read 6 to 14 ps better at sign-off than these estimates, which leaves it above the 40 ps kept in the functional
 # modes.

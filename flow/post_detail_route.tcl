@@ -72,9 +72,74 @@ while {$control_latency - $core_latency > 12.0} {
     incr removed
     lassign [routed_latencies $balance_spef] core_latency control_latency
 }
-file delete $balance_spef
 puts [format "Routed clock balance: core_clk %.1f ps, ctl_clk %.1f ps before and %.1f ps after removing %d buffers" \
     $core_latency $start_latency $control_latency $removed]
+
+# ROUTED HOLD REPAIR
+# The repair after global routing aims at 15 ps on estimated wires. Once routed and extracted, a few
+# endpoints read under the 10 ps that the functional modes keep (8.5 ps on a scan-in port path in the first
+# layout of release 1.3). They are repaired here on the extracted wires of both corners to ROUTED_HOLD_MARGIN,
+# and only the nets whose pins changed are routed again.
+proc pin_places {net} {
+    set places {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend places "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin]"
+    }
+    lsort $places
+}
+
+read_spef -corner fast $balance_spef
+file delete $balance_spef
+set_propagated_clock [all_clocks]
+report_worst_slack -min -digits 1
+set before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [pin_places $net]
+    }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_cell_moves -verbose
+source $::env(FLOW_DIR)/region_groups.tcl
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+source $::env(FLOW_DIR)/region_supply.tcl
+set redo 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [pin_places $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr redo
+    }
+}
+global_route -end_incremental
+puts "Routed hold repair: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $redo nets routed again"
+if {$redo > 0} {
+    detailed_route {*}$::all_args
+}
 if {[marker_count $report] > 0} {
     error "[marker_count $report] router markers left after the clock balance"
 }
