@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_cell_moves -verbose
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -verbose
 source $::env(FLOW_DIR)/region_groups.tcl
 set locked {}
 foreach inst [$block getInsts] {
