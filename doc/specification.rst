@@ -100,9 +100,13 @@ skew between them is real skew on those paths.
 the init table. Each root gate's enable is ORed with the core reset inside the gate
 wrapper, so a synchronous reset is clocked in even when the enable flops start unknown.
 A small ungated branch clocks each engine's port register and FIFO write side. Synthesis
-adds register-level gates below the roots. Every gate's test enable is ``scan_en``. The
-root gates carry the idle power target: with no input between frames only the ungated
-branches and the control domain toggle.
+adds register-level gates below the roots, ICGx5 cells of 16 to 32 registers each, which
+drive their registers without a buffer of their own. The core side's request registers
+have a gate of their own, opened only by a new request. Every gate's test enable is
+``scan_en``. The root gates carry the idle power target: with no input between frames only
+the ungated branches and the control domain toggle. The record and complexity data pins
+reach their port registers only with their valid, so data that changes between records
+toggles nothing behind the pins' own buffers.
 
 Resets are synchronous and active low, one per clock domain. Their behaviour alone is
 given in the interface document. Modes:
@@ -128,7 +132,8 @@ clamps and port buffers are placed in VDD.
 The outline follows from the synthesized netlist, and is frozen with the RTL (commit ``371c9df``).
 With every flop counted at its scan twin's area, the cells take 8,517 um2 and the ten macros
 3,464 um2. At the starting utilization of 53% the core is 22,607 um2, which at 1.4:1 in whole rows
-and sites gives the sizes below.
+and sites gives the sizes below. Later netlists keep this outline. Release 1.3's cells take
+8,489 um2, for a starting utilization of 52.9%.
 
 =================== ======================== =========================================
 Item                Size                     Derivation
@@ -229,9 +234,12 @@ SRAM read data            --             218 ps clock-to-output plus 10% (typica
 Hold is repaired to at least +10 ps at FF and SS in every mode, on top of the 8 ps hold
 uncertainty. A chip's flat timing reads hold inside a block 4 to 6 ps worse than the block timed
 alone, and the repair estimates wires on the global routes, which read hold up to 3 ps better than
-the routed extraction. The flow therefore repairs with a 15 ps margin and the ECO round with 12 ps.
-Setup is repaired with 45 ps, so that the routed layout keeps at least +40 ps at SS in the
-functional modes.
+the routed extraction. The flow therefore repairs with a 15 ps margin after the tree and after
+global routing, and with 12 ps on the routed and extracted wires, for the endpoints that the
+estimate missed. Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67). Scan chains are
+reordered after the tree so that most links join registers of one leaf. Setup is repaired with
+30 ps on the estimates, which the routed layout reads 6 to 14 ps better, so that it keeps at
+least +40 ps at SS in the functional modes.
 
 IR drop budget
 --------------
