@@ -8,6 +8,14 @@ set core_period 1176
 set ctl_period 2352
 source $constraints_dir/clocks.tcl
 
+# CLOCK PIN SKEW
+# Integration was given up to 17.5 ps for ctl_clk switching earlier than core_clk and 37 ps for it switching
+# later, and those skews come off the hold of the paths between the clocks. The repair reserves them: with its
+# margin of 12 ps on routed wires, 6 ps more uncertainty from ctl_clk to core_clk and 25 ps more the other way
+# leave at least 18 and 37 ps of hold at sign-off, which counts 8 ps.
+set_clock_uncertainty -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk] 14
+set_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks ctl_clk] 33
+
 # Test mode is static in every mode and reaches the outputs only through the clamp enables. Held free, its
 # port-to-port paths would need 590 ps in and 590 ps out within one core period.
 set_case_analysis 0 [get_ports test_mode]
