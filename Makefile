@@ -120,7 +120,7 @@ power-ratio: $(SRAM_VIEWS)
 .PHONY: power-breakdown
 POWER_ACTIVITY ?= $(OWN_LAYOUT_WORK)/power_ratio
 
-power-breakdown: $(SRAM_VIEWS)
+power-breakdown: $(SRAM_VIEWS) power-ratio
 	python3 scripts/power_breakdown.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/power_breakdown \
 	    --activity $(POWER_ACTIVITY)
 
@@ -139,7 +139,7 @@ CLOCK_POWER_RESULTS ?= $(OWN_RESULTS)
 hold-kinds: $(SRAM_VIEWS) $(ICG_VIEWS)
 	python3 scripts/hold_kinds.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/hold_kinds --jobs 4
 
-clock-tree-stats: $(SRAM_VIEWS)
+clock-tree-stats: $(SRAM_VIEWS) power-ratio
 	python3 scripts/clock_tree_stats.py --results $(OWN_RESULTS) --power-results $(CLOCK_POWER_RESULTS) \
 	    --activity $(CLOCK_ACTIVITY) --work $(OWN_LAYOUT_WORK)/clock_tree_stats
 
@@ -173,7 +173,7 @@ handoff-compare: $(HANDOFF_BASE_MODELS)
 	done; grep -A8 "^cabac_enc" $(HANDOFF_DIR)/compare_1_2.txt; exit $$status
 
 signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
-    clock-report layout-eco-timing clock-pin-skew
+    clock-report layout-eco-timing clock-pin-skew power-breakdown hold-kinds clock-tree-stats
 
 # CLOCK PIN SKEW
 # The skew between the core_clk and ctl_clk pins that the paths between the clocks leave to the chip, from
