@@ -84,7 +84,8 @@ proc pin_places {net} {
     set places {}
     foreach iterm [$net getITerms] {
         set box [[$iterm getInst] getBBox]
-        lappend places "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin]"
+        set inst [$iterm getInst]
+        lappend places "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[$box xMin],[$box yMin]"
     }
     lsort $places
 }
@@ -136,8 +137,17 @@ foreach net [$block getNets] {
     }
 }
 global_route -end_incremental
-puts "Routed hold repair: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $redo nets routed again"
-if {$redo > 0} {
+
+# A resized cell keeps its pins' places, but the incremental session still takes its nets' wires, so every
+# connected net without wires is routed again too.
+set unwired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unwired
+    }
+}
+puts "Routed hold repair: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $redo nets with changed pins, $unwired nets without wires"
+if {$unwired > 0} {
     detailed_route {*}$::all_args
 }
 if {[marker_count $report] > 0} {
