@@ -106,14 +106,21 @@ def main():
     before, after = read_model(args.before), read_model(args.after)
     if not before or not after:
         sys.exit("liberty_diff: no arc read")
-    faults, moved = [], []
+    faults, moved, resized = [], [], []
+    for pin in sorted({key[0] for key in before} ^ {key[0] for key in after}):
+        faults.append(f"pin {pin}: only in the {'second' if pin not in {key[0] for key in before} else 'first'} model")
     for key in sorted(set(before) | set(after)):
         if key not in before or key not in after:
-            faults.append(f"{key[0]} {key[1]}: only in the {'second' if key not in before else 'first'} model")
+            # Without a bound, an arc that a new layout adds or drops (a scan input whose first register is now
+            # clocked by the other clock) is listed. A pin in one model only is always a fault.
+            entry = f"{key[0]} {key[1]}: only in the {'second' if key not in before else 'first'} model"
+            (resized if args.unbounded else faults).append(entry)
             continue
         (index_before, values_before), (index_after, values_after) = before[key], after[key]
         if len(values_before) != len(values_after):
-            faults.append(f"{key[0]} {key[1]}: {len(values_before)} values against {len(values_after)}")
+            # A new layout may get a table of another size from the model writer.
+            entry = f"{key[0]} {key[1]}: {len(values_before)} values against {len(values_after)}"
+            (resized if args.unbounded else faults).append(entry)
             continue
         change = max((abs(a - b) for a, b in zip(values_before, values_after)), default=0.0)
         index_change = max((abs(a - b) for first, second in zip(index_before, index_after)
@@ -125,10 +132,13 @@ def main():
     print(f"liberty_diff: {len(before)} arcs and capacitances compared, {len(moved)} moved by more than "
           f"{args.tolerance}, {len(moved) - len(over)} of them on "
           f"{'any pin' if args.unbounded else ' '.join(args.allow) or 'no pin'} as allowed, "
-          f"{len(faults)} in one model only")
+          f"{len(resized)} arcs in one model only or with tables of another size, listed without a bound, "
+          f"{len(faults)} faults")
     for change, index_change, (pin, arc) in sorted(moved, reverse=True):
         mark = "moved" if args.unbounded else "allowed" if allowed(pin) else "FAIL"
         print(f"  {mark} {pin} {arc}: values up to {change:.2f}, indices up to {index_change:.2f}")
+    for entry in resized:
+        print(f"  changed {entry}")
     for fault in faults[:20]:
         print(f"  FAIL {fault}")
     sys.exit(1 if over or faults else 0)
