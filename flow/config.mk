@@ -37,6 +37,8 @@ export TARGET_UTILIZATION = 0.53
 # Frozen outline of release 1.0: core 177.768 x 127.170 um.
 export FROZEN_CORE_ROWS = 471
 export FROZEN_CORE_SITES = 3292
+# Frozen signal pins of release 1.0, as the routed DEF of release 1.2 holds them.
+export FROZEN_PINS = $(FLOW_DIR)/pins.csv
 export DIE_MARGIN = 2.16
 export REGION_SHARE = 0.38
 export BUMP_PITCH = 50

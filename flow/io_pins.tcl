@@ -50,10 +50,39 @@ if {[llength $unassigned]} {
     error "ports without an edge: $unassigned"
 }
 
-set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $side_low $side_high]
-set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $side_low $side_high]
-set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $north_low $north_high]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# FROZEN PINS
+# The pins were placed once, for release 1.0, and every later netlist takes them from the table at the same
+# layer, place and size. Without a table the placer chooses them within the edge windows.
+if {[info exists ::env(FROZEN_PINS)]} {
+    set handle [open $::env(FROZEN_PINS)]
+    set placed {}
+    while {[gets $handle line] >= 0} {
+        if {[string match #* $line] || [string match name,* $line]} {
+            continue
+        }
+        lassign [split $line ,] name layer x y width height
+        if {$name ni [concat $west $east $north]} {
+            error "frozen pin $name is no signal port of the design"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        lappend placed $name
+    }
+    close $handle
+    set missing {}
+    foreach name [concat $west $east $north] {
+        if {$name ni $placed} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        error "ports without a frozen pin: $missing"
+    }
+} else {
+    set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $side_low $side_high]
+    set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $side_low $side_high]
+    set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $north_low $north_high]
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+}
 
 # Firm pins stay where they are in the later placement steps.
 foreach bterm [$block getBTerms] {
