@@ -448,6 +448,26 @@ A chip that took release 1.1 replaces these views:
 
 The LEF abstract, the UPF and the SDC of func and shift are the same files as in release 1.1.
 
+Release 1.3 is a new base-layer release with release 1.2's behaviour. Its RTL carries the RC_ROWS clamp,
+isolates the record and complexity data at their port registers while valid is low, and gives the
+core side's request registers a clock gate of their own. Synthesis, the clock tree, hold repair and scan
+order changed to recover power and area (run record Release 1.3). The outline, the signal pins and their
+order, the bumps and the UPF are unchanged, and so are the scan ports and chain lengths. A chip that took
+release 1.2 replaces every view:
+
+- the GDS, both netlists and both SPEF files, which are a new layout;
+- the LEF abstract, whose pins keep their places but whose obstructions follow the new routing;
+- the four Liberty models. ``make handoff-compare`` lists the arcs that moved against release 1.2's.
+  Most moved by a few picoseconds. The setup arcs of ``se_valid`` and ``cx_valid`` grew by up to 237 ps
+  at SS, because each valid now also gates its data into the port register, and the transitions of
+  ``qp_data`` changed with their output buffers. Scan inputs whose chain now starts at a register of
+  the other clock have their arcs to that clock;
+- the SDC of every mode, whose port delays count from the new mean clock arrivals;
+- the scan order within each chain, which the tree now decides. Test patterns must be generated again.
+
+Standard-cell power under the workload fell from 12.25 to 10.83 mW at TT and idle power from 1.78 to
+0.88 mW. The clock pins may now differ by more than before (`Clock pin skew`_).
+
 Estimates and open items
 ------------------------
 

@@ -60,11 +60,18 @@ if {[info exists ::env(FROZEN_PINS)]} {
         if {[string match #* $line] || [string match name,* $line]} {
             continue
         }
-        lassign [split $line ,] name layer x y width height
+        lassign [split $line ,] name layer x0 y0 x1 y1
         if {$name ni [concat $west $east $north]} {
             error "frozen pin $name is no signal port of the design"
         }
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        # The shape is drawn corner by corner, because a pin of an odd width in nm has no centre on the grid.
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] [ord::microns_to_dbu $x0] \
+            [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
         lappend placed $name
     }
     close $handle

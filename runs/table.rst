@@ -35,4 +35,14 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``eco_rc_rows``, release 1.2 ECO         sign   +73.5  0      +12.2     --        0    10,008
 ``layout_scan_reorder``, placed order    cts    +65.4  0      +15.0     --        --   --
 ``layout_scan_reorder``, reordered       cts    +69.6  0      +15.0     --        --   --
+``release_1_3``, first layout            final  +83.8  0      +11.4     --        0    10,131
+``release_1_3``, input isolation         final  +75.5  0      +12.5     --        0    10,180
+``release_1_3``, ICGx5 gates             final  +77.4  0      +11.1     --        0    10,116
+``release_1_3``, delay cells             final  +84.4  0      +10.8     --        0    9,734
+``release_1_3``, setup margin 30         final  +64.5  0      +12.1     --        0    9,688
+``release_1_3``, scan reorder            final  +66.2  0      +10.9     --        0    9,389
+``release_1_3``, request gate            final  +56.6  0      +10.7     --        0    9,378
+``release_1_3``, routed hold repair      final  +56.6  0      +11.9     --        0    9,378
+``release_1_3``, skew reserve            final  +79.5  0      +12.1     --        0    9,391
+``release_1_3``, release                 sign   +79.5  0      +12.1     --        0    9,286
 =======================================  =====  =====  =====  ========  ========  ===  ========
