@@ -184,13 +184,34 @@ puts "Scan stitch: $flops flops in [dict size $chains] chains, cells added: [joi
 set enable_port [$block findBTerm scan_en]
 set port_net [$enable_port getNet]
 set root NULL
+set port_loads {}
 foreach iterm [$port_net getITerms] {
-    set root [$iterm getInst]
+    set inst [$iterm getInst]
+    if {$root eq "NULL" && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set root $inst
+    } else {
+        lappend port_loads $iterm
+    }
 }
-if {$root eq "NULL" || ![string match BUF* [[$root getMaster] getName]]} {
-    error "scan_en has no port buffer"
+# Timing-driven placement may have turned the port buffer into inverters. A new port buffer then takes the
+# port's loads, and the walk below takes those inverters in with the rest of the tree.
+if {$root eq "NULL"} {
+    set box [[lindex [$enable_port getBPins] 0] getBBox]
+    set root [add_cell BUFx4_ASAP7_75t_L scan_en_port_buf [ord::dbu_to_microns [$box xMin]] \
+        [ord::dbu_to_microns [expr {[$box yMin] - 2000}]]]
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect [odb::dbNet_create $block scan_en_port]
+    lappend added [$root getName]
+    puts "Scan enable: port buffer scan_en_port_buf added ahead of [llength $port_loads] loads"
 }
 set root_net [[$root findITerm Y] getNet]
+
+# Timing-driven placement can leave loads on the port net beside the port buffer. They move behind it, where
+# the walk below takes them in.
+foreach iterm $port_loads {
+    $iterm disconnect
+    $iterm connect $root_net
+}
 set pins {}
 set tree {}
 set nets [list $root_net]
