@@ -1,7 +1,7 @@
 ERLANGEN-CABAC integration notes
 ================================
 
-``cabac_enc`` is a flat ASAP7 block of about 68,000 cells, 720 of them spare, and 10 SRAM macros. It
+``cabac_enc`` is a flat ASAP7 block of about 61,000 cells, 720 of them spare, and 10 SRAM macros. It
 holds four CABAC slice engines, a row rate controller and AXI4-Lite registers. Engines 2 and 3 with
 their four SRAMs sit in the fence region VDD_SW along the south edge and run on the rail of the same
 name, which the board switches. Everything else runs on VDD, and VSS is shared. The chip carries
@@ -83,7 +83,8 @@ both clocks. These are the block's own margins.
 Both trees are built inside the block. `Clock insertion`_ gives the insertion delay of each tree
 over its registers at SS and FF, and `Mean clock arrival`_ the mean arrival that the port budgets
 count from. The two trees are balanced against each other on the routed layout: the mean arrivals
-of ``ctl_clk`` and ``core_clk`` at their registers differ by about 1 ps at SS and 6 ps at FF. In ``func_sw_off`` fewer ``core_clk`` registers are counted, because the case analysis
+of ``ctl_clk`` and ``core_clk`` at their registers differ by about 13 ps at SS and 8 ps at FF, with
+``ctl_clk`` earlier. In ``func_sw_off`` fewer ``core_clk`` registers are counted, because the case analysis
 on the clamps holds the clock gates of the rate controller's slots for engines 2 and 3 closed. The
 SRAM clock pins are not sinks in these tables.
 
@@ -372,16 +373,15 @@ port by port: the setup and hold required times at every input and the late and 
 every output. The read-back fails where a figure is more than 0.5 ps optimistic or more than 25 ps
 pessimistic.
 
-In the release 1.2 run (``make signoff`` at commit ``c6bc3a2``), the read-back of the 1.2 models and
-of the 1.1 models built in the same run gave the same figures. The only optimistic figure is 0.23 ps,
-late at ``qp_data[8]`` at SS. The worst pessimism of func was:
+In the release 1.3 run (``make signoff`` at commit ``7e8af3b``), the worst optimistic figure is
+0.07 ps, late at ``qp_data[17]`` at SS. The worst pessimism of func was:
 
-======  ===============================  ================================  ===========================  ============================
-Corner  Setup at inputs                  Hold at inputs                    Late at outputs              Early at outputs
-======  ===============================  ================================  ===========================  ============================
-SS      11.0 ps (``s_axi_arvalid``)      16.1 ps (``s_axi_arvalid``)       1.1 ps (``scan_out[5]``)     6.2 ps (``qp_data[8]``)
-FF      5.9 ps (``s_axi_arvalid``)       8.9 ps (``s_axi_arvalid``)        0.5 ps (``scan_out[3]``)     3.1 ps (``cx_ready``)
-======  ===============================  ================================  ===========================  ============================
+======  ===============================  ================================  ============================  ============================
+Corner  Setup at inputs                  Hold at inputs                    Late at outputs               Early at outputs
+======  ===============================  ================================  ============================  ============================
+SS      17.7 ps (``s_axi_awvalid``)      22.4 ps (``cx_data[30]``)         0.7 ps (``bs_valid[0]``)      3.8 ps (``qp_data[14]``)
+FF      8.2 ps (``s_axi_arvalid``)       8.7 ps (``cx_data[30]``)          0.4 ps (``scan_out[11]``)     1.7 ps (``qp_data[11]``)
+======  ===============================  ================================  ============================  ============================
 
 func_sw_off was no worse than func in any figure. Part of the pessimism is the near capacitance,
 through the clock pins in setup and early outputs. The AXI valid inputs are pessimistic in the
@@ -458,15 +458,16 @@ release 1.2 replaces every view:
 - the GDS, both netlists and both SPEF files, which are a new layout;
 - the LEF abstract, whose pins keep their places but whose obstructions follow the new routing;
 - the four Liberty models. ``make handoff-compare`` lists the arcs that moved against release 1.2's.
-  Most moved by a few picoseconds. The setup arcs of ``se_valid`` and ``cx_valid`` grew by up to 237 ps
-  at SS, because each valid now also gates its data into the port register, and the transitions of
-  ``qp_data`` changed with their output buffers. Scan inputs whose chain now starts at a register of
-  the other clock have their arcs to that clock;
+  The setup arcs of ``se_valid`` grew by up to 248 ps at SS, because each valid now also gates its data
+  into the port register. Those of ``s_axi_rready`` (229 ps) and ``ctl_rst_n`` (184 ps), the ``ctl_clk``
+  minimum period (196 ps) and the transitions of ``qp_data`` (126 ps at FF) moved with the new layout.
+  Every port still meets its budget. Scan inputs whose chain now starts at a register of the other clock
+  have their arcs to that clock;
 - the SDC of every mode, whose port delays count from the new mean clock arrivals;
 - the scan order within each chain, which the tree now decides. Test patterns must be generated again.
 
-Standard-cell power under the workload fell from 12.25 to 10.83 mW at TT and idle power from 1.78 to
-0.88 mW. The clock pins may now differ by more than before (`Clock pin skew`_).
+Standard-cell power under the workload fell from 12.25 to 11.01 mW at TT and idle power from 1.78 to
+0.92 mW. The clock pins may now differ by more than before (`Clock pin skew`_).
 
 Estimates and open items
 ------------------------

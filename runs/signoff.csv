@@ -6,18 +6,19 @@ cabac_enc,bench_idle_end_ns,15844.2
 cabac_enc,bench_idle_start_ns,12904.2
 cabac_enc,bench_workload_end_ns,37406.8
 cabac_enc,bench_workload_start_ns,7903.31
-cabac_enc,cell_area_um2,10008.2
+cabac_enc,cell_area_um2,9342.54
+cabac_enc,cell_power_mw,8.73947
 cabac_enc,core_area_um2,22606.8
 cabac_enc,die_area_um2,24336.1
 cabac_enc,excepted_endpoints,0
 cabac_enc,exceptions,7
-cabac_enc,hold_slack_ns,0.012213
+cabac_enc,hold_slack_ns,0.012104
 cabac_enc,period_ns,1.176
-cabac_enc,power_mw,25.1121
-cabac_enc,setup_slack_ns,0.073538
-cabac_enc,synth_cells,50882
-cabac_enc,timed_endpoints,78837
-cabac_enc,wire_length_um,333714
+cabac_enc,power_mw,23.9679
+cabac_enc,setup_slack_ns,0.054777
+cabac_enc,synth_cells,50922
+cabac_enc,timed_endpoints,77839
+cabac_enc,wire_length_um,329572
 cabac_enc_rc_rows,bench_bypass_share_pct,54.9
 cabac_enc_rc_rows,bench_cycles,32454
 cabac_enc_rc_rows,bench_engine_bins_per_cycle,1.62

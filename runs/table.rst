@@ -44,5 +44,5 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``release_1_3``, request gate            final  +56.6  0      +10.7     --        0    9,378
 ``release_1_3``, routed hold repair      final  +56.6  0      +11.9     --        0    9,378
 ``release_1_3``, skew reserve            final  +79.5  0      +12.1     --        0    9,391
-``release_1_3``, release                 sign   +79.5  0      +12.1     --        0    9,286
+``release_1_3``, frozen pins, release    sign   +54.8  0      +12.1     --        0    9,343
 =======================================  =====  =====  =====  ========  ========  ===  ========

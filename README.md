@@ -13,6 +13,7 @@ switches off.
 
 | Release | Commit | What changed |
 |---|---|---|
+| 1.3 | `7e8af3b` | new base layers with release 1.2's RC_ROWS clamp in the RTL; standard-cell power, area and hold buffers recovered |
 | 1.2 | `c6bc3a2` | RC_ROWS writes clamped to 2..34 rows, as a metal-only ECO on the spare cells of 1.1 |
 | 1.1 | `60c8f28` | spare cells, hold repaired to +12 ps at FF, hand-off models that are never optimistic, clock-pin skew limits |
 | 1.0 | `65d837e` | first signed-off layout |
@@ -32,47 +33,58 @@ there on the bench files (`tb/cabac_enc_tb.sv`, `tests/cases/`), because the loc
 bench into that checkout to run the lock check there.
 
 Release 1.3 is a new base-layer release. Its RTL, model and bench carry release 1.2's RC_ROWS clamp,
-so the patches of `eco/` are gone from main and `make signoff` runs no ECO.
+so the patches of `eco/` are gone from main and `make signoff` runs no ECO. At `7e8af3b`, `make signoff`
+gave **SIGNOFF PASS** (28 checks passed) in all three modes with the die-area goal and the two goals of
+release 1.3 (standard-cell power and cell area), every own check and every hand-off read-back passed on
+the same layout, and the timing models were compared arc by arc with release 1.2's, in 40 minutes (run
+record Release 1.3, which also gives what each change gained). The measurements that decided the
+changes are in the run record Power, hold buffers and clock trees of release 1.1.
 
 ## Targets and results
 
-Sign-off means the sign-off command's check of that name in the release 1.1 run at `60c8f28`. `make X`
-means the project's own check of that name, run by the same `make signoff`. Release 1.0's figure follows
-where 1.1 changed it.
+Sign-off means the sign-off command's check of that name in the release 1.3 run at `7e8af3b`. `make X`
+means the project's own check of that name, run by the same `make signoff`. Release 1.1's figure (the
+same as 1.2's) follows where 1.3 changed it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1176 ps, and +40 ps kept in func and func_sw_off | +73.5 ps (func and func_sw_off), shift +6.54 ns (1.0: +57.7 ps) | sign-off, slack |
-| Hold at SS and FF, 8 ps uncertainty | at least +10 ps, for a chip's flat timing | +12.2 ps at FF, +28.6 ps at SS, every mode (1.0: +5.2 and +16.4 ps) | sign-off, slack |
-| Hold endpoints at FF, func | recorded | 0 below 10 ps, 296 below 15 ps, 6,743 below 20 ps (1.0: 1,544, 5,294, 12,184) | `make layout-eco-timing` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1176 ps, and +40 ps kept in func and func_sw_off | +54.8 ps (func and func_sw_off), shift +6.35 ns (1.1: +73.5 ps) | sign-off, slack |
+| Hold at SS and FF, 8 ps uncertainty | at least +10 ps, for a chip's flat timing | +12.1 ps at FF, +31.2 ps at SS, every mode (1.1: +12.2 and +28.6 ps) | sign-off, slack |
+| Hold endpoints at FF, func | recorded | 0 below 10 ps, 718 below 15 ps, 8,829 below 20 ps (1.1: 0, 296, 6,743) | `make layout-eco-timing` |
 | Engine throughput, residual-heavy stream | at least 1.5 bins per cycle | 1.62 (lowest engine), bypass share 54.9% | sign-off bench, `test=workload` |
 | Row QP latency, from the bit count at the rate controller | at most 12 core cycles | 8 cycles (four simultaneous row ends); 19 cycles from ROW_END at the ports, bound 28 | `make qp-latency`, run `row_ends` |
 | Engine count | 3 to 5, nearest 49,000 cells | 4 | run record First synthesis of the full RTL |
-| Cells | 49,000 planned, 98,000 limit | 50,882 synthesized; 67,180 routed with tree, repair and scan (1.0: 60,661), and 720 spare cells on their own | sign-off, size and placement; `make layout-check` |
-| Spare cells | 1 to 2% of the cells, in both domains | 48 clusters (16 VDD_SW, 32 VDD) of 15 cells, 720 cells (1.1%), 81 um2 (0.36% of the core); every cell within 22.7 um of a cluster of its domain (limit 24) | `make layout-check`, `make upf-layout` |
-| SLVT share | at most 28% of cells | 3.3% of the routed netlist's cells (1.0: 1.1%), 7.7% at synthesis | the run's netlist, `make synth` |
-| Starting utilization | 53% | 53.0% at floorplan, 54.8% placed, 60.1% routed (1.0: 57.3%) | floorplan log, `make layout-check`, sign-off placement |
-| Outline (frozen) | about 1.4:1, die 24,335 to 24,337 um2 | core 177.768 x 127.170 um, die 182.088 x 133.650 um (24,336 um2) | sign-off, placement and goals |
-| Static IR drop at 1x (3% at 1.25x), fed at the bump pads | at most 2.4% on each rail | VDD 0.73%, VDD_SW 0.86%, VSS 0.93% | sign-off, ir |
+| Cells | 49,000 planned, 98,000 limit | 50,922 synthesized; 60,421 routed with tree, repair and scan (1.1: 67,180), and 720 spare cells on their own | sign-off, size and placement; `make layout-check` |
+| Hold buffers | release 1.3: no more than release 1.0's 6,421 | 5,455 (1.1: 12,262), by kind in the run record Release 1.3 | `make hold-kinds` |
+| Spare cells | 1 to 2% of the cells, in both domains | 48 clusters (16 VDD_SW, 32 VDD) of 15 cells, 720 cells (1.2%), 81 um2 (0.36% of the core); every cell within 22.9 um of a cluster of its domain (limit 24) | `make layout-check`, `make upf-layout` |
+| SLVT share | at most 28% of cells | 0.9% of the routed netlist's cells (1.1: 3.3%), 7.7% at synthesis | the run's netlist, `make synth` |
+| Cell area | release 1.3: at most 9,600 um2, spares included | 9,342.5 um2 (1.1: 10,008 um2) | sign-off, goals |
+| Starting utilization | 53% | 52.9% at floorplan with the frozen outline, 54.7% placed, 57.1% routed (1.1: 60.1%) | floorplan log, `make layout-check`, sign-off placement |
+| Outline and pins (frozen) | about 1.4:1, die 24,335 to 24,337 um2 | core 177.768 x 127.170 um, die 182.088 x 133.650 um (24,336 um2); every signal pin as in releases 1.0 to 1.2 | sign-off, placement and goals; `flow/pins.csv` |
+| Static IR drop at 1x (3% at 1.25x), fed at the bump pads | at most 2.4% on each rail | VDD 0.72%, VDD_SW 0.80%, VSS 0.91% | sign-off, ir |
 | SRAM power in the drop analysis | 15.2 mW | 15.23 mW | sign-off, `macro_power_mw` |
+| Standard-cell power under the workload | release 1.3: at most 9.39 mW in sign-off, at most 11.64 mW at TT | 8.74 mW (1.1: 9.88 mW); 11.01 mW at TT (1.1: 12.25 mW) | sign-off, goals; `make power-ratio` |
+| Idle standard-cell power | at most 15% of full load; release 1.3: at most 12%, and at most 1.40 mW | 8.39% (0.92 mW idle, 11.01 mW workload; 1.1: 14.53%, 1.78 mW) | `make power-ratio` on the routed netlist |
 | Power-off netlist simulation | no unknown past the clamps, all engines bit-exact | passes on the synthesized and on the routed netlist | `make power-off-sim`, `make power-off-sim-routed` |
 | Layout held to the UPF | every cell in its domain | pass, placed and routed, domains read from the layout | `make upf-layout-placed`, `make upf-layout` |
-| Idle standard-cell power | at most 15% of full load | 14.53% (1.78 mW idle, 12.25 mW workload; 1.0: 14.07%) | `make power-ratio` on the routed netlist |
-| Clock skew, flops | bounded | 35.0 ps (sign-off); 30.2 ps slow, 22.2 ps fast | sign-off clocks, `make clock-report` |
-| Clock trees balanced against each other | equal arrival | `ctl_clk` 1.6 ps before `core_clk` at SS (mean 264.8 and 266.4 ps), 4.7 ps at FF | `make clock-report` |
-| Skew allowed between the clock pins | given to integration | `ctl_clk` up to 37.0 ps later or 17.5 ps earlier than `core_clk` | `make clock-pin-skew` |
-| Liberty models against flat timing | at most 0.5 ps optimistic, 25 ps pessimistic | 0.23 ps optimistic, 16.1 ps pessimistic (1.0 models, read back the same way: 1.01 and 14.6 ps) | `make handoff` |
+| Clock skew, flops | bounded | 38.8 ps (sign-off; 1.1: 35.0); 39.9 ps slow, 20.1 ps fast | sign-off clocks, `make clock-report` |
+| Clock trees balanced against each other | equal arrival | `ctl_clk` 13.1 ps before `core_clk` at SS (mean 263.3 and 276.4 ps), 8.3 ps at FF (1.1: 1.6 and 4.7 ps) | `make clock-report` |
+| Skew allowed between the clock pins | given to integration, at least release 1.1's | `ctl_clk` up to 74.5 ps later or 30.6 ps earlier than `core_clk` (1.1: 37.0 and 17.5) | `make clock-pin-skew` |
+| Liberty models against flat timing | at most 0.5 ps optimistic, 25 ps pessimistic | 0.07 ps optimistic, 22.4 ps pessimistic (1.1 and 1.2: 0.23 and 16.1 ps) | `make handoff` |
 | Scan | 16 chains, at most 800 flops, within domains | 16 chains, 12,247 flops, all shift correctly | `make scan-shift` |
 | Line and branch coverage | at least 90% | 98.1% lines, 97.3% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, run record Bench, coverage and mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, run record Bench, coverage and mutants |
 | DRC, LVS, routing | clean | 0 markers, LVS clean | sign-off drc, lvs, routing |
 
 Figures of paths through the SRAMs rest on their typical-only timing views and are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit `371c9df`. At 53% starting utilization it gives the outline above,
-which the limits now hold as a goal.
+The RTL was frozen at commit `371c9df`, whose netlist at 53% starting utilization gave the outline
+above, which the limits hold as a goal. Release 1.3 changed the RTL for the first time since: the
+RC_ROWS clamp of release 1.2, the isolation of `se_data` and `cx_data` behind their valid, and the clock
+gate of the core access's request registers. The floorplan keeps the frozen outline and takes the pins
+from `flow/pins.csv`, whatever the netlist.
 
 ## What is open
 
@@ -90,8 +102,15 @@ which the limits now hold as a goal.
 - The top-level routing trial of four instances routes every pin of the abstract, but OpenROAD's DRC
   check of the routed top reports three end-of-line markers in one net that the router's own check does
   not, so the trial's check fails (run record Top-level routing trial).
-- The release 1.2 ECO removed the M5 and M6 wires of seven nets that it routed again on M2 to M4, so
-  those two masks change by removal; V6 and above are unchanged (run record RC_ROWS clamp for release 1.2).
+- Release 1.3's clock skew at SS is 39.9 ps among the flops (1.1: 30.2 ps), and `ctl_clk` reaches its
+  registers 13.1 ps before `core_clk` (1.1: 1.6 ps). Both are inside every check and inside the
+  clock-pin skew given to integration. 302 of the 430 clock gates still drive one buffer for about 27
+  registers, which a smaller group per gate or a slower slew aim might remove; neither was tried (run
+  record Release 1.3).
+- The hold slacks that the hold buffers were added for are estimates from placement, corrected
+  endpoint by endpoint (run record Power, hold buffers and clock trees of release 1.1).
+- Release 1.2's ECO removed the M5 and M6 wires of seven nets that it routed again on M2 to M4, so
+  those two masks changed by removal in that release (run record RC_ROWS clamp for release 1.2).
 
 ## Release 1.2 ECO
 
@@ -111,7 +130,7 @@ as the worked example.
 `make ci` is the test command: the model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the RC_ROWS unit testbench, synthesis, the flow through placement, the floorplan check, the layout check against the UPF,
 equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF. It took
-12 minutes on eight threads in a clean clone at commit `927f952`. The mutant check runs on two threads of its own: at eight, the
+12 minutes on eight threads in a clean clone with an empty HOME at commit `7e8af3b`. The mutant check runs on two threads of its own: at eight, the
 sign-off command's mutant check once failed to start a bench run ('Text file busy', at commit
 `cb15a8c`), because the script of one run was written while another run was being forked, and fewer
 runs side by side make that race rarer. Four more runs of the check at eight threads on that commit
@@ -150,8 +169,9 @@ pytest, and the four tools that the tools notes (Tools, in `tools/`) list with t
 ## Hand-off views
 
 `make handoff` writes the views that chip integration takes into `build/handoff`. `make signoff`
-writes those of release 1.2 there and those of release 1.1 into `build/handoff_1_1`, and compares
-the two releases' timing models arc by arc (`make handoff-compare`). None is committed. The integration notes say how to place, power, clock, test and
+writes them for the signed-off layout and compares its timing models arc by arc with release 1.2's
+(`make handoff-compare`, table in `build/handoff/compare_1_2.txt`). None of the views is committed;
+release 1.2's four models are kept compressed in `tools/release_1_2` as the comparison's reference. The integration notes say how to place, power, clock, test and
 time the block with them.
 
 | View | File | What it is | Read back by |
