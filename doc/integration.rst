@@ -452,11 +452,12 @@ Release 1.3 is a new base-layer release with release 1.2's behaviour. Its RTL ca
 isolates the record and complexity data at their port registers while valid is low, and gives the
 core side's request registers a clock gate of their own. Synthesis, the clock tree, hold repair and scan
 order changed to recover power and area (run record Release 1.3). The outline, the signal pins and their
-order, the bumps and the UPF are unchanged, and so are the scan ports and chain lengths. A chip that took
-release 1.2 replaces every view:
+order, the bumps and the UPF are unchanged, and so are the scan ports and chain lengths. Every view of
+release 1.3 is issued anew, and a chip that took release 1.2 replaces all of them. What changed in them:
 
 - the GDS, both netlists and both SPEF files, which are a new layout;
-- the LEF abstract, whose pins keep their places but whose obstructions follow the new routing;
+- nothing in the LEF abstract and the UPF but the header line that names the run, because the outline,
+  pins, obstructions and power intent are those of release 1.2;
 - the four Liberty models. ``make handoff-compare`` lists the arcs that moved against release 1.2's.
   The setup arcs of ``se_valid`` grew by up to 248 ps at SS, because each valid now also gates its data
   into the port register. Those of ``s_axi_rready`` (229 ps) and ``ctl_rst_n`` (184 ps), the ``ctl_clk``
