@@ -193,7 +193,9 @@ Drop VDD / VDD_SW / VSS        0.73 / 0.86 / 0.93%                0.72 / 0.80 / 
 Hand-off
 --------
 
-Every view is new. The models read back within the bounds (0.5 ps optimistic, 25 ps pessimistic):
+Every view is issued anew. The LEF abstract equals release 1.2's but for its header line, with all 612
+signal pins in place, and the UPF is the same file. The models read back within the bounds (0.5 ps
+optimistic, 25 ps pessimistic):
 
 ===========  ======  =====================================  =====================================  =======================
 Mode         Corner  Worst optimistic                       Worst pessimistic                      Release 1.1 / 1.2
