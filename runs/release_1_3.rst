@@ -140,8 +140,21 @@ The skew at SS grew from 30 to 40 ps. The leaves are now the gates' own nets, up
 trial with a 30 ps bound (``-max_skew 30`` on commit ``130ba1d``) doubled the clock buffers (1,337),
 raised the workload power by 0.67 mW and the hold buffers by 445, so the bound stayed at 40 ps. Of the
 430 gates 302 still drive only tree cells, mostly one buffer for 27 registers on average, because that
-many are more than an ICGx5 drives at 45 ps. A smaller group per gate or a slower aim would remove
-them; neither was tried. The ``ctl_clk`` tree now reaches its registers 13.1 ps before ``core_clk`` at
+many are more than an ICGx5 drives at 45 ps. Two trials after the release run, each on a layout of its
+own from commit ``e93f119``, took most of those buffers away:
+
+=================================  =======  =======  =====  ======  =====  =====  ======  =====  =====
+Trial                              Hold     Clock    Gates  Area    Work   Idle   Ratio   Setup  Hold
+                                   buffers  buffers         um2     mW     mW             ps     ps
+=================================  =======  =======  =====  ======  =====  =====  ======  =====  =====
+Release settings                   5,455    755      430    9,448   11.01  0.924  8.39%   54.8   12.1
+At most 24 registers a gate        5,195    491      533    9,386   10.77  0.908  8.43%   58.9   13.1
+Slew aim of 55 ps                  5,453    535      430    9,372   10.76  0.893  8.31%   56.4   11.7
+=================================  =======  =======  =====  ======  =====  =====  ======  =====  =====
+
+Each saves about 0.25 mW of workload power and 60 to 75 um2. They were not taken into release 1.3,
+which was already signed off, and are the first candidates for the next base-layer change; their clock
+skew and sign-off were not run. The ``ctl_clk`` tree now reaches its registers 13.1 ps before ``core_clk`` at
 SS, where release 1.1 was 1.6 ps early. The routed balance step takes a buffer off the ``ctl_clk`` root
 while ``ctl_clk`` is more than 12 ps late, and a buffer is worth about 24 ps: at 13.8 ps late it took one
 off and left ``ctl_clk`` 10.3 ps early in the router's extraction (``Routed clock balance: core_clk 268.5
@@ -288,5 +301,5 @@ What was not checked
 - The power figures leave out the SRAMs (their run-time views have no power groups), and the activity
   comes from a simulation without cell delays, so glitches are not counted.
 - The hold slacks without buffers are placement estimates corrected endpoint by endpoint.
-- A smaller register group per gate, or a slower slew aim, to take the last 298 buffers under the gates
-  away, was not tried.
+- The two trials with smaller register groups per gate and a slower slew aim were judged by the
+  project's own timing view and power ratio only, not by sign-off.

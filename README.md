@@ -105,8 +105,8 @@ from `flow/pins.csv`, whatever the netlist.
 - Release 1.3's clock skew at SS is 39.9 ps among the flops (1.1: 30.2 ps), and `ctl_clk` reaches its
   registers 13.1 ps before `core_clk` (1.1: 1.6 ps). Both are inside every check and inside the
   clock-pin skew given to integration. 302 of the 430 clock gates still drive one buffer for about 27
-  registers, which a smaller group per gate or a slower slew aim might remove; neither was tried (run
-  record Release 1.3).
+  registers. Trials with at most 24 registers a gate, or a 55 ps slew aim, each took about 0.25 mW and
+  60 um2 more off, but were not signed off and are not in release 1.3 (run record Release 1.3).
 - The hold slacks that the hold buffers were added for are estimates from placement, corrected
   endpoint by endpoint (run record Power, hold buffers and clock trees of release 1.1).
 - Release 1.2's ECO removed the M5 and M6 wires of seven nets that it routed again on M2 to M4, so
