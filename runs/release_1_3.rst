@@ -59,6 +59,8 @@ Init table                     0.004            0.003            0.005          
 AXI and control                0.319            0.161            0.318             0.161
 Power control and clamps       0.004            0.005            0.012             0.011
 Clock trees above root gates   0.551            0.464            0.551             0.464
+Scan port buffers              0.000            0.000            0.003             0.004
+Spare cells                    0.001            0.001            0.001             0.001
 Total                          1.781            0.924            12.250            11.011
 =============================  ===============  ===============  ================  ================
 
