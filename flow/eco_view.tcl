@@ -26,7 +26,11 @@ read_spef $spef
 # The reference pins of the port budgets are chosen from the arrivals with wires, so the constraints are
 # read after the parasitics, and the parasitics again after the constraints' loads.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/$::env(ECO_VIEW_MODE).sdc
+set constraints_dir $::env(PROJECT_DIR)/constraints
+if {[info exists ::env(ECO_VIEW_CONSTRAINTS)] && $::env(ECO_VIEW_CONSTRAINTS) ne ""} {
+    set constraints_dir $::env(ECO_VIEW_CONSTRAINTS)
+}
+read_sdc $constraints_dir/$::env(ECO_VIEW_MODE).sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 report_parasitic_annotation

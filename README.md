@@ -144,6 +144,7 @@ passed; at two it takes about seven minutes.
 | `make signoff` | from a clean checkout to the GDS and its sign-off, every check below on the same database, the hand-off views and the comparison with release 1.2's models |
 | `make handoff` | the hand-off views of the routed layout in `build/handoff`, each read back |
 | `make layout-eco-timing` | the routed database timed per mode and corner as sign-off times it, with the paths between the clocks and the hold endpoints below 10, 15 and 20 ps |
+| `make path-classes` | the setup endpoints below 150 ps at SS in both functional modes, by the class of their worst path, with the cell, wire and skew split of each class's worst path and each mode's slack histogram (`PATH_DB` picks the layout, the routed DEF by default, and `CONSTRAINTS_DIR` its constraints) |
 | `make clock-pin-skew` | the skew between the two clock pins that the paths between the clocks allow, each way |
 | `make layout-eco` | a repair round on the routed database (hold at FF or setup at SS), judged again by that view |
 | `make qp-latency` | QP latency at the rate controller in every testbench run, against 12 cycles |
