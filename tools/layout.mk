@@ -179,3 +179,35 @@ $(ECO_TIMING_DIR)/%.csv: $(ECO_TIMING_DB) flow/eco_timing.tcl flow/eco_view.tcl 
 	    > $(@:.csv=.log) 2>&1 || { tail -20 $(@:.csv=.log); exit 1; }
 	mv $(@:.csv=.tmp.csv) $@
 	rm -f $(@:.csv=.tmp.spef)
+
+# SETUP PATHS BY CLASS
+# The setup endpoints of a layout at the slow corner in both functional modes, each mode in a session of its
+# own, and their worst paths sorted into classes by unit. A DEF is timed by OpenROAD, a routed one as in the ECO
+# timing view and a placed one (3_place.def, 4_cts.def) on placement estimates. A stage database of the flow
+# (3_place.odb to 5_1_grt.odb) is timed by laypnr, the only tool that reads it, on the estimates of its stage.
+# CONSTRAINTS_DIR times the layout with another folder's constraints.
+PATH_DB ?= $(LAYOUT_RESULTS)/6_final.def
+PATH_DIR ?= $(LAYOUT_WORK)/path_classes
+PATH_MODES = func func_sw_off
+PATH_THREADS ?= 1
+PATH_SLACK_MAX ?= 150
+CONSTRAINTS_DIR ?= $(abspath constraints)
+PATH_REPORTS = $(foreach mode,$(PATH_MODES),$(PATH_DIR)/$(mode).paths.csv)
+
+.PHONY: path-classes
+path-classes: $(PATH_REPORTS)
+	python3 scripts/path_classes.py --dir $(PATH_DIR) --modes $(PATH_MODES)
+
+$(PATH_DIR)/%.paths.csv: $(PATH_DB) flow/path_classes.tcl flow/eco_view.tcl flow/via_resistance.tcl flow/view_libraries.tcl \
+    $(wildcard $(CONSTRAINTS_DIR)/*) $(SRAM_VIEWS) $(ICG_VIEWS)
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/$*.view.csv $(@D)/$*.histogram.csv
+	VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_CONSTRAINTS=$(abspath $(CONSTRAINTS_DIR)) \
+	    ECO_VIEW_SPEF=$(abspath $(@D)/$*.tmp.spef) CLASS_DB=$(abspath $(PATH_DB)) CLASS_MODE=$* \
+	    CLASS_SLACK_MAX=$(PATH_SLACK_MAX) CLASS_PATHS=$(abspath $(@:.csv=.tmp.csv)) \
+	    CLASS_HISTOGRAM=$(abspath $(@D)/$*.histogram.csv) CLASS_VIEW=$(abspath $(@D)/$*.view.csv) \
+	    $(LAYOUT_MAKE) CORNERS=slow $(if $(filter %.def,$(PATH_DB)),OPENROAD_EXE=$(shell command -v openroad)) \
+	    NUM_CORES=$(PATH_THREADS) RUN_LOG_NAME_STEM=path_classes_$* run RUN_SCRIPT=$(abspath flow/path_classes.tcl) \
+	    > $(@D)/$*.log 2>&1 || { rm -f $(@D)/$*.tmp.spef; tail -20 $(@D)/$*.log; exit 1; }
+	mv $(@:.csv=.tmp.csv) $@
+	rm -f $(@D)/$*.tmp.spef
