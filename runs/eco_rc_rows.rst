@@ -192,6 +192,37 @@ Bit of rows_q  Setup SS, 1.1  Setup SS, 1.2  Hold FF, 1.1  Hold FF, 1.2
 5              1409.0         1409.4         36.8          37.6
 =============  =============  =============  ============  ============
 
+Sign-off figures of the ECO layout
+----------------------------------
+
+Release 1.2's sign-off ran the ECO configuration ``cabac_enc_rc_rows`` (commit ``c6bc3a2``), which recorded these
+figures in the sign-off record under that name. Main no longer runs that configuration, so the rows were moved
+here at release 1.4.
+
+===========================  ============
+figure                       value
+===========================  ============
+bench_bypass_share_pct       54.9
+bench_cycles                 32454
+bench_engine_bins_per_cycle  1.62
+bench_idle_end_ns            15844.2
+bench_idle_start_ns          12904.2
+bench_workload_end_ns        37406.8
+bench_workload_start_ns      7903.31
+cell_area_um2                10008.2
+core_area_um2                22606.8
+die_area_um2                 24336.1
+excepted_endpoints           0
+exceptions                   7
+hold_slack_ns                0.012213
+period_ns                    1.176
+power_mw                     25.1124
+setup_slack_ns               0.073538
+synth_cells                  50961
+timed_endpoints              78837
+wire_length_um               333978
+===========================  ============
+
 Not run
 -------
 

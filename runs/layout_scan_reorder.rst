@@ -68,7 +68,8 @@ in which one SI pin had been moved to another flop's QN net.
 Taking it into the flow
 -----------------------
 
-The flow does not source the script yet. Two lines take it in:
+When this trial ran, the flow did not source the script. Commit ``3405449`` took it in with these two lines,
+and release 1.3 was built with them:
 
 - ``flow/post_cts.tcl``, after ``estimate_parasitics -placement`` at the end of the port budgets and
   before the repair: ``source $::env(FLOW_DIR)/scan_reorder.tcl``

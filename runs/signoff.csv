@@ -19,22 +19,3 @@ cabac_enc,setup_slack_ns,0.054777
 cabac_enc,synth_cells,50922
 cabac_enc,timed_endpoints,77839
 cabac_enc,wire_length_um,329572
-cabac_enc_rc_rows,bench_bypass_share_pct,54.9
-cabac_enc_rc_rows,bench_cycles,32454
-cabac_enc_rc_rows,bench_engine_bins_per_cycle,1.62
-cabac_enc_rc_rows,bench_idle_end_ns,15844.2
-cabac_enc_rc_rows,bench_idle_start_ns,12904.2
-cabac_enc_rc_rows,bench_workload_end_ns,37406.8
-cabac_enc_rc_rows,bench_workload_start_ns,7903.31
-cabac_enc_rc_rows,cell_area_um2,10008.2
-cabac_enc_rc_rows,core_area_um2,22606.8
-cabac_enc_rc_rows,die_area_um2,24336.1
-cabac_enc_rc_rows,excepted_endpoints,0
-cabac_enc_rc_rows,exceptions,7
-cabac_enc_rc_rows,hold_slack_ns,0.012213
-cabac_enc_rc_rows,period_ns,1.176
-cabac_enc_rc_rows,power_mw,25.1124
-cabac_enc_rc_rows,setup_slack_ns,0.073538
-cabac_enc_rc_rows,synth_cells,50961
-cabac_enc_rc_rows,timed_endpoints,78837
-cabac_enc_rc_rows,wire_length_um,333978
