@@ -103,6 +103,7 @@ release 1.3's flow at 1,000 ps                      -26.7       12.5        bina
 ``scan_en`` setup out of the flow's view            +45.5       11.8        SRAM read (+45.5)
 and clock gates of up to 24 registers, 55 ps aim    +54.8       11.7        carry (+54.7)
 and the SRAM clock pins one tree level higher       +49.3       11.4        ports (+49.3), SRAM read (+53.5)
+gates of 24, 55 ps aim, and a 30 ps skew aim        +38.9       12.4        (func_sw_off; func +40.0)
 ==================================================  ==========  ==========  ===================================
 
 Taking ``scan_en``'s setup out of the flow's view (a flow-only exception; sign-off's shift mode still times it)
@@ -118,5 +119,11 @@ power-ratio at the bench's 1,176 ps period, 11.15 to 10.94 mW). The SRAM read cl
 Hanging the SRAM clock pins one buffer higher in the tree (``SRAM_CLOCK_LEVELS`` 3) clocked them earlier, but the
 climb stopped at the engine's gated root, and the ports' and the carry class's paths lost more than the SRAM read
 gained (+53.5 against +57.9 ps on the SRAM class). It is not taken.
+
+A tighter skew aim for the tree (30 ps in place of 40) brought the flops' skew at SS from 52.7 to 34.0 ps, but
+the tree grew from 4 to 6 to 4 to 7 levels and its insertion from 256 to 311 ps (means at SS, make clock-report).
+Setup fell to +38.9 ps and the workload's standard-cell power rose by 0.75 mW (10.94 to 11.69 mW at 1,176 ps). The
+grade keeps the 40 ps aim. With it, ``ctl_clk`` reaches its registers 1.0 ps before ``core_clk`` at SS (release
+1.3: 13.1 ps).
 
 No RTL change was needed: the grade closes with the pipeline as it is.
