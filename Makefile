@@ -3,9 +3,31 @@
 
 all: place
 
+# SPEED GRADE
+# GRADE picks the clocks, the design file, the sign-off configuration and the build folder, and reaches every
+# tool as CABAC_GRADE, from which the constraints take their periods. The 850 MHz grade builds in build/ as
+# releases 1.0 to 1.3 did.
+GRADE ?= 850mhz
+GRADE_BUILD.850mhz = build
+GRADE_BUILD.1ghz = build/1ghz
+GRADE_DESIGN.850mhz = design.json
+GRADE_DESIGN.1ghz = design_1ghz.json
+GRADE_SIGNOFF.850mhz = cabac_enc
+GRADE_SIGNOFF.1ghz = cabac_enc_1ghz
+
+ifeq ($(GRADE_BUILD.$(GRADE)),)
+$(error GRADE is '$(GRADE)', and must be 850mhz or 1ghz)
+endif
+BUILD = $(GRADE_BUILD.$(GRADE))
+DESIGN_JSON = $(GRADE_DESIGN.$(GRADE))
+SIGNOFF_NAME = $(GRADE_SIGNOFF.$(GRADE))
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
+export CABAC_GRADE := $(GRADE)
+
 SRAM_MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
-SRAM_VIEWS = $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lib)
-ICG_VIEWS = build/views/icg_views.txt
+SRAM_VIEWS = $(foreach macro,$(SRAM_MACROS),$(BUILD)/views/$(macro).lib)
+ICG_VIEWS = $(BUILD)/views/icg_views.txt
 
 # The synthesis and layout includes in tools/ hold the tool commands.
 include $(wildcard tools/*.mk)
@@ -16,12 +38,13 @@ include eco.mk
 sram-views: $(SRAM_VIEWS)
 
 $(SRAM_VIEWS) &: scripts/sram_views.py
-	python3 scripts/sram_views.py --out build/views
+	python3 scripts/sram_views.py --out $(BUILD)/views
 
 # Copies of the kit's sequential views whose clock gates pass the clock whatever SE holds, for timing
 # views that hold scan_en.
 $(ICG_VIEWS): scripts/icg_views.py
-	python3 scripts/icg_views.py --out build/views > $@.tmp
+	mkdir -p $(@D)
+	python3 scripts/icg_views.py --out $(BUILD)/views > $@.tmp
 	mv $@.tmp $@
 
 # LAYOUT
@@ -30,30 +53,59 @@ place: layout-place
 
 # SIGN-OFF
 signoff-early: synth
-	signoff run signoff/cabac_enc.toml --early $(SYNTH_DIR)/cabac_enc.v
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/cabac_enc.v --out $(BUILD)/signoff_early
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the lock, the bench with its coverage and mutants, the RC_ROWS unit testbench, then synthesis
 # and the flow through placement, held to the floorplan targets and the UPF, equivalence with the RTL and the
-# early sign-off.
-CI_DIR = build/ci
+# early sign-off. The 1 GHz grade gets its design file, lock, design and bench checks, and synthesis and placement
+# held to the floorplan targets, beside the mutant check.
+CI_DIR = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage
+CI_GRADE_CHECKS ?= lock,design,bench
+CI_THREADS ?= 8
 
-.PHONY: ci ci-function ci-model ci-layout
-ci: ci-model ci-function rc-rows-unit ci-layout
+.PHONY: ci ci-function ci-model ci-layout ci-mutants ci-side ci-1ghz ci-grade ci-grade-function
+ci: ci-model ci-function rc-rows-unit ci-side ci-layout
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py
 
-# The mutant check runs on two cores. At eight, the sign-off command once failed to start a run's script
-# ('Text file busy') while another run was being forked, and fewer runs side by side make that rarer.
 ci-function:
 	signoff lock
-	signoff run signoff/cabac_enc.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 8
-	signoff run signoff/cabac_enc.toml --only mutants --out $(CI_DIR)/mutants -j 2
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(CI_THREADS)
+
+# The mutant check runs on two cores. At eight, the sign-off command once failed to start a run's script
+# ('Text file busy') while another run was being forked, and fewer runs side by side make that rarer. The
+# 1 GHz grade's checks take the other six.
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants -j 2
+
+ci-side:
+	$(MAKE) --no-print-directory --output-sync=target -k -j 2 ci-mutants ci-1ghz
+
+ci-1ghz: design-json-check
+	$(MAKE) --no-print-directory -j 1 GRADE=1ghz CI_THREADS=6 SYNTH_THREADS=6 LAYOUT_THREADS=6 ci-grade
+
+ci-grade: ci-grade-function synth layout-place layout-check
+
+ci-grade-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_GRADE_CHECKS) --out $(CI_DIR)/function -j $(CI_THREADS)
 
 ci-layout: synth layout-place layout-check upf-layout-placed layout-equiv
-	signoff run signoff/cabac_enc.toml --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(CI_DIR)/early -j 8
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(CI_DIR)/early -j $(CI_THREADS)
+
+# DESIGN FILE OF THE 1 GHZ GRADE
+# design_1ghz.json is written by scripts/grade_design.py from design.json and the grade's clocks, and the check
+# fails where the committed file (GRADE_DESIGN_FILE) differs from what the generator writes.
+GRADE_DESIGN_FILE ?= design_1ghz.json
+
+.PHONY: design-json design-json-check
+design-json:
+	python3 scripts/grade_design.py design.json --grade 1ghz --out design_1ghz.json
+
+design-json-check:
+	python3 scripts/grade_design.py design.json --grade 1ghz --check $(GRADE_DESIGN_FILE)
 
 # PICTURE FOR THE README
 doc/images/cabac_enc_routed.png: $(LAYOUT_WORK)/cabac_enc_routed.png
@@ -68,10 +120,11 @@ doc/images/cabac_quad_routed.png: $(TOP_WORK)/cabac_quad_routed.png
 # held to the UPF. OWN_NETLIST, OWN_DESIGN and OWN_RESULTS point the checks at another synthesized netlist,
 # RTL and routed database (the ECO's), with their work in OWN_WORK.
 OWN_NETLIST ?= $(SYNTH_DIR)/cabac_enc.v
-OWN_DESIGN ?= design.json
+OWN_DESIGN ?= $(DESIGN_JSON)
 OWN_RESULTS ?= $(LAYOUT_RESULTS)
-OWN_WORK ?= build/verif
-OWN_LAYOUT_WORK ?= build/layout_scripts
+OWN_WORK ?= $(BUILD)/verif
+OWN_LAYOUT_WORK ?= $(BUILD)/layout_scripts
+OWN_VIEWS = $(BUILD)/views
 
 .PHONY: reset-xcheck upf-read power-off-sim upf-layout
 reset-xcheck: synth
@@ -100,20 +153,22 @@ upf-layout-placed: layout-place
 	python3 scripts/check_upf_layout.py --def $(LAYOUT_WORK)/cabac_enc_placed.def --netlist $(SYNTH_DIR)/cabac_enc.v
 
 # Latency from a row's bit count at the rate controller to the stream's next QP, on the RTL with the
-# testbench's controller probes, against the specification's 12 cycles.
+# testbench's controller probes at the grade's clock, against the specification's 12 cycles.
 .PHONY: qp-latency
 qp-latency:
-	python3 scripts/qp_latency.py
+	python3 scripts/qp_latency.py --design $(OWN_DESIGN) --work $(OWN_WORK)/qp_latency
 
 # LAYOUT STAGE CHECKS
 # Scan shift through every chain, the idle-to-full power ratio and the clock tree report. Each reads the newest
-# stage database that the flow has left, and none of them runs the flow.
+# stage database that the flow has left, and none of them runs the flow. The power windows are simulated at the
+# first clock period of the grade's design file.
 .PHONY: scan-shift power-ratio clock-report
 scan-shift:
 	python3 scripts/scan_shift_sim.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/scan_shift
 
 power-ratio: $(SRAM_VIEWS)
-	python3 scripts/power_ratio.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/power_ratio
+	python3 scripts/power_ratio.py --results $(OWN_RESULTS) --views $(OWN_VIEWS) --design $(OWN_DESIGN) \
+	    --work $(OWN_LAYOUT_WORK)/power_ratio
 
 # Power by unit, clock, supply and cell class, and the nets that toggle in the idle window. The dumps of
 # power-ratio's work folder are taken where they are newer than the database.
@@ -121,11 +176,11 @@ power-ratio: $(SRAM_VIEWS)
 POWER_ACTIVITY ?= $(OWN_LAYOUT_WORK)/power_ratio
 
 power-breakdown: $(SRAM_VIEWS) power-ratio
-	python3 scripts/power_breakdown.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/power_breakdown \
-	    --activity $(POWER_ACTIVITY)
+	python3 scripts/power_breakdown.py --results $(OWN_RESULTS) --views $(OWN_VIEWS) --design $(OWN_DESIGN) \
+	    --work $(OWN_LAYOUT_WORK)/power_breakdown --activity $(POWER_ACTIVITY)
 
 clock-report: $(SRAM_VIEWS)
-	python3 scripts/clock_report.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/clock_report
+	python3 scripts/clock_report.py --results $(OWN_RESULTS) --views $(OWN_VIEWS) --work $(OWN_LAYOUT_WORK)/clock_report
 
 # HOLD BUFFERS AND CLOCK TREES
 # The hold buffers of the routed database by the kind of path that needed them, each mode and corner in a
@@ -137,40 +192,86 @@ CLOCK_POWER_RESULTS ?= $(OWN_RESULTS)
 
 .PHONY: hold-kinds clock-tree-stats
 hold-kinds: $(SRAM_VIEWS) $(ICG_VIEWS)
-	python3 scripts/hold_kinds.py --results $(OWN_RESULTS) --work $(OWN_LAYOUT_WORK)/hold_kinds --jobs 4
+	python3 scripts/hold_kinds.py --results $(OWN_RESULTS) --views $(OWN_VIEWS) --work $(OWN_LAYOUT_WORK)/hold_kinds \
+	    --jobs 4
 
 clock-tree-stats: $(SRAM_VIEWS) power-ratio
 	python3 scripts/clock_tree_stats.py --results $(OWN_RESULTS) --power-results $(CLOCK_POWER_RESULTS) \
-	    --activity $(CLOCK_ACTIVITY) --work $(OWN_LAYOUT_WORK)/clock_tree_stats
+	    --views $(OWN_VIEWS) --design $(OWN_DESIGN) --activity $(CLOCK_ACTIVITY) --work $(OWN_LAYOUT_WORK)/clock_tree_stats
 
 # SIGN-OFF
-# From a clean checkout to the GDS and its sign-off in every mode, every own check on the same database, the
-# hand-off views, each read back, and the timing models compared arc by arc against release 1.2's. The run records
-# its figures in runs/signoff.csv. Failures here are the next work.
+# From a clean checkout to the GDS and its sign-off in every mode, for each grade of GRADES. The layouts run one
+# after the other, eight threads each. Then each grade's sign-off run, every own check on the same database and
+# the hand-off views, each read back, run with the grades side by side (log in the grade's build folder), and
+# last the timing models are compared arc by arc. Each run records its figures in runs/signoff.csv under its
+# configuration's name. A grade that fails leaves the others to finish, and make signoff then fails. Failures
+# here are the next work.
+GRADES ?= 850mhz 1ghz
 SIGNOFF_ARGS ?= --record
+SIGNOFF_THREADS ?= 8
+OWN_THREADS ?= 4
+SIDE_SIGNOFF_THREADS ?= 7
+SIDE_OWN_THREADS ?= 2
+SIGNOFF_SUMMARY = ^SIGNOFF \|^PASS \|^FAIL \|^ERROR\|^[A-Z][A-Z -]* \(PASS\|FAIL\)\|\*\*\*
 
-.PHONY: signoff signoff-own handoff-compare
-signoff: layout-finish
-	signoff run signoff/cabac_enc.toml -j 8 $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) -k -j 4 signoff-own || status=1; \
-	    $(MAKE) -k -j 4 handoff || status=1; \
-	    $(MAKE) handoff-compare || status=1; exit $$status
+.PHONY: signoff signoff-grade signoff-own handoff-compare
+signoff:
+	@status=0; ready=""; \
+	for grade in $(GRADES); do \
+	    if $(MAKE) --no-print-directory GRADE=$$grade layout-finish; then ready="$$ready $$grade"; \
+	    else echo "signoff: the $$grade layout failed"; status=1; fi; \
+	done; \
+	set -- $$ready; \
+	if [ $$# -gt 1 ]; then threads="SIGNOFF_THREADS=$(SIDE_SIGNOFF_THREADS) OWN_THREADS=$(SIDE_OWN_THREADS)"; \
+	else threads="SIGNOFF_THREADS=$(SIGNOFF_THREADS) OWN_THREADS=$(OWN_THREADS)"; fi; \
+	if [ $$# -gt 0 ]; then \
+	    $(MAKE) --no-print-directory -k -j $$# $$threads $$(printf 'signoff-grade-%s ' "$$@") || status=1; \
+	fi; \
+	for grade in $$ready; do $(MAKE) --no-print-directory GRADE=$$grade handoff-compare || status=1; done; \
+	exit $$status
 
-# Release 1.3 is a new base-layer release, so every arc may move against release 1.2's models; the table lists
-# those that did. Release 1.2's models are kept compressed in tools/release_1_2 (they carry the name of the tool
-# that wrote them). A pin or arc in one model only still fails.
-HANDOFF_BASE_DIR = build/handoff_1_2
-HANDOFF_BASE_MODELS = $(wildcard tools/release_1_2/lib/*.lib.xz)
+signoff-grade-%:
+	mkdir -p $(GRADE_BUILD.$*)
+	$(MAKE) --no-print-directory GRADE=$* signoff-grade > $(GRADE_BUILD.$*)/signoff.log 2>&1; status=$$?; \
+	    grep -h "$(SIGNOFF_SUMMARY)" $(GRADE_BUILD.$*)/signoff.log; \
+	    echo "signoff: grade $* ended with exit status $$status (log $(GRADE_BUILD.$*)/signoff.log)"; exit $$status
+
+# One grade's part after its layout.
+signoff-grade:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	    $(MAKE) -k -j $(OWN_THREADS) signoff-own || status=1; \
+	    $(MAKE) -k -j $(OWN_THREADS) handoff || status=1; exit $$status
+
+# HAND-OFF COMPARISON
+# The 850 MHz grade builds release 1.3's layout, so its models must equal release 1.3's arc by arc. These are kept
+# compressed in tools/release_1_3 (they carry the name of the tool that wrote them). The 1 GHz grade's models
+# are compared with the 850 MHz grade's in build/handoff. Every arc may move between grades, and the table lists
+# those that did; a pin in one model only still fails.
+ifeq ($(GRADE),850mhz)
+HANDOFF_BASE_DIR = $(BUILD)/handoff_1_3/lib
+HANDOFF_BASE_MODELS = $(patsubst tools/release_1_3/lib/%.xz,$(HANDOFF_BASE_DIR)/%,$(wildcard tools/release_1_3/lib/*.lib.xz))
+HANDOFF_BASE_STEM = cabac_enc
+HANDOFF_COMPARE_ARGS =
+HANDOFF_COMPARE_TABLE = $(HANDOFF_DIR)/compare_1_3.txt
+
+$(HANDOFF_BASE_DIR)/%.lib: tools/release_1_3/lib/%.lib.xz
+	mkdir -p $(@D)
+	xz -dc $< > $@
+else
+HANDOFF_BASE_DIR = $(GRADE_BUILD.850mhz)/handoff/lib
+HANDOFF_BASE_MODELS =
+HANDOFF_BASE_STEM = cabac_enc_850mhz
+HANDOFF_COMPARE_ARGS = --unbounded
+HANDOFF_COMPARE_TABLE = $(HANDOFF_DIR)/compare_850mhz.txt
+endif
 
 handoff-compare: $(HANDOFF_BASE_MODELS)
-	mkdir -p $(HANDOFF_BASE_DIR)/lib
-	for model in $(HANDOFF_BASE_MODELS); do xz -dc $$model > $(HANDOFF_BASE_DIR)/lib/$$(basename $$model .xz) || exit 1; done
-	rm -f $(HANDOFF_DIR)/compare_1_2.txt
-	status=0; for model in $(notdir $(HANDOFF_MODELS)); do \
-	    echo "$$model" >> $(HANDOFF_DIR)/compare_1_2.txt; \
-	    python3 scripts/liberty_diff.py $(HANDOFF_BASE_DIR)/lib/$$model $(HANDOFF_DIR)/lib/$$model --unbounded \
-	        >> $(HANDOFF_DIR)/compare_1_2.txt || status=1; \
-	done; grep -A8 "^cabac_enc" $(HANDOFF_DIR)/compare_1_2.txt; exit $$status
+	rm -f $(HANDOFF_COMPARE_TABLE)
+	status=0; for stem in $(HANDOFF_MODEL_STEMS); do \
+	    base=$(HANDOFF_BASE_DIR)/$(HANDOFF_BASE_STEM)_$$stem.lib; model=$(HANDOFF_DIR)/lib/$(HANDOFF_STEM)_$$stem.lib; \
+	    echo "$(HANDOFF_STEM)_$$stem.lib against $$base" >> $(HANDOFF_COMPARE_TABLE); \
+	    python3 scripts/liberty_diff.py $$base $$model $(HANDOFF_COMPARE_ARGS) >> $(HANDOFF_COMPARE_TABLE) 2>&1 || status=1; \
+	done; grep -A8 "^cabac_enc" $(HANDOFF_COMPARE_TABLE); exit $$status
 
 signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing clock-pin-skew power-breakdown hold-kinds clock-tree-stats

@@ -1,11 +1,11 @@
 # METAL-ONLY ECO TOOLING
 # A change after a base-layer release is made as RTL, model and bench patches, applied to a copy of the sources
-# in ECO_SRC with its own design.json (never to rtl/, model/ or tb/), and as a gate-level patch on spare cells
+# in ECO_SRC with its own design file (never to rtl/, model/ or tb/), and as a gate-level patch on spare cells
 # that eco-layout maps onto the routed database. Release 1.2 (commit c6bc3a2) was made this way: its patches,
 # gate list, sign-off configuration and make signoff are there. Release 1.3 took that change into the sources,
 # so no patch is pending here and make signoff runs none of this. A next change names its patches, gate list,
 # flow variant and registers below.
-ECO_SRC ?= build/eco/src
+ECO_SRC ?= $(BUILD)/eco/src
 ECO_PATCHES ?=
 ECO_RUN_REPLACE ?=
 
@@ -20,7 +20,7 @@ eco-sources:
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete --exclude /design.json $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
-	python3 scripts/eco_design.py design.json $(ECO_SRC) $(foreach pair,$(ECO_RUN_REPLACE),--replace-run $(subst =>, ,$(pair))) \
+	python3 scripts/eco_design.py $(DESIGN_JSON) $(ECO_SRC) $(foreach pair,$(ECO_RUN_REPLACE),--replace-run $(subst =>, ,$(pair))) \
 	    > $(ECO_SRC)/design.json.tmp
 	cmp -s $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json && rm $(ECO_SRC)/design.json.tmp \
 	    || mv $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json
@@ -33,7 +33,7 @@ eco-model: eco-sources
 # Clip3(2, 34, field)), which the RTL has carried since release 1.3.
 RC_ROWS_RTL = rtl/cabac_pkg.sv rtl/log2q.sv rtl/axi_regs.sv rtl/rate_ctrl.sv rtl/sram_256x64.sv \
     rtl/models/fakeram_256x64.sv
-RC_ROWS_WORK = build/rc_rows
+RC_ROWS_WORK = $(BUILD)/rc_rows
 
 rc-rows-unit:
 	mkdir -p $(RC_ROWS_WORK)
@@ -46,7 +46,7 @@ rc-rows-unit:
 # SYNTHESIS OF THE PATCHED COPY
 # The sign-off configuration of the ECO proves the layout against this netlist. The copy keeps the dates of
 # files whose content is unchanged, so the netlist is made again only when the patches change.
-ECO_SYNTH_DIR = build/eco/synth
+ECO_SYNTH_DIR = $(BUILD)/eco/synth
 
 .PHONY: eco-synth
 eco-synth: eco-sources
@@ -85,7 +85,7 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/edits.tcl $(LAYOUT_RESULTS)/6_final.odb
 # TIMING THROUGH THE CHANGE
 # The worst setup (SS) and hold (FF) path into every register that the ECO feeds, in func, on the start
 # database and on the ECO's, each in a session of its own as sign-off times it.
-ECO_PATH_DIR = build/eco/path_timing
+ECO_PATH_DIR = $(BUILD)/eco/path_timing
 ECO_PATH_REGISTERS ?=
 
 .PHONY: eco-path-timing

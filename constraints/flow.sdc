@@ -4,8 +4,7 @@ if {![info exists constraints_dir]} {
 
 # The layout flow times the functional clocks with scan_en free, so that the shift paths through the
 # scan flops get hold repair. The sign-off modes hold scan_en by case analysis.
-set core_period 1176
-set ctl_period 2352
+source $constraints_dir/grade.tcl
 source $constraints_dir/clocks.tcl
 
 # CLOCK PIN SKEW
@@ -30,3 +29,12 @@ set other_budget 590
 source $constraints_dir/ports_core.tcl
 source $constraints_dir/ports_ctl.tcl
 source $constraints_dir/ports_test.tcl
+
+# SCAN ENABLE
+# scan_en is held at 0 in the functional modes and switches only in shift, which sign-off times at 10 ns. At
+# 1.0 GHz its 590 ps budget into the clock gates' test enables failed by 40 ps in the flow's view and kept
+# repair from the functional paths, so its setup is left out of this view there. At 850 MHz it meets the
+# budget, and the grade's layout stays release 1.3's.
+if {$grade_name eq "1ghz"} {
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -2,8 +2,7 @@ if {![info exists constraints_dir]} {
     set constraints_dir [file dirname [info script]]
 }
 
-set core_period 1176
-set ctl_period 2352
+source $constraints_dir/grade.tcl
 source $constraints_dir/clocks.tcl
 
 # FUNCTIONAL MODE WITH VDD_SW OFF

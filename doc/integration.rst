@@ -301,7 +301,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views below into ``build/handoff`` from the final database, and reads
-each back with a tool other than the one that wrote it.
+each back with a tool other than the one that wrote it. The constraints and timing models carry the
+speed grade (``GRADE``: ``850mhz``, or ``1ghz`` from ``build/1ghz/handoff``) in their file names and
+library names, and each hand-off SDC states its grade and clock periods in its header. This note and
+its tables describe the 850 MHz grade.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -326,11 +329,13 @@ each back with a tool other than the one that wrote it.
      - ``cabac_enc_slow.spef``, ``cabac_enc_fast.spef``
      - one extraction per corner (slow is SS, fast is FF)
    * - Constraints
-     - ``sdc/func.sdc``, ``sdc/func_sw_off.sdc``, ``sdc/shift.sdc``
+     - ``sdc/cabac_enc_GRADE_func.sdc``, ``sdc/cabac_enc_GRADE_func_sw_off.sdc``,
+       ``sdc/cabac_enc_GRADE_shift.sdc``
      - port delays as numbers against the clock pins, see Port timing
    * - Timing models
-     - ``lib/cabac_enc_func_slow.lib``, ``lib/cabac_enc_func_fast.lib``,
-       ``lib/cabac_enc_func_sw_off_slow.lib``, ``lib/cabac_enc_func_sw_off_fast.lib``
+     - ``lib/cabac_enc_GRADE_func_slow.lib``, ``lib/cabac_enc_GRADE_func_fast.lib``,
+       ``lib/cabac_enc_GRADE_func_sw_off_slow.lib``, ``lib/cabac_enc_GRADE_func_sw_off_fast.lib``,
+       each with its file name as library name
      - one per functional mode and corner (slow is SS, fast is FF), see `Timing model accuracy`_.
        The delays carry no derate, so the chip applies the constraints' 5%. There is no model of
        shift mode

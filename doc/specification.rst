@@ -8,7 +8,8 @@ controller that sets the QP of every 64-line row so that each frame fits one fra
 buffer at the channel rate. An intra column sweeps across the picture over successive
 frames in place of I-frames, and its CTUs get a QP offset of their own.
 
-The block is flat, in ASAP7, with ``core_clk`` at 850 MHz and ``ctl_clk`` at 425 MHz.
+The block is flat, in ASAP7, with ``core_clk`` at 850 MHz and ``ctl_clk`` at 425 MHz. A
+second speed grade runs the same block at 1.0 GHz and 500 MHz in the same outline.
 Engines 2 and up, with their SRAMs, sit on VDD_SW, which the board switches off for
 sessions of 1080p and below. What the ports show is specified in the interface
 document, and the review of this plan is kept in the design review table.
@@ -240,6 +241,44 @@ estimate missed. Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67). Sc
 reordered after the tree so that most links join registers of one leaf. Setup is repaired with
 30 ps on the estimates, which the routed layout reads 6 to 14 ps better, so that it keeps at
 least +40 ps at SS in the functional modes.
+
+Speed grades
+------------
+
+Both grades are built from one RTL, one model and one bench. The grade is a single setting of
+the constraints and the flow (``850mhz`` or ``1ghz``), from which the periods follow, and each
+grade has its own layout, sign-off and hand-off views. Outline, pins, bumps, UPF, scan ports and
+spare cells are the same in both.
+
+=============================== ================ ================
+Item                            850 MHz          1.0 GHz
+=============================== ================ ================
+``core_clk`` period             1176 ps          1000 ps
+``ctl_clk`` period              2352 ps          2000 ps
+scan shift period               10 ns            10 ns
+setup at SS, after 35 ps        1141 ps          965 ps
+logic per stage (see above)     about 1,020 ps   about 850 ps
+``se_*``, ``cx_*`` in           671 ps inside    495 ps inside
+``se_ready``, ``qp_*`` out      671 ps inside    495 ps inside
+``bs_*`` out, ``bs_ready`` in   551 ps inside    375 ps inside
+AXI4-Lite                       1,292 ps inside  940 ps inside
+coder after the SRAM read       about 780 ps     about 620 ps
+setup kept at SS                +40 ps           +25 ps
+hold kept at FF and SS          +10 ps           +10 ps
+=============================== ================ ================
+
+The port budgets outside the block stay in picoseconds in both grades, because the neighbours'
+wires and output paths do not get shorter with the clock. Every path inside therefore loses the
+full 176 ps. The coder's figure is the period less the uncertainty, the SRAM's 240 ps and about
+100 ps for setup, derate and skew. SLVT may take up to 28% of the cells in either grade.
+
+The 1.0 GHz grade needs no change to the pipeline. Its flow differs from the 850 MHz grade's in
+three settings, each derived in the run record Setup paths at 1,000 ps:
+
+- ``scan_en``'s setup is left out of the flow's own view, which times the functional clocks with
+  ``scan_en`` free. Sign-off times it in shift.
+- Synthesis gives each clock gate at most 24 registers (32 at 850 MHz).
+- The tree aims at a 55 ps slew at the registers (45 ps at 850 MHz).
 
 IR drop budget
 --------------

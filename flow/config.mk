@@ -12,8 +12,11 @@ export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 
+# The run-time SRAM views lie in the grade's build folder, which the project's make gives as VIEW_DIR.
 MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
-VIEW_DIR = $(PROJECT_DIR)/build/views
+ifeq ($(VIEW_DIR),)
+$(error VIEW_DIR is not set; the flow runs from the project's make)
+endif
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(firstword $(wildcard $(VIEW_DIR)/$(macro).lib) $(PLATFORM_DIR)/lib/NLDM/$(macro).lib))
 
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)

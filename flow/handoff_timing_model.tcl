@@ -26,7 +26,7 @@ set macros [lsort -unique [lmap cell [get_cells -filter "ref_name =~ fake*"] { g
 if {![llength $macros]} {
     error "no SRAM found in the design"
 }
-write_timing_model -library_name cabac_enc_${mode}_$timing_corner -cell_name $::env(DESIGN_NAME) $model.part
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(DESIGN_NAME) $model.part
 
 set handle [open $model.part]
 set text [read $handle]

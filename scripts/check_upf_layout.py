@@ -96,17 +96,12 @@ def main():
                                                  "switched net from the always-on side must be the UPF's clamp cell "
                                                  "on the isolation enable, and clamps, their enables and port cells "
                                                  "stay on VDD.")
-    parser.add_argument("--def", dest="def_file", help="default: the newest placed DEF under build/layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--upf", default="power/cabac_enc.upf")
     parser.add_argument("--netlist", help="the synthesized netlist, whose instances the UPF's elements name")
     args = parser.parse_args()
 
     def_file = args.def_file
-    if not def_file:
-        placed = glob.glob("build/layout/**/*place*.def", recursive=True)
-        if not placed:
-            sys.exit("check_upf_layout: no placed DEF under build/layout")
-        def_file = max(placed, key=os.path.getmtime)
     always_on, switched, grounds, signals, clamp_cells = upf_supplies(read(args.upf))
     if len(clamp_cells) != 1:
         sys.exit("check_upf_layout: the UPF names clamp cells %s, one expected" % sorted(clamp_cells))

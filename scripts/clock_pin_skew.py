@@ -101,7 +101,7 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser(description="Skew allowed between the core_clk and ctl_clk pins, from the "
                                                  "paths between the clocks in the ECO timing view.")
-    parser.add_argument("--view", default="build/layout/eco_timing", help="folder with MODE.CORNER.csv")
+    parser.add_argument("--view", required=True, help="folder with MODE.CORNER.csv")
     parser.add_argument("--modes", nargs="+", default=["func", "func_sw_off", "shift"],
                         help="hold does not depend on the period, so shift counts as well")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])

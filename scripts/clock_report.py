@@ -4,15 +4,15 @@ import os
 import statistics
 import sys
 
-from layout_db import (CORNERS, PLATFORM_DIR, RESULTS, ROOT, liberty_files, newest_stage, run_layout_script,
-                       spef_file)
+from layout_db import CORNERS, PLATFORM_DIR, ROOT, liberty_files, newest_stage, run_layout_script, spef_file
 
 CLOCKS = ("core_clk", "ctl_clk")
 
 parser = argparse.ArgumentParser(description="Clock insertion delay and skew per clock and corner, SRAM clock pins "
                                              "included, and the balance between the core_clk and ctl_clk trees.")
-parser.add_argument("--results", default=RESULTS, help="flow results folder with the databases")
-parser.add_argument("--work", default="build/layout_scripts/clock_report")
+parser.add_argument("--results", required=True, help="flow results folder with the databases")
+parser.add_argument("--views", required=True, help="folder of the run-time SRAM views")
+parser.add_argument("--work", required=True)
 args = parser.parse_args()
 
 work = os.path.join(ROOT, args.work)
@@ -28,7 +28,7 @@ sinks = {}
 for corner in CORNERS:
     sink_file = os.path.join(work, "sinks_%s.txt" % corner)
     run_layout_script(os.path.join(ROOT, "scripts/clock_tree.tcl"), os.path.join(work, "clock_%s.log" % corner),
-                      LIBERTY_FILES=" ".join(liberty_files(corner)), ODB_FILE=odb, SPEF_FILE=spef,
+                      LIBERTY_FILES=" ".join(liberty_files(corner, args.views)), ODB_FILE=odb, SPEF_FILE=spef,
                       PLATFORM_DIR=PLATFORM_DIR, SINK_FILE=sink_file)
     with open(sink_file) as handle:
         rows = [line.split() for line in handle.readlines()[1:]]

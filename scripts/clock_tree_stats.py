@@ -6,7 +6,7 @@ import re
 import statistics
 import sys
 
-from layout_db import PLATFORM_DIR, RESULTS, ROOT, liberty_files, run_layout_script, spef_file
+from layout_db import PLATFORM_DIR, ROOT, bench_period, liberty_files, logged_period, run_layout_script, spef_file
 
 CLOCKS = ("core_clk", "ctl_clk")
 TIMING_CORNERS = ("slow", "fast")
@@ -27,12 +27,15 @@ def readable(path, what):
 
 parser = argparse.ArgumentParser(description="Clock tree statistics of the routed database: skew and insertion per "
                                              "clock and corner, flops per leaf net, clock gates and power per level.")
-parser.add_argument("--results", default=RESULTS, help="flow results folder with 6_final.odb")
+parser.add_argument("--results", required=True, help="flow results folder with 6_final.odb")
 parser.add_argument("--power-results", help="results folder of the database that the activity was simulated on "
                                             "(default: --results)")
 parser.add_argument("--activity", help="folder of a finished power-ratio run, with workload.vcd and workload.log")
-parser.add_argument("--work", default="build/layout_scripts/clock_tree_stats")
+parser.add_argument("--views", required=True, help="folder of the run-time SRAM views")
+parser.add_argument("--design", required=True, help="design file whose first clock period the activity must have")
+parser.add_argument("--work", required=True)
 args = parser.parse_args()
+period_ns = bench_period(args.design)
 
 work = os.path.join(ROOT, args.work)
 os.makedirs(work, exist_ok=True)
@@ -85,7 +88,7 @@ for corner in TIMING_CORNERS:
         if os.path.exists(path):
             os.remove(path)
     run_layout_script(os.path.join(ROOT, "scripts/clock_tree_stats.tcl"), os.path.join(work, "tree_%s.log" % corner),
-                      LIBERTY_FILES=" ".join(liberty_files(corner)), ODB_FILE=odb, SPEF_FILE=spef,
+                      LIBERTY_FILES=" ".join(liberty_files(corner, args.views)), ODB_FILE=odb, SPEF_FILE=spef,
                       PLATFORM_DIR=PLATFORM_DIR, TREE_FILE=tree_file, SINK_FILE=sink_file, VCD_FILE="")
     trees[corner] = read_table(tree_file, TREE_HEADER)
     sinks[corner] = read_table(sink_file, SINK_HEADER)
@@ -114,6 +117,8 @@ with open(bench_log) as handle:
 figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)$", text, re.M))
 if not re.search(r"^BENCH PASS$", text, re.M) or "workload_start_ns" not in figures or "workload_end_ns" not in figures:
     fail("%s is no passing workload run with its window" % bench_log)
+if logged_period(text) != round(period_ns, 3):
+    fail("%s ran core_clk at %s ns, not at the %g ns of %s" % (bench_log, logged_period(text), period_ns, args.design))
 start_ns, end_ns = float(figures["workload_start_ns"]), float(figures["workload_end_ns"])
 step_ps, dump_end = vcd_scale_and_end(vcd)
 begin, end = round(start_ns * 1000 / step_ps), round(end_ns * 1000 / step_ps)
@@ -127,7 +132,7 @@ for path in (power_tree_file, power_file):
     if os.path.exists(path):
         os.remove(path)
 run_layout_script(os.path.join(ROOT, "scripts/clock_tree_stats.tcl"), os.path.join(work, "power_typical.log"),
-                  LIBERTY_FILES=" ".join(liberty_files("typical")), ODB_FILE=power_odb, SPEF_FILE=power_spef,
+                  LIBERTY_FILES=" ".join(liberty_files("typical", args.views)), ODB_FILE=power_odb, SPEF_FILE=power_spef,
                   PLATFORM_DIR=PLATFORM_DIR, TREE_FILE=power_tree_file,
                   SINK_FILE=os.path.join(work, "sinks_typical.txt"), VCD_FILE=vcd, VCD_SCOPE=SCOPE,
                   WINDOW_BEGIN=begin, WINDOW_END=end, POWER_FILE=power_file)

@@ -8,7 +8,7 @@ import statistics
 import subprocess
 import sys
 
-from layout_db import PLATFORM_DIR, RESULTS, ROOT, SRAM_VIEWS, liberty_files
+from layout_db import PLATFORM_DIR, ROOT, SRAM_VIEWS, liberty_files
 
 MODES = ("func", "func_sw_off", "shift")
 CORNERS = ("slow", "fast")
@@ -41,8 +41,9 @@ def readable(path, what):
 
 parser = argparse.ArgumentParser(description="Hold buffers of the routed database by the kind of path that needed "
                                              "them, with the hold slack their endpoints have without them.")
-parser.add_argument("--results", default=RESULTS, help="flow results folder with 6_final.def and 6_final.v")
-parser.add_argument("--work", default="build/layout_scripts/hold_kinds")
+parser.add_argument("--results", required=True, help="flow results folder with 6_final.def and 6_final.v")
+parser.add_argument("--views", required=True, help="folder of the run-time SRAM and clock gate views")
+parser.add_argument("--work", required=True)
 parser.add_argument("--jobs", type=int, default=4, help="sessions side by side, one thread each")
 parser.add_argument("--reuse", action="store_true", help="keep session results newer than the database")
 args = parser.parse_args()
@@ -52,8 +53,8 @@ os.makedirs(work, exist_ok=True)
 results = os.path.join(ROOT, args.results)
 database = readable(os.path.join(results, "6_final.def"), "routed DEF")
 netlist = readable(os.path.join(results, "6_final.v"), "routed netlist")
-view_dir = os.path.join(ROOT, "build/views")
-readable(os.path.join(view_dir, "icg_views.txt"), "clock gate view list (make build/views/icg_views.txt)")
+view_dir = os.path.join(ROOT, args.views)
+readable(os.path.join(view_dir, "icg_views.txt"), "clock gate view list (make %s/icg_views.txt)" % args.views)
 for name in LEFS + ADDITIONAL_LEFS + ["setRC.tcl", "rcx_patterns.rules"]:
     readable(os.path.join(PLATFORM_DIR, name), "platform file")
 
@@ -145,7 +146,7 @@ def session(mode, corner):
                        SC_LEF=os.path.join(PLATFORM_DIR, LEFS[1]),
                        ADDITIONAL_LEFS=" ".join(os.path.join(PLATFORM_DIR, name) for name in ADDITIONAL_LEFS),
                        RCX_RULES=os.path.join(PLATFORM_DIR, "rcx_patterns.rules"))
-    environment[corner.upper() + "_LIB_FILES"] = " ".join(liberty_files(corner))
+    environment[corner.upper() + "_LIB_FILES"] = " ".join(liberty_files(corner, args.views))
     with open(prefix + ".log", "w") as log:
         status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", scripts[0]],
                                 cwd=work, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode

@@ -32,7 +32,7 @@ def main():
                                                  "clock gates pass the clock unconditionally.")
     default_kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
     parser.add_argument("--kit", default=default_kit)
-    parser.add_argument("--out", default="build/views")
+    parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     sources = sorted(glob.glob(os.path.join(args.kit, "asap7sc7p5t_SEQ_*VT_[FS][FS]_nldm_*.lib")))

@@ -12,9 +12,9 @@ from collections import defaultdict
 from pathlib import Path
 
 import clock_pin_skew
+import grade
 
 ROOT = Path(__file__).resolve().parent.parent
-LAYOUT = "build/layout/results/asap7/cabac_enc/base"
 RUN = "sign-off run of commit COMMIT"
 EDGES = ("west", "north", "east", "south")
 
@@ -469,13 +469,21 @@ def read_mode(path):
     return numbers, sources
 
 
-def budgets(constraints, modes):
+def budgets(constraints, modes, grade_name):
     """Rows of (direction, clock, ports) with the max and min delay in ps for each mode."""
     rows, periods = {}, {}
     files = [constraints / f"{mode}.sdc" for mode in modes]
     for mode in modes:
         mode_path = constraints / f"{mode}.sdc"
         numbers, sources = read_mode(mode_path)
+        # A mode that sources the grade script takes the grade's periods.
+        if "grade.tcl" in sources:
+            try:
+                numbers.update({f"{clock[:-4]}_period": value for clock, value in grade.periods(grade_name).items()})
+            except grade.GradeError as error:
+                raise InputError(str(error)) from None
+            if constraints / "grade.tcl" not in files:
+                files.append(constraints / "grade.tcl")
         for clock in ("core", "ctl"):
             if f"{clock}_period" not in numbers:
                 raise InputError(f"{shown(mode_path)}: no {clock}_period")
@@ -521,12 +529,12 @@ def ps(value):
 def main():
     parser = argparse.ArgumentParser(description="Write the tables of the integration notes.")
     parser.add_argument("--commit", required=True, help="commit of the sign-off run")
-    parser.add_argument("--def", dest="def_file", default=f"{LAYOUT}/6_final.def")
-    parser.add_argument("--bumps", default=f"{LAYOUT}/bumps.csv")
-    parser.add_argument("--scan-chains", default=f"{LAYOUT}/scan_chains.csv")
-    parser.add_argument("--signoff", default="build/signoff/cabac_enc", help="folder of the sign-off run")
-    parser.add_argument("--eco-timing", default="build/layout/eco_timing",
-                        help="folder of the ECO timing view of the same layout")
+    parser.add_argument("--grade", required=True, choices=grade.GRADES, help="speed grade of the run")
+    parser.add_argument("--def", dest="def_file", required=True, help="the run's routed DEF")
+    parser.add_argument("--bumps", required=True, help="bumps.csv beside it")
+    parser.add_argument("--scan-chains", required=True, help="scan_chains.csv beside it")
+    parser.add_argument("--signoff", required=True, help="folder of the sign-off run")
+    parser.add_argument("--eco-timing", required=True, help="folder of the ECO timing view of the same layout")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--modes", nargs="+", default=["func", "func_sw_off", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
@@ -562,7 +570,7 @@ def generate(args):
     chains = read_scan_chains(path["scan_chains"], names)
     sinks = read_sinks(path["signoff"], args.modes, args.corners)
     drops, feeds = read_drops(report, args.ir_scale, args.ir_limit)
-    port_rows, periods, constraint_files = budgets(path["constraints"], args.modes)
+    port_rows, periods, constraint_files = budgets(path["constraints"], args.modes, args.grade)
     view_corners = {"SS": "slow", "FF": "fast"}
     unknown = [corner for corner in args.corners if corner not in view_corners]
     if unknown:

@@ -1,9 +1,10 @@
+import json
 import os
+import re
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = "build/layout/results/asap7/cabac_enc/base"
 STAGES = ("3_place", "4_cts", "5_route", "6_final")
 LAYOUT_SCRIPT = os.path.join(ROOT, "tools/layout_script.sh")
 PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
@@ -34,8 +35,9 @@ def newest_stage(results, first="3_place"):
     return found
 
 
-def liberty_files(corner):
-    """The kit's Liberty of one corner for every threshold voltage that the netlist uses, then the SRAM views.
+def liberty_files(corner, views):
+    """The kit's Liberty of one corner for every threshold voltage that the netlist uses, then the SRAM views of
+    the folder views.
 
     The SRAM views exist at the typical corner only and serve every corner."""
     files = []
@@ -43,7 +45,7 @@ def liberty_files(corner):
         for group, suffix in LIBRARY_DATES.items():
             files.append(os.path.join(PLATFORM_DIR, "lib/NLDM/asap7sc7p5t_%s_%s_%s_nldm_%s"
                                       % (group, vt, CORNERS[corner], suffix)))
-    files += [os.path.join(ROOT, "build/views/%s.lib" % macro) for macro in SRAM_VIEWS]
+    files += [os.path.join(ROOT, views, "%s.lib" % macro) for macro in SRAM_VIEWS]
     missing = [path for path in files if not os.path.exists(path)]
     if missing:
         sys.exit("missing Liberty files: %s" % " ".join(missing))
@@ -56,6 +58,24 @@ def spef_file(results, stage, odb):
     if stage == "6_final" and os.path.exists(spef) and os.path.getmtime(spef) >= os.path.getmtime(odb):
         return spef
     return ""
+
+
+def bench_period(design):
+    """The first clock's period in ns of a design file, at which the testbench runs."""
+    try:
+        with open(os.path.join(ROOT, design)) as handle:
+            period = float(json.load(handle)["clocks"][0]["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        sys.exit("no first clock period in %s (%s)" % (design, error))
+    if period <= 0:
+        sys.exit("%s gives the first clock a period of %g ns" % (design, period))
+    return period
+
+
+def logged_period(text):
+    """The core_clk period in ns that a testbench run printed, else None."""
+    periods = set(re.findall(r"^NOTE test \S+, core_clk period ([\d.]+) ns", text, re.M))
+    return float(periods.pop()) if len(periods) == 1 else None
 
 
 def run_layout_script(script, log, **variables):

@@ -8,8 +8,8 @@ import re
 import subprocess
 import sys
 
-from layout_db import (PLATFORM_DIR, RESULTS, ROOT, liberty_files, newest_stage, run_layout_script, spef_file,
-                       write_netlist)
+from layout_db import (PLATFORM_DIR, ROOT, bench_period, liberty_files, logged_period, newest_stage, run_layout_script,
+                       spef_file, write_netlist)
 
 WINDOWS = (("idle", "idle_start_ns", "idle_end_ns"), ("workload", "workload_start_ns", "workload_end_ns"))
 SCOPE = "power_activity_tb/bench/dut"
@@ -40,12 +40,15 @@ PORT_BUFFER_NAMES = re.compile(r"(input|output|clamp_output)\d+$|scan_(in|out)_b
 parser = argparse.ArgumentParser(description="Standard-cell power of the testbench's idle and workload windows at "
                                              "the typical corner, by unit, clock, supply and cell class, and the "
                                              "nets that toggle in the idle window ranked by what they cost.")
-parser.add_argument("--results", default=RESULTS, help="flow results folder with the databases")
-parser.add_argument("--work", default="build/layout_scripts/power_breakdown")
+parser.add_argument("--results", required=True, help="flow results folder with the databases")
+parser.add_argument("--views", required=True, help="folder of the run-time SRAM views")
+parser.add_argument("--design", required=True, help="design file whose first clock period the testbench runs at")
+parser.add_argument("--work", required=True)
 parser.add_argument("--activity", help="a power ratio work folder whose dumps and logs are taken where they are "
-                                       "newer than the database, instead of simulating again")
+                                       "newer than the database and of the same clock, instead of simulating again")
 parser.add_argument("--upf", default="power/cabac_enc.upf")
 args = parser.parse_args()
+period_ns = bench_period(args.design)
 
 
 def fail(message):
@@ -77,7 +80,7 @@ if not spef:
     fail("no extraction of %s that is at least as new as it" % odb)
 if not os.path.exists(def_file) or os.path.getmtime(def_file) < os.path.getmtime(odb) - 60:
     fail("no DEF beside %s that was written with it" % odb)
-liberty = liberty_files("typical")
+liberty = liberty_files("typical", args.views)
 upf_text = read(os.path.join(ROOT, args.upf))
 
 
@@ -103,6 +106,8 @@ def window_of(log, start_name, end_name):
     figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)$", text, re.M))
     if not re.search(r"^BENCH PASS$", text, re.M):
         fail("%s shows no passing bench run" % log)
+    if logged_period(text) != round(period_ns, 3):
+        fail("%s ran core_clk at %s ns, not at %g" % (log, logged_period(text), period_ns))
     if start_name not in figures or end_name not in figures:
         fail("%s prints no %s and %s" % (log, start_name, end_name))
     return float(figures[start_name]), float(figures[end_name])
@@ -114,12 +119,14 @@ activity_dir = None
 if args.activity:
     reused = [os.path.join(args.activity, name) for name in ("6_final.v", "idle.vcd", "idle.log", "workload.vcd",
                                                              "workload.log")]
-    if all(os.path.exists(path) and os.path.getmtime(path) > os.path.getmtime(odb) for path in reused):
+    logs = [path for path in reused if path.endswith(".log")]
+    if (all(os.path.exists(path) and os.path.getmtime(path) > os.path.getmtime(odb) for path in reused)
+            and all(logged_period(read(path)) == round(period_ns, 3) for path in logs)):
         activity_dir = os.path.abspath(args.activity)
         print("power_breakdown: activity from %s" % activity_dir)
     else:
-        print("power_breakdown: the dumps in %s are missing or older than %s, so the windows are simulated again"
-              % (args.activity, odb))
+        print("power_breakdown: the dumps in %s are missing, older than %s or of another clock, so the windows are "
+              "simulated again" % (args.activity, odb))
 if activity_dir is None:
     activity_dir = work
     netlist = write_netlist(odb, os.path.join(work, stage + ".v"))
@@ -134,7 +141,8 @@ if activity_dir is None:
     for test, _, _ in WINDOWS:
         log = os.path.join(work, test + ".log")
         status = subprocess.run(["tools/simulate.sh", file_list, "power_activity_tb", log, "+test=" + test,
-                                 "+vcd=" + os.path.join(work, test + ".vcd")], cwd=ROOT).returncode
+                                 "+vcd=" + os.path.join(work, test + ".vcd"), "+period_ns=%g" % period_ns],
+                                cwd=ROOT).returncode
         if status:
             fail("the %s run failed on %s (exit %d), see %s" % (test, netlist, status, log))
 
@@ -399,6 +407,7 @@ report = ["Standard-cell power at the typical corner (TT, 0.7 V, 25 C), in mW",
           "Activity: %s" % ", ".join("%s %s from %.3f to %.3f ns" % (test, os.path.relpath(window["vcd"], ROOT),
                                                                       window["start_ns"], window["end_ns"])
                                      for test, window in windows.items()),
+          "Clock: core_clk at %g ns, from %s" % (period_ns, args.design),
           "Columns: internal, switching, leakage and total power of each window; macros are left out.", ""]
 
 # RECONCILIATION

@@ -7,15 +7,17 @@ from power_sim import ROOT, prepare, rtl_files, simulate
 
 parser = argparse.ArgumentParser(description="Netlist simulation with VDD_SW off: no unknown past the clamps, "
                                              "engines 0 and 1 coding, engines 2 and 3 after power-up.")
-parser.add_argument("--netlist", default="build/synth/cabac_enc.v", help="synthesized or routed netlist")
+parser.add_argument("--netlist", help="synthesized or routed netlist")
 parser.add_argument("--def", dest="def_file", help="DEF of a placed netlist; default: the .def beside it")
 parser.add_argument("--design", help="run on the RTL of this file list instead of a netlist")
 parser.add_argument("--case", default="tests/cases/power")
-parser.add_argument("--work", default="build/verif/power_off")
+parser.add_argument("--work", required=True)
 args = parser.parse_args()
 
 if args.design:
     kind, sources = "rtl", rtl_files(args.design)
+elif not args.netlist:
+    sys.exit("power_off_sim: give --netlist or --design")
 elif os.path.exists(os.path.join(ROOT, args.netlist)):
     kind, sources = "netlist", [args.netlist]
 else:

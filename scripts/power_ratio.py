@@ -6,8 +6,8 @@ import re
 import subprocess
 import sys
 
-from layout_db import (PLATFORM_DIR, RESULTS, ROOT, liberty_files, newest_stage, run_layout_script, spef_file,
-                       write_netlist)
+from layout_db import (PLATFORM_DIR, ROOT, bench_period, liberty_files, logged_period, newest_stage, run_layout_script,
+                       spef_file, write_netlist)
 
 LIMIT_PCT = 15.0
 
@@ -20,9 +20,12 @@ SCOPE = "power_activity_tb/bench/dut"
 
 parser = argparse.ArgumentParser(description="Idle-to-full standard-cell power ratio from netlist activity of the "
                                              "testbench's workload and idle runs, at the typical corner.")
-parser.add_argument("--results", default=RESULTS, help="flow results folder with the databases")
-parser.add_argument("--work", default="build/layout_scripts/power_ratio")
+parser.add_argument("--results", required=True, help="flow results folder with the databases")
+parser.add_argument("--views", required=True, help="folder of the run-time SRAM views")
+parser.add_argument("--design", required=True, help="design file whose first clock period the testbench runs at")
+parser.add_argument("--work", required=True)
 args = parser.parse_args()
+period_ns = bench_period(args.design)
 
 work = os.path.join(ROOT, args.work)
 os.makedirs(work, exist_ok=True)
@@ -33,7 +36,7 @@ os.makedirs(work, exist_ok=True)
 stage, odb = newest_stage(args.results)
 clock_tree = stage != "3_place"
 spef = spef_file(args.results, stage, odb)
-liberty = liberty_files("typical")
+liberty = liberty_files("typical", args.views)
 netlist = write_netlist(odb, os.path.join(work, stage + ".v"))
 cells = os.path.join(work, "cells.v")
 if subprocess.run([sys.executable, "scripts/cell_models.py", netlist, "--out", cells], cwd=ROOT).returncode:
@@ -69,12 +72,15 @@ for test, start_name, end_name in WINDOWS:
         if os.path.exists(old):
             os.remove(old)
     status = subprocess.run(["tools/simulate.sh", file_list, "power_activity_tb", log, "+test=" + test,
-                             "+vcd=" + vcd], cwd=ROOT).returncode
+                             "+vcd=" + vcd, "+period_ns=%g" % period_ns], cwd=ROOT).returncode
     with open(log) as handle:
         text = handle.read()
     figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)$", text, re.M))
     if status != 0 or not re.search(r"^BENCH PASS$", text, re.M):
         sys.exit("power_ratio: the %s run failed on %s (exit %d), see %s" % (test, netlist, status, log))
+    if logged_period(text) != round(period_ns, 3):
+        sys.exit("power_ratio: the %s run printed a core_clk period of %s ns, not %g, see %s"
+                 % (test, logged_period(text), period_ns, log))
     if start_name not in figures or end_name not in figures:
         sys.exit("power_ratio: the %s run printed no %s and %s" % (test, start_name, end_name))
     start_ns, end_ns = float(figures[start_name]), float(figures[end_name])
@@ -106,6 +112,7 @@ lines = ["Idle-to-full standard-cell power at the typical corner (TT, 0.7 V, 25 
          "Activity: %s of the testbench runs test=workload and test=idle on that netlist, four-state, top-level nets"
          % " and ".join(os.path.relpath(os.path.join(work, test + ".vcd"), ROOT) for test, _, _ in WINDOWS),
          "Parasitics: %s" % (os.path.relpath(spef, ROOT) if spef else "estimated from placement"),
+         "Clock: core_clk at %g ns, from %s" % (period_ns, args.design),
          "",
          "%-9s %12s %12s %10s %10s %10s %10s %10s" % ("window", "from ns", "to ns", "seq mW", "comb mW", "clock mW",
                                                        "cells mW", "macros mW")]

@@ -14,16 +14,18 @@ CHECKED = re.compile(r"^NOTE controller QP latencies checked: (\d+), largest (\d
 ROW_ENDS = re.compile(r"^NOTE controller row ends: (\d+), not timed: (\d+) without a later QP, (\d+) before the next "
                       r"complexity, (\d+) other$", re.M)
 
-with open(os.path.join(ROOT, "design.json")) as handle:
-    design = json.load(handle)
-all_tests = [plusarg.split("=", 1)[1] for plusarg in design["bench"]["plusargs"] if plusarg.startswith("+test=")]
-
 parser = argparse.ArgumentParser(description="Latency from a row's bit count at the rate controller to the next QP "
                                              "on qp_*, measured by the testbench's controller probes on the RTL.")
-parser.add_argument("--work", default="build/verif/qp_latency")
-parser.add_argument("--tests", default=",".join(all_tests), help="comma-separated runs of the testbench")
+parser.add_argument("--design", required=True, help="design file with the RTL, the runs and the clock")
+parser.add_argument("--work", required=True)
+parser.add_argument("--tests", help="comma-separated runs of the testbench (default: every run of the design file)")
 parser.add_argument("--bound", type=int, help="judge against a lower bound in the testbench, to see the check fail")
 args = parser.parse_args()
+
+with open(os.path.join(ROOT, args.design)) as handle:
+    design = json.load(handle)
+all_tests = [plusarg.split("=", 1)[1] for plusarg in design["bench"]["plusargs"] if plusarg.startswith("+test=")]
+period_ns = float(design["clocks"][0]["period_ns"])
 
 work = os.path.join(ROOT, args.work)
 os.makedirs(work, exist_ok=True)
@@ -44,10 +46,10 @@ with open(file_list, "w") as handle:
                             os.path.join(ROOT, "tb/cabac_enc_tb.sv")]) + "\n")
 
 # RUNS
-plusargs = [] if args.bound is None else ["+qp_controller_bound=%d" % args.bound]
+plusargs = ["+period_ns=%g" % period_ns] + ([] if args.bound is None else ["+qp_controller_bound=%d" % args.bound])
 rows = []
 failed = False
-for test in args.tests.split(","):
+for test in (args.tests or ",".join(all_tests)).split(","):
     log = os.path.join(work, test + ".log")
     status = subprocess.run(["tools/simulate.sh", file_list, TOP, log, "+test=" + test, *plusargs], cwd=ROOT).returncode
     with open(log) as handle:

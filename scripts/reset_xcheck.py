@@ -7,15 +7,15 @@ from power_sim import ROOT, prepare, rtl_files, simulate
 
 parser = argparse.ArgumentParser(description="Four-state check that no control output is unknown after reset, "
                                              "with VDD_SW on and off, on the RTL and the netlist.")
-parser.add_argument("--design", default="design.json", help="file list of the RTL")
-parser.add_argument("--netlist", default="build/synth/cabac_enc.v")
-parser.add_argument("--work", default="build/verif/reset_xcheck")
+parser.add_argument("--design", required=True, help="file list of the RTL")
+parser.add_argument("--netlist")
+parser.add_argument("--work", required=True)
 parser.add_argument("--rtl-only", action="store_true", help="leave the netlist out")
 args = parser.parse_args()
 
 views = [("rtl", rtl_files(args.design))]
 if not args.rtl_only:
-    if not os.path.exists(os.path.join(ROOT, args.netlist)):
+    if not args.netlist or not os.path.exists(os.path.join(ROOT, args.netlist)):
         sys.exit("reset_xcheck: no netlist %s (give --rtl-only to leave it out)" % args.netlist)
     views.append(("netlist", [args.netlist]))
 

@@ -7,16 +7,16 @@ import re
 import subprocess
 import sys
 
-from layout_db import RESULTS, ROOT, newest_stage, write_netlist
+from layout_db import ROOT, newest_stage, write_netlist
 
 CHAINS = 16
 
 parser = argparse.ArgumentParser(description="Four-state scan shift simulation through every chain of the "
                                              "stitched netlist, against the flow's chain table.")
-parser.add_argument("--results", default=RESULTS, help="flow results folder with the databases and chain files")
+parser.add_argument("--results", required=True, help="flow results folder with the databases and chain files")
 parser.add_argument("--netlist", help="simulate this netlist instead of one written from the newest database")
 parser.add_argument("--chains", help="chain table (default: scan_chains.csv in the results folder)")
-parser.add_argument("--work", default="build/layout_scripts/scan_shift")
+parser.add_argument("--work", required=True)
 parser.add_argument("--seed", type=int, default=1)
 args = parser.parse_args()
 

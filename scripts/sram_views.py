@@ -52,7 +52,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write run-time copies of the SRAM views without their power data.")
     default_kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
     parser.add_argument("--kit", default=default_kit, help="folder of the kit's SRAM Liberty views")
-    parser.add_argument("--out", default="build/views", help="folder for the copies")
+    parser.add_argument("--out", required=True, help="folder for the copies")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)

@@ -88,19 +88,6 @@ sources.VSS = [
     ["M9", 163.160, 120.805],
 ]
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "func_sw_off"
-sdc = ["constraints/func_sw_off.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"

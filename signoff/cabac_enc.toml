@@ -11,6 +11,23 @@ synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# MODES
+# The constraints take the periods of the grade that CABAC_GRADE names.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CABAC_GRADE = "850mhz" }
+
+[[mode]]
+name = "func_sw_off"
+sdc = ["constraints/func_sw_off.sdc"]
+vars = { CABAC_GRADE = "850mhz" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CABAC_GRADE = "850mhz" }
+
 # MACROS
 # The kit has a typical view of each SRAM only. The run-time copies drop its placeholder power, so that the
 # specification's macro power is counted once.
