@@ -1,7 +1,7 @@
 # EQUIVALENCE OF THE PLACED NETLIST
 # The placed database is written as Verilog and proved equal to the RTL with the scan enable held at 0.
 # The stitched chains drive scan_out, which the RTL ties low, so both sides drop that output.
-PLACED_EQ_DIR = $(realpath build)/placed_eqcheck
+PLACED_EQ_DIR = $(realpath $(BUILD))/placed_eqcheck
 
 .PHONY: layout-equiv
 layout-equiv: layout-place tools/synth_eqcheck.yaml

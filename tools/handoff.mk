@@ -2,7 +2,7 @@
 # The routed block in the views that a top takes over, each read back by a tool other than the one
 # that wrote it. The timing views come from handoff_timing.mk.
 HANDOFF_DB ?= $(LAYOUT_RESULTS)
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SOURCE = $(abspath $(HANDOFF_DB))
 HANDOFF_OUT = $(abspath $(HANDOFF_DIR))
 HANDOFF_WORK = $(HANDOFF_OUT)/work

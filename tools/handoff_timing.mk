@@ -1,14 +1,18 @@
 # HAND-OFF TIMING VIEWS
-# SDC for every mode and Liberty models at both corners, from the routed database, each read back.
+# SDC for every mode and Liberty models at both corners, from the routed database, each read back. Their file
+# and library names carry the grade (cabac_enc_1ghz_func_slow), so that a chip cannot take one grade's timing
+# views for the other's.
 # The flat timing runs in openroad, as sign-off does, on the routed netlist with the hand-off SPEF. The
 # models are written by laypnr from the same netlist and SPEF, each corner in a session of its own, and
 # scripts/handoff_liberty_pins.py then gives every input pin the near capacitance of its port net as its
 # lower capacitance.
 HANDOFF_DB ?= $(LAYOUT_RESULTS)
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_STEM = cabac_enc_$(GRADE)
 HANDOFF_MODES = func func_sw_off shift
 HANDOFF_MODEL_MODES = func func_sw_off
 HANDOFF_CORNERS = slow fast
+HANDOFF_MODEL_STEMS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 # The read-back times each model under the hand-off SDC and compares it with the flat timing port by port.
 # A figure may be optimistic by 0.5 ps at most, which covers interpolation between table points but no
@@ -19,7 +23,8 @@ HANDOFF_CORNERS = slow fast
 HANDOFF_OPTIMISTIC_PS = 0.5
 HANDOFF_PESSIMISTIC_PS = 25
 
-# The database lies in build/layout, whose include may come after this one, so its path is expanded late.
+# The database lies in the grade's layout folder, whose include may come after this one, so its path is
+# expanded late.
 .SECONDEXPANSION:
 HANDOFF_ROOT := $(abspath $(HANDOFF_DIR))
 HANDOFF_WORK := $(HANDOFF_ROOT)/work
@@ -30,13 +35,12 @@ HANDOFF_LIBS_slow = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_*VT_SS_nldm_*.lib*) $
 HANDOFF_CELL_LIBS_slow = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_*.lib*)
 HANDOFF_CELL_LIBS_fast = $(wildcard $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_RVT_FF_*.lib*)
 
-# The flow's run target writes its log and folders under the paths given here, never under build/layout.
+# The flow's run target writes its log and folders under the paths given here, never under the layout folder.
 HANDOFF_RUN = $(LAYOUT_MAKE) run NUM_CORES=2 RESULTS_DIR=$(HANDOFF_SOURCE) \
     LOG_DIR=$(HANDOFF_WORK) OBJECTS_DIR=$(HANDOFF_WORK) REPORTS_DIR=$(HANDOFF_WORK)
 
-HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ROOT)/sdc/$(mode).sdc)
-HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(HANDOFF_ROOT)/lib/cabac_enc_$(mode)_$(corner).lib))
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ROOT)/sdc/$(HANDOFF_STEM)_$(mode).sdc)
+HANDOFF_MODELS = $(foreach stem,$(HANDOFF_MODEL_STEMS),$(HANDOFF_ROOT)/lib/$(HANDOFF_STEM)_$(stem).lib)
 HANDOFF_SDC_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_check_$(mode).rpt)
 HANDOFF_LIBERTY_CHECKS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(HANDOFF_WORK)/liberty_check_$(mode)_$(corner).rpt))
@@ -65,15 +69,16 @@ $(HANDOFF_WORK)/%.flat.tsv $(HANDOFF_WORK)/%.effective.sdc: $$(HANDOFF_SOURCE)/6
 	test -s $(HANDOFF_WORK)/$*.flat.tsv
 
 # HAND-OFF SDC
-$(HANDOFF_ROOT)/sdc/%.sdc $(HANDOFF_WORK)/%.model.sdc: $(HANDOFF_WORK)/%.slow.flat.tsv $(HANDOFF_WORK)/%.fast.flat.tsv \
-        scripts/handoff_sdc.py
+$(HANDOFF_ROOT)/sdc/$(HANDOFF_STEM)_%.sdc $(HANDOFF_WORK)/%.model.sdc: $(HANDOFF_WORK)/%.slow.flat.tsv \
+        $(HANDOFF_WORK)/%.fast.flat.tsv scripts/handoff_sdc.py scripts/grade.py constraints/grade.tcl
 	mkdir -p $(HANDOFF_ROOT)/sdc
-	python3 scripts/handoff_sdc.py --mode $* --effective $(HANDOFF_WORK)/$*.slow.effective.sdc \
+	python3 scripts/handoff_sdc.py --mode $* --grade $(GRADE) --effective $(HANDOFF_WORK)/$*.slow.effective.sdc \
 	    --slow $(HANDOFF_WORK)/$*.slow.flat.tsv --fast $(HANDOFF_WORK)/$*.fast.flat.tsv \
-	    --committed constraints/$*.sdc --out $(HANDOFF_ROOT)/sdc/$*.sdc --model-out $(HANDOFF_WORK)/$*.model.sdc
+	    --committed constraints/$*.sdc --out $(HANDOFF_ROOT)/sdc/$(HANDOFF_STEM)_$*.sdc \
+	    --model-out $(HANDOFF_WORK)/$*.model.sdc
 
-$(HANDOFF_WORK)/sdc_check_%.rpt: $(HANDOFF_ROOT)/sdc/%.sdc $(HANDOFF_ROOT)/cabac_enc_slow.spef scripts/handoff_sdc_check.py \
-        flow/handoff_sdc_read.tcl
+$(HANDOFF_WORK)/sdc_check_%.rpt: $(HANDOFF_ROOT)/sdc/$(HANDOFF_STEM)_%.sdc $(HANDOFF_ROOT)/cabac_enc_slow.spef \
+        scripts/handoff_sdc_check.py flow/handoff_sdc_read.tcl
 	python3 scripts/handoff_sdc_check.py --sdc $< --netlist $(HANDOFF_SOURCE)/6_final.v \
 	    --spef $(HANDOFF_ROOT)/cabac_enc_slow.spef --top cabac_enc --libs $(HANDOFF_LIBS_slow) \
 	    --log $(HANDOFF_WORK)/sdc_check_$*.log > $@.part || { cat $@.part; exit 1; }
@@ -90,6 +95,7 @@ $(HANDOFF_WORK)/timing_model_%.lib: $$(HANDOFF_WORK)/$$(call handoff_mode,$$*).m
         flow/handoff_timing_model.tcl flow/view_libraries.tcl $(ICG_VIEWS)
 	mkdir -p $(@D)
 	HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_MODEL=$@ \
+	    HANDOFF_LIBRARY=$(HANDOFF_STEM)_$* \
 	    HANDOFF_SPEF=$(HANDOFF_ROOT)/cabac_enc_$(call handoff_corner,$*).spef HANDOFF_DB=$(HANDOFF_SOURCE) \
 	    VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) \
 	    HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(call handoff_mode,$*).model.sdc $(HANDOFF_RUN) \
@@ -99,16 +105,17 @@ $(HANDOFF_WORK)/timing_model_%.lib: $$(HANDOFF_WORK)/$$(call handoff_mode,$$*).m
 # laypnr lumps each port net into its pin's capacitance. The top's driver sees less than that through the
 # net's resistance, so early paths (hold at inputs, the capture clock in setup, the launch clock of early
 # outputs) take the near capacitance of the net's pi model instead, the least that any driver can see.
-$(HANDOFF_ROOT)/lib/cabac_enc_%.lib: $(HANDOFF_WORK)/timing_model_%.lib \
+$(HANDOFF_ROOT)/lib/$(HANDOFF_STEM)_%.lib: $(HANDOFF_WORK)/timing_model_%.lib \
         $$(HANDOFF_ROOT)/cabac_enc_$$(call handoff_corner,$$*).spef scripts/handoff_liberty_pins.py
 	mkdir -p $(@D)
 	python3 scripts/handoff_liberty_pins.py --model $< --spef $(HANDOFF_ROOT)/cabac_enc_$(call handoff_corner,$*).spef \
 	    --out $@.part --report $(HANDOFF_WORK)/liberty_pins_$*.txt
 	mv $@.part $@
 
-$(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)/wrapper_%.tcl: $(HANDOFF_ROOT)/lib/cabac_enc_%.lib \
-        $$(HANDOFF_ROOT)/sdc/$$(call handoff_mode,$$*).sdc scripts/handoff_liberty_wrapper.py
-	python3 scripts/handoff_liberty_wrapper.py --model $< --sdc $(HANDOFF_ROOT)/sdc/$(call handoff_mode,$*).sdc \
+$(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)/wrapper_%.tcl: $(HANDOFF_ROOT)/lib/$(HANDOFF_STEM)_%.lib \
+        $$(HANDOFF_ROOT)/sdc/$$(HANDOFF_STEM)_$$(call handoff_mode,$$*).sdc scripts/handoff_liberty_wrapper.py
+	python3 scripts/handoff_liberty_wrapper.py --model $< \
+	    --sdc $(HANDOFF_ROOT)/sdc/$(HANDOFF_STEM)_$(call handoff_mode,$*).sdc \
 	    --verilog $(HANDOFF_WORK)/wrapper_$*.v --constraints $(HANDOFF_WORK)/wrapper_$*.tcl
 
 $(HANDOFF_WORK)/liberty_check_%.rpt: $(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)/wrapper_%.tcl \
@@ -116,7 +123,7 @@ $(HANDOFF_WORK)/liberty_check_%.rpt: $(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)
         scripts/handoff_liberty_check.py flow/handoff_timing_wrapper.tcl
 	python3 scripts/handoff_liberty_check.py \
 	    --flat $(HANDOFF_WORK)/$(call handoff_mode,$*).$(call handoff_corner,$*).flat.tsv \
-	    --model $(HANDOFF_ROOT)/lib/cabac_enc_$*.lib --wrapper $(HANDOFF_WORK)/wrapper_$*.v \
+	    --model $(HANDOFF_ROOT)/lib/$(HANDOFF_STEM)_$*.lib --wrapper $(HANDOFF_WORK)/wrapper_$*.v \
 	    --constraints $(HANDOFF_WORK)/wrapper_$*.tcl --cell-libs $(HANDOFF_CELL_LIBS_$(call handoff_corner,$*)) \
 	    --optimistic $(HANDOFF_OPTIMISTIC_PS) --pessimistic $(HANDOFF_PESSIMISTIC_PS) --work $(HANDOFF_WORK)/liberty_check_$* > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
@@ -125,8 +132,8 @@ $(HANDOFF_WORK)/liberty_check_%.rpt: $(HANDOFF_WORK)/wrapper_%.v $(HANDOFF_WORK)
 $(HANDOFF_WORK)/model_modes.txt: $(HANDOFF_MODELS)
 	for corner in $(HANDOFF_CORNERS); do \
 	    for mode in func func_sw_off; do \
-	        sed -n -e "/^library (/,\$$p" $(HANDOFF_ROOT)/lib/cabac_enc_$${mode}_$$corner.lib \
-	            | sed -e "s/cabac_enc_$${mode}_$$corner/MODEL/" \
+	        sed -n -e "/^library (/,\$$p" $(HANDOFF_ROOT)/lib/$(HANDOFF_STEM)_$${mode}_$$corner.lib \
+	            | sed -e "s/$(HANDOFF_STEM)_$${mode}_$$corner/MODEL/" \
 	            > $(HANDOFF_WORK)/model_$$mode.$$corner.bare; \
 	    done; \
 	    if cmp -s $(HANDOFF_WORK)/model_func.$$corner.bare $(HANDOFF_WORK)/model_func_sw_off.$$corner.bare; \

@@ -1,29 +1,35 @@
 # LAYOUT
 # The flow's stages run on laypnr with the synthesized netlist. Each stage keeps its database under
-# build/layout, and a make call reruns only stages whose inputs changed.
+# the grade's layout folder, and a make call reruns only stages whose inputs changed.
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_WORK := $(abspath build/layout)
+LAYOUT_WORK := $(abspath $(BUILD)/layout)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/cabac_enc/base
-LAYOUT_NETLIST ?= build/synth/cabac_enc.v
+LAYOUT_NETLIST ?= $(BUILD)/synth/cabac_enc.v
+LAYOUT_THREADS ?= 8
 LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_CONFIG := $(abspath flow/config.mk)
 
 # The tree builder trades skew for slack unless it is bounded. 40 ps keeps the registers on port paths
 # within what sign-off allows around the mean arrival. A 45 ps slew aim at the registers (sign-off allows 60 at
-# TT) lets each clock gate drive its registers without a buffer of its own.
-LAYOUT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 45
+# TT) lets each clock gate drive its registers without a buffer of its own. The 1.0 GHz grade aims at 55 ps,
+# which with its smaller gates gained 9 ps of setup and 0.2 mW (run record Setup paths at 1,000 ps).
+LAYOUT_SLEW_AIM.850mhz = 45
+LAYOUT_SLEW_AIM.1ghz = 55
+LAYOUT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew $(LAYOUT_SLEW_AIM.$(GRADE))
 
 # The netlist and SDC are staged by hand, and -o keeps the flow from running its own synthesis on them.
 # flow/stages.mk, read after the flow's Makefile, makes the project's hooks prerequisites of the stages
-# that source them, so that an edit reruns that stage and every later one.
+# that source them, so that an edit reruns that stage and every later one. VIEW_DIR names the grade's
+# run-time copies of the SRAM and clock gate views.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) \
     -f $(FLOW_HOME)/Makefile -f $(abspath flow/stages.mk) \
-    DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
-    OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=8 CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+    DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) \
+    OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
     SYNTH_NETLIST_FILES=$(LAYOUT_RESULTS)/1_2_yosys.v \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-# A new netlist or SDC removes the first database, so every later stage follows.
+# A new netlist or SDC removes the first database, so every later stage follows. The staged SDC names its
+# grade, so that it keeps it wherever the flow reads it.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
@@ -31,7 +37,8 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
 	mkdir -p $(@D)
-	printf 'set constraints_dir %s\nsource %s\n' $(abspath $(dir $(LAYOUT_SDC))) $(abspath $(LAYOUT_SDC)) > $@
+	printf 'set constraints_dir %s\nset cabac_grade %s\nsource %s\n' $(abspath $(dir $(LAYOUT_SDC))) $(GRADE) \
+	    $(abspath $(LAYOUT_SDC)) > $@
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb
 
 LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(SRAM_VIEWS)
@@ -76,7 +83,7 @@ layout-check: layout-place
 # Constraints and taps on the placed DEF, in a folder of its own.
 .PHONY: layout-early
 layout-early: layout-place
-	signoff run signoff/cabac_enc.toml -j 8 --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(LAYOUT_WORK)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(LAYOUT_WORK)/signoff_early
 
 # PICTURE
 # laypnr draws nothing, so OpenROAD's GUI renders the placed DEF offscreen.
@@ -124,7 +131,7 @@ $(LAYOUT_WORK)/power_sources.toml: $(LAYOUT_RESULTS)/6_final.odb flow/power_sour
 # A repair round on the routed and filled database, with extracted parasitics, in a flow variant of its
 # own: hold at the fast corner (ECO_CORNER = fast) or setup at the slow one, in the mode ECO_MODE. The
 # router's markers of the last route are rerouted too. The variant then gets its own final report and GDS,
-# and the ECO timing view judges it again (build/layout/eco_timing_after).
+# and the ECO timing view judges it again (eco_timing_after in the layout folder).
 ECO_RESULTS := $(LAYOUT_WORK)/results/asap7/cabac_enc/eco
 ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
 ECO_CORNER ?= fast

@@ -1,17 +1,23 @@
 # SYNTHESIS
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC ?= constraints/flow.sdc
-SYNTH_RTL ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
+SYNTH_RTL ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])'))
+SYNTH_THREADS ?= 8
 
 synth: $(SYNTH_DIR)/cabac_enc.v $(SYNTH_DIR)/cell_counts.txt
 
 # Clock gates that gatesyn infers get their test enable tied low, so
 # gate_scan_enable.py moves every one to scan_en before the netlist is used.
-$(SYNTH_DIR)/cabac_enc.v: tools/synth.tcl tools/gate_scan_enable.py $(wildcard design.json) $(SYNTH_RTL) $(wildcard constraints/*) $(SRAM_VIEWS)
+# gatesyn only warns (SDC-002) on a constraint line that it cannot run and goes
+# on without it, as it did on every line that names a clock when no grade was
+# given, so such a warning stops the build.
+$(SYNTH_DIR)/cabac_enc.v: tools/synth.tcl tools/gate_scan_enable.py $(wildcard $(DESIGN_JSON)) $(SYNTH_RTL) $(wildcard constraints/*) $(SRAM_VIEWS)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(BUILD)/views $(SYNTH_THREADS) $(SYNTH_SDC) $(SYNTH_RTL) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "^Note: \[FLOW-04[06]\]\|^Warning\|^ERROR" $(SYNTH_DIR)/synth.log || true
+	! grep -h "SDC-002" $(SYNTH_DIR)/synth.log
 	python3 tools/gate_scan_enable.py $@
 
 $(SYNTH_DIR)/cell_counts.txt: $(SYNTH_DIR)/cabac_enc.v scripts/cell_counts.py
@@ -22,7 +28,7 @@ $(SYNTH_DIR)/cell_counts.txt: $(SYNTH_DIR)/cabac_enc.v scripts/cell_counts.py
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so the job
 # runs in the real build folder with its inputs one level below.
-SYNTH_EQ_DIR = $(realpath build)/synth_eqcheck
+SYNTH_EQ_DIR = $(realpath $(BUILD))/synth_eqcheck
 SYNTH_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
     $(realpath $(SRAM_VIEWS))

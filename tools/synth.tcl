@@ -1,7 +1,7 @@
-lassign $argv out_dir sdc_file
-set rtl_files [lrange $argv 2 end]
+lassign $argv out_dir view_dir threads sdc_file
+set rtl_files [lrange $argv 4 end]
 file mkdir $out_dir
-set_thread_count 8
+set_thread_count $threads
 
 # LIBRARIES
 # LVT at the slow corner is read first and sets the units. SLVT is taken where
@@ -13,7 +13,7 @@ foreach vt {LVT SLVT RVT} {
     }
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
-    read_liberty build/views/$macro.lib
+    read_liberty $view_dir/$macro.lib
 }
 
 # Every register needs a scan twin for the swap after the floorplan, and SDFH
@@ -38,7 +38,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_reset_inputs {core_rst_n ctl_rst_n}
-set_clock_gating -cells $clock_gate_cell -min_bits 16 -max_bits 32
+# Gates of up to 24 registers let the 1.0 GHz grade's tree reach more of its registers without a buffer
+# under each gate.
+set gate_bits [dict get {850mhz 32 1ghz 24} $::env(CABAC_GRADE)]
+set_clock_gating -cells $clock_gate_cell -min_bits 16 -max_bits $gate_bits
 
 # Modules are kept in name only, so that cells can be counted by unit and the
 # layout can find the switched engines by instance path.

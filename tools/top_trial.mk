@@ -2,8 +2,8 @@
 # Four instances of the hand-off abstract in a 2 x 2 top whose ports laypnr places and routes. OpenROAD
 # checks the routed DEF and draws it, and scripts/check_top_trial.py judges the whole. TOP_ABSTRACT names
 # the abstract, by default the one that make handoff writes.
-TOP_ABSTRACT ?= build/handoff/cabac_enc.lef
-TOP_WORK := $(abspath build/top_trial)
+TOP_ABSTRACT ?= $(BUILD)/handoff/cabac_enc.lef
+TOP_WORK := $(abspath $(BUILD)/top_trial)
 TOP_THREADS = 4
 TOP_ENV = TOP_THREADS=$(TOP_THREADS) TOP_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
     TOP_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
