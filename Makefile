@@ -274,11 +274,17 @@ handoff-compare: $(HANDOFF_BASE_MODELS)
 	done; grep -A8 "^cabac_enc" $(HANDOFF_COMPARE_TABLE); exit $$status
 
 signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
-    clock-report layout-eco-timing clock-pin-skew power-breakdown hold-kinds clock-tree-stats
+    clock-report layout-eco-timing clock-pin-skew power-breakdown hold-kinds clock-tree-stats slvt-share
 
 # CLOCK PIN SKEW
 # The skew between the core_clk and ctl_clk pins that the paths between the clocks leave to the chip, from
-# the ECO timing view.
+# the ECO timing view, held to what release 1.1 gave integration (37.0 ps later, 17.5 ps earlier).
 .PHONY: clock-pin-skew
 clock-pin-skew: layout-eco-timing
-	python3 scripts/clock_pin_skew.py --view $(ECO_TIMING_DIR)
+	python3 scripts/clock_pin_skew.py --view $(ECO_TIMING_DIR) --min-later 37.0 --min-earlier 17.5
+
+# SLVT SHARE
+# The routed netlist's share of SLVT cells, held to the specification's 28%.
+.PHONY: slvt-share
+slvt-share:
+	python3 scripts/cell_counts.py $(OWN_RESULTS)/6_final.v --max-slvt-pct 28

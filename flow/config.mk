@@ -93,6 +93,11 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final drop analysis on the mesh.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
+# The final report's own drop analysis feeds VDD and VSS over all their top straps with the report's
+# default activity, and leaves VDD_SW out. Sign-off's drop analysis, fed at the bump pads with the
+# workload, is the one that counts, so the report's is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # TIMING REPAIR
 # The constraints carry the 8 ps hold uncertainty already. The margin on top of it covers the 4 to 6 ps

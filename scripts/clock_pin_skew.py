@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "func_sw_off", "shift"],
                         help="hold does not depend on the period, so shift counts as well")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--min-later", type=float, default=0.0, help="least skew in ps to allow with ctl_clk later")
+    parser.add_argument("--min-earlier", type=float, default=0.0, help="least skew in ps to allow with ctl_clk earlier")
     args = parser.parse_args()
 
     try:
@@ -137,6 +139,13 @@ def main():
     short = [direction for direction, (slack, *_) in limits.items() if slack < 0]
     if short:
         sys.exit(f"clock_pin_skew: the paths between the clocks fail with the pins together ({', '.join(short)})")
+    least = {"later": args.min_later, "earlier": args.min_earlier}
+    short = [f"{direction} {limits[direction][0]:.1f} ps, under {least[direction]:g}" for direction in least
+             if direction in limits and limits[direction][0] < least[direction]]
+    if len(limits) != 2 or set(limits) != set(least):
+        sys.exit(f"clock_pin_skew: allowances found for {', '.join(limits)}, not for later and earlier")
+    if short:
+        sys.exit(f"clock_pin_skew: the skew allowed is short of the bar ({'; '.join(short)})")
 
 
 if __name__ == "__main__":

@@ -11,10 +11,12 @@ from layout_db import (PLATFORM_DIR, ROOT, bench_period, liberty_files, logged_p
 
 LIMIT_PCT = 15.0
 
-# Release 1.3's recovery targets, each at least 5% under release 1.1's figures (14.53%, 12.25 mW, 1.78 mW). They
-# are printed beside the specification's limit and do not decide the exit status.
-TARGETS = (("idle-to-full ratio", "%", 12.0), ("workload standard-cell power", "mW", 11.64),
-           ("idle standard-cell power", "mW", 1.40))
+# Release 1.3's recovery targets at 850 MHz, each at least 5% under release 1.1's figures (14.53%, 12.25 mW,
+# 1.78 mW), and the 1.0 GHz grade's ratio target. They are printed beside the specification's limit and do not
+# decide the exit status.
+TARGETS = {1.176: (("idle-to-full ratio", "%", 12.0), ("workload standard-cell power", "mW", 11.64),
+                   ("idle standard-cell power", "mW", 1.40)),
+           1.0: (("idle-to-full ratio", "%", 12.0),)}
 WINDOWS = (("workload", "workload_start_ns", "workload_end_ns"), ("idle", "idle_start_ns", "idle_end_ns"))
 SCOPE = "power_activity_tb/bench/dut"
 
@@ -26,6 +28,8 @@ parser.add_argument("--design", required=True, help="design file whose first clo
 parser.add_argument("--work", required=True)
 args = parser.parse_args()
 period_ns = bench_period(args.design)
+if period_ns not in TARGETS:
+    sys.exit("power_ratio: no targets for a %g ns clock" % period_ns)
 
 work = os.path.join(ROOT, args.work)
 os.makedirs(work, exist_ok=True)
@@ -123,8 +127,9 @@ for test, (start_ns, end_ns, cell_power, rows) in results.items():
 lines.append("")
 lines.append("Idle-to-full ratio: %.2f%% (limit %.0f%%)" % (ratio, LIMIT_PCT))
 lines.append("")
-lines.append("Release 1.3 targets:")
-for (name, unit, bound), value in zip(TARGETS, (ratio, results["workload"][2] * 1e3, results["idle"][2] * 1e3)):
+lines.append("Targets at %g ns:" % period_ns)
+for (name, unit, bound), value in zip(TARGETS[period_ns], (ratio, results["workload"][2] * 1e3,
+                                                          results["idle"][2] * 1e3)):
     lines.append("  %-30s %8.2f %-2s at most %6.2f %-2s %s" % (name, value, unit, bound, unit,
                                                                "met" if value <= bound else "missed"))
 if not clock_tree:
