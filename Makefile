@@ -107,8 +107,15 @@ design-json:
 design-json-check:
 	python3 scripts/grade_design.py design.json --grade 1ghz --check $(GRADE_DESIGN_FILE)
 
-# PICTURE FOR THE README
-doc/images/cabac_enc_routed.png: $(LAYOUT_WORK)/cabac_enc_routed.png
+# PICTURES FOR THE README
+# One of each grade's routed layout, each made with its own GRADE.
+README_PICTURE.850mhz = doc/images/cabac_enc_routed.png
+README_PICTURE.1ghz = doc/images/cabac_enc_1ghz_routed.png
+
+.PHONY: readme-picture
+readme-picture: $(README_PICTURE.$(GRADE))
+
+$(README_PICTURE.$(GRADE)): $(LAYOUT_WORK)/cabac_enc_routed.png
 	convert $< -resize 640x -colors 64 $@
 
 # PICTURE OF THE TOP-LEVEL ROUTING TRIAL

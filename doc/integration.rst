@@ -475,6 +475,42 @@ release 1.3 is issued anew, and a chip that took release 1.2 replaces all of the
 Standard-cell power under the workload fell from 12.25 to 11.01 mW at TT and idle power from 1.78 to
 0.92 mW. The clock pins may now differ by more than before (`Clock pin skew`_).
 
+Release 1.4 adds a 1.0 GHz speed grade and changes nothing in the 850 MHz grade's layout: its GDS, netlists,
+SPEF files, LEF abstract and UPF are release 1.3's, and its four timing models equal release 1.3's arc for arc
+(``make handoff-compare``). A chip that took release 1.3 at 850 MHz takes nothing new, but the file and library
+names of its constraints and timing models now carry the grade (``cabac_enc_850mhz_MODE.sdc``,
+``cabac_enc_850mhz_MODE_CORNER.lib``), and a chip that takes the views again must use the new names.
+
+Speed grades
+------------
+
+The 1.0 GHz grade has the same outline, signal pins, bumps, power pins, UPF, scan ports and chain lengths as
+the 850 MHz grade, so the chip floorplan, power grid, bump map and power intent serve both. Everything that
+follows from the layout is its own: the GDS, both netlists, both SPEF files, the constraints and the timing
+models. The grade's views are in ``build/1ghz/handoff``, and its constraints and models carry ``1ghz`` in
+their file and library names (``cabac_enc_1ghz_func.sdc``, ``cabac_enc_1ghz_func_slow.lib`` and so on), so
+that a chip cannot take one grade's timing for the other's. Each hand-off SDC states its grade and periods in
+its header. The LEF abstracts of the two grades differ only in their header line.
+
+The 1.0 GHz grade's clock figures differ from the 850 MHz grade's above (run record Release 1.4):
+
+==================================================  ===============  ===============
+figure                                              850 MHz          1.0 GHz
+==================================================  ===============  ===============
+``core_clk``, ``ctl_clk`` periods                   1176, 2352 ps    1000, 2000 ps
+mean ``core_clk`` arrival at SS, FF                 276.4, 162.4 ps  256.4, 153.2 ps
+``ctl_clk`` against ``core_clk`` at SS, FF          13.1, 8.3 ps     1.0, 6.0 ps
+                                                    earlier          earlier
+``ctl_clk`` pin later than ``core_clk``, at most    74.5 ps          65.3 ps
+``ctl_clk`` pin earlier than ``core_clk``, at most  30.6 ps          33.1 ps
+Liberty against flat timing, worst                  0.07 ps          0.01 ps
+optimistic, pessimistic                             22.4 ps          19.5 ps
+==================================================  ===============  ===============
+
+The port budgets are the same in picoseconds in both grades. The tables at the end (`Tables`_) describe the
+850 MHz grade. The same tables for the 1.0 GHz grade, written by the same script from that grade's sign-off run
+and layout, are committed beside the 850 MHz grade's.
+
 Estimates and open items
 ------------------------
 

@@ -19,3 +19,23 @@ cabac_enc,setup_slack_ns,0.054777
 cabac_enc,synth_cells,50922
 cabac_enc,timed_endpoints,77839
 cabac_enc,wire_length_um,329572
+cabac_enc_1ghz,bench_bypass_share_pct,54.9
+cabac_enc_1ghz,bench_cycles,32454
+cabac_enc_1ghz,bench_engine_bins_per_cycle,1.62
+cabac_enc_1ghz,bench_idle_end_ns,13473
+cabac_enc_1ghz,bench_idle_start_ns,10973
+cabac_enc_1ghz,bench_workload_end_ns,31808.5
+cabac_enc_1ghz,bench_workload_start_ns,6720.5
+cabac_enc_1ghz,cell_area_um2,9287.24
+cabac_enc_1ghz,cell_power_mw,10.0855
+cabac_enc_1ghz,core_area_um2,22606.8
+cabac_enc_1ghz,die_area_um2,24336.1
+cabac_enc_1ghz,excepted_endpoints,0
+cabac_enc_1ghz,exceptions,7
+cabac_enc_1ghz,hold_slack_ns,0.011722
+cabac_enc_1ghz,period_ns,1
+cabac_enc_1ghz,power_mw,25.3223
+cabac_enc_1ghz,setup_slack_ns,0.054748
+cabac_enc_1ghz,synth_cells,51772
+cabac_enc_1ghz,timed_endpoints,78139
+cabac_enc_1ghz,wire_length_um,335090

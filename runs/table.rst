@@ -45,4 +45,11 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``release_1_3``, routed hold repair      final  +56.6  0      +11.9     --        0    9,378
 ``release_1_3``, skew reserve            final  +79.5  0      +12.1     --        0    9,391
 ``release_1_3``, frozen pins, release    sign   +54.8  0      +12.1     --        0    9,343
+``paths_1ghz``, 1.3's flow at 1,000 ps   final  -26.7  -344   +12.5     --        0    9,769
+``paths_1ghz``, ``scan_en`` out of view  final  +45.5  0      +11.8     --        0    9,519
+``paths_1ghz``, gates of 24, 55 ps aim   final  +54.8  0      +11.7     --        0    9,392
+``paths_1ghz``, SRAM clocks 3 levels up  final  +49.3  0      +11.4     --        0    9,347
+``paths_1ghz``, skew aim 30 ps           final  +38.9  0      +12.4     --        0    9,463
+``release_1_4``, 850 MHz grade           sign   +54.8  0      +12.1     --        0    9,343
+``release_1_4``, 1.0 GHz grade           sign   +54.7  0      +11.7     --        0    9,287
 =======================================  =====  =====  =====  ========  ========  ===  ========

@@ -4,15 +4,19 @@ ERLANGEN-CABAC (`cabac_enc`) is the entropy-coding block of a cloud-gaming H.264
 four CABAC slice engines that turn 64-bit syntax-element records into emulation-prevented slice
 data, a row rate controller that sets each 64-line row's QP for intra-refresh streams, and
 AXI4-Lite registers. It is a flat ASAP7 block with `core_clk` at 850 MHz, `ctl_clk` at 425 MHz
-and 10 SRAM macros. Engines 2 and 3 with their four SRAMs sit on VDD_SW, a rail that the board
-switches off.
+and 10 SRAM macros, and in a 1.0 GHz speed grade (`ctl_clk` at 500 MHz) in the same outline. Engines 2
+and 3 with their four SRAMs sit on VDD_SW, a rail that the board switches off.
 
-![Routed layout: engines 0 and 1 with the shared logic above, the VDD_SW region with engines 2 and 3 along the south edge](doc/images/cabac_enc_routed.png)
+![Routed layout of the 850 MHz grade: engines 0 and 1 with the shared logic above, the VDD_SW region with engines 2 and 3 along the south edge](doc/images/cabac_enc_routed.png)
+
+The 1.0 GHz grade's routed layout, with the same outline, pins and regions, is in
+[doc/images/cabac_enc_1ghz_routed.png](doc/images/cabac_enc_1ghz_routed.png).
 
 ## Releases
 
 | Release | Commit | What changed |
 |---|---|---|
+| 1.4 | `67409b6` | a 1.0 GHz speed grade in the same footprint, from the same sources; the 850 MHz grade is release 1.3's layout |
 | 1.3 | `7e8af3b` | new base layers with release 1.2's RC_ROWS clamp in the RTL; standard-cell power, area and hold buffers recovered |
 | 1.2 | `c6bc3a2` | RC_ROWS writes clamped to 2..34 rows, as a metal-only ECO on the spare cells of 1.1 |
 | 1.1 | `60c8f28` | spare cells, hold repaired to +12 ps at FF, hand-off models that are never optimistic, clock-pin skew limits |
@@ -40,12 +44,22 @@ the same layout, and the timing models were compared arc by arc with release 1.2
 record Release 1.3, which also gives what each change gained). The measurements that decided the
 changes are in the run record Power, hold buffers and clock trees of release 1.1.
 
+Release 1.4 adds the 1.0 GHz grade. At `67409b6`, `make signoff` laid out both grades and gave **SIGNOFF
+PASS** (28 checks passed) for each in all three modes with every goal met: the die area for both, release
+1.3's two goals for the 850 MHz grade and the 1.0 GHz grade's five (period, setup, hold, standard-cell power,
+cell area). Every own check and every hand-off read-back passed on each grade's layout, and the timing models
+were compared arc by arc, in 47 minutes (run record Release 1.4). The 850 MHz grade's netlist and routed DEF
+are byte-identical to release 1.3's and its models equal release 1.3's, so it is release 1.3's layout.
+Release 1.3 stays buildable from `7e8af3b`. The setup paths at 1,000 ps by class, and what each change for
+the grade gained, are in the run record Setup paths at 1,000 ps.
+
 ## Speed grades
 
 Release 1.4 builds the block in two speed grades from the same RTL, model, bench, outline, pins and UPF.
 Both keep `ctl_clk` at half the `core_clk` rate, scan shift at 10 ns and the port budgets of 470, 590 and
-1,060 ps. The 850 MHz grade is the block of releases 1.0 to 1.3 and builds where they did. The 1 GHz grade
-has not been signed off yet.
+1,060 ps. The 850 MHz grade is the block of releases 1.0 to 1.3 and builds where they did. The 1 GHz grade's
+flow differs in three settings: `scan_en`'s setup is left out of the flow's own view, clock gates take at most
+24 registers, and the tree aims at a 55 ps slew (specification, Speed grades).
 
 | Grade | `GRADE` | `core_clk` | `ctl_clk` | Design file | Sign-off configuration | Build folder |
 |---|---|---|---|---|---|---|
@@ -65,39 +79,41 @@ where the committed file differs.
 
 ## Targets and results
 
-Sign-off means the sign-off command's check of that name in the release 1.3 run at `7e8af3b`. `make X`
-means the project's own check of that name, run by the same `make signoff`. Release 1.1's figure (the
-same as 1.2's) follows where 1.3 changed it.
+Sign-off means the sign-off command's check of that name in the release 1.4 run at `67409b6`, for each
+grade. `make X` means the project's own check of that name, run by the same `make signoff` on the grade's
+layout. The 850 MHz grade's figures are release 1.3's, since its layout is the same. Release 1.1's figure
+(the same as 1.2's) follows where 1.3 changed it.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1176 ps, and +40 ps kept in func and func_sw_off | +54.8 ps (func and func_sw_off), shift +6.35 ns (1.1: +73.5 ps) | sign-off, slack |
-| Hold at SS and FF, 8 ps uncertainty | at least +10 ps, for a chip's flat timing | +12.1 ps at FF, +31.2 ps at SS, every mode (1.1: +12.2 and +28.6 ps) | sign-off, slack |
-| Hold endpoints at FF, func | recorded | 0 below 10 ps, 718 below 15 ps, 8,829 below 20 ps (1.1: 0, 296, 6,743) | `make layout-eco-timing` |
-| Engine throughput, residual-heavy stream | at least 1.5 bins per cycle | 1.62 (lowest engine), bypass share 54.9% | sign-off bench, `test=workload` |
-| Row QP latency, from the bit count at the rate controller | at most 12 core cycles | 8 cycles (four simultaneous row ends); 19 cycles from ROW_END at the ports, bound 28 | `make qp-latency`, run `row_ends` |
-| Engine count | 3 to 5, nearest 49,000 cells | 4 | run record First synthesis of the full RTL |
-| Cells | 49,000 planned, 98,000 limit | 50,922 synthesized; 60,421 routed with tree, repair and scan (1.1: 67,180), and 720 spare cells on their own | sign-off, size and placement; `make layout-check` |
-| Hold buffers | release 1.3: no more than release 1.0's 6,421 | 5,455 (1.1: 12,262), by kind in the run record Release 1.3 | `make hold-kinds` |
-| Spare cells | 1 to 2% of the cells, in both domains | 48 clusters (16 VDD_SW, 32 VDD) of 15 cells, 720 cells (1.2%), 81 um2 (0.36% of the core); every cell within 22.9 um of a cluster of its domain (limit 24) | `make layout-check`, `make upf-layout` |
-| SLVT share | at most 28% of cells | 0.9% of the routed netlist's cells (1.1: 3.3%), 7.7% at synthesis | the run's netlist, `make synth` |
-| Cell area | release 1.3: at most 9,600 um2, spares included | 9,342.5 um2 (1.1: 10,008 um2) | sign-off, goals |
-| Starting utilization | 53% | 52.9% at floorplan with the frozen outline, 54.7% placed, 57.1% routed (1.1: 60.1%) | floorplan log, `make layout-check`, sign-off placement |
-| Outline and pins (frozen) | about 1.4:1, die 24,335 to 24,337 um2 | core 177.768 x 127.170 um, die 182.088 x 133.650 um (24,336 um2); every signal pin as in releases 1.0 to 1.2 | sign-off, placement and goals; `flow/pins.csv` |
-| Static IR drop at 1x (3% at 1.25x), fed at the bump pads | at most 2.4% on each rail | VDD 0.72%, VDD_SW 0.80%, VSS 0.91% | sign-off, ir |
-| SRAM power in the drop analysis | 15.2 mW | 15.23 mW | sign-off, `macro_power_mw` |
-| Standard-cell power under the workload | release 1.3: at most 9.39 mW in sign-off, at most 11.64 mW at TT | 8.74 mW (1.1: 9.88 mW); 11.01 mW at TT (1.1: 12.25 mW) | sign-off, goals; `make power-ratio` |
-| Idle standard-cell power | at most 15% of full load; release 1.3: at most 12%, and at most 1.40 mW | 8.39% (0.92 mW idle, 11.01 mW workload; 1.1: 14.53%, 1.78 mW) | `make power-ratio` on the routed netlist |
-| Power-off netlist simulation | no unknown past the clamps, all engines bit-exact | passes on the synthesized and on the routed netlist | `make power-off-sim`, `make power-off-sim-routed` |
-| Layout held to the UPF | every cell in its domain | pass, placed and routed, domains read from the layout | `make upf-layout-placed`, `make upf-layout` |
-| Clock skew, flops | bounded | 38.8 ps (sign-off; 1.1: 35.0); 39.9 ps slow, 20.1 ps fast | sign-off clocks, `make clock-report` |
-| Clock trees balanced against each other | equal arrival | `ctl_clk` 13.1 ps before `core_clk` at SS (mean 263.3 and 276.4 ps), 8.3 ps at FF (1.1: 1.6 and 4.7 ps) | `make clock-report` |
-| Skew allowed between the clock pins | given to integration, at least release 1.1's | `ctl_clk` up to 74.5 ps later or 30.6 ps earlier than `core_clk` (1.1: 37.0 and 17.5) | `make clock-pin-skew` |
-| Liberty models against flat timing | at most 0.5 ps optimistic, 25 ps pessimistic | 0.07 ps optimistic, 22.4 ps pessimistic (1.1 and 1.2: 0.23 and 16.1 ps) | `make handoff` |
-| Scan | 16 chains, at most 800 flops, within domains | 16 chains, 12,247 flops, all shift correctly | `make scan-shift` |
-| Line and branch coverage | at least 90% | 98.1% lines, 97.3% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, run record Bench, coverage and mutants |
-| DRC, LVS, routing | clean | 0 markers, LVS clean | sign-off drc, lvs, routing |
+| Target | Specification | 850 MHz | 1.0 GHz | Run |
+|---|---|---|---|---|
+| Clock period of `core_clk` | 1176 ps; 1.0 GHz grade 1000 ps | 1.176 ns | 1.000 ns | sign-off, sdc and goals |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | +40 ps kept at 850 MHz, +25 ps at 1.0 GHz, func and func_sw_off | +54.8 ps, shift +6.35 ns (1.1: +73.5 ps) | +54.7 ps, shift +6.49 ns | sign-off, slack |
+| Hold at SS and FF, 8 ps uncertainty | at least +10 ps, for a chip's flat timing | +12.1 ps at FF, +31.2 ps at SS, every mode (1.1: +12.2 and +28.6 ps) | +11.7 ps at FF, +29.4 ps at SS, every mode | sign-off, slack |
+| Hold endpoints at FF, func | recorded | 0 below 10 ps, 718 below 15 ps, 8,829 below 20 ps (1.1: 0, 296, 6,743) | 0, 608, 8,964 | `make layout-eco-timing` |
+| Engine throughput, residual-heavy stream | at least 1.5 bins per cycle | 1.62 (lowest engine), bypass share 54.9% | the same (one RTL) | sign-off bench, `test=workload` |
+| Row QP latency, from the bit count at the rate controller | at most 12 core cycles | 8 cycles (four simultaneous row ends); 19 cycles from ROW_END at the ports, bound 28 | 8 cycles | `make qp-latency`, run `row_ends` |
+| Engine count | 3 to 5, nearest 49,000 cells | 4 | 4 | run record First synthesis of the full RTL |
+| Cells | 49,000 planned, 98,000 limit | 50,922 synthesized; 61,141 placed, 720 spare cells among them (1.1: 67,180) | 51,772 synthesized; 60,560 placed | sign-off, size and placement; `make layout-check` |
+| Hold buffers | release 1.3: no more than release 1.0's 6,421 | 5,455 (1.1: 12,262), by kind in the run record Release 1.3 | 5,001, by kind in the run record Release 1.4 | `make hold-kinds` |
+| Spare cells | 1 to 2% of the cells, in both domains | 48 clusters (16 VDD_SW, 32 VDD) of 15 cells, 720 cells (1.2%), 81 um2 (0.36% of the core); every cell within 22.9 um of a cluster of its domain (limit 24) | the same clusters and cells | `make layout-check`, `make upf-layout` |
+| SLVT share | at most 28% of cells | 0.9% of the routed netlist's cells (1.1: 3.3%), 7.7% at synthesis | 6.3% routed, 10.4% at synthesis | `make slvt-share`, `make synth` |
+| Cell area | release 1.3: at most 9,600 um2; 1.0 GHz grade: at most 10,300 um2; spares included | 9,342.5 um2 (1.1: 10,008 um2) | 9,287.2 um2 | sign-off, goals |
+| Starting utilization | 53% | 52.9% at floorplan with the frozen outline, 54.7% placed, 57.1% routed (1.1: 60.1%) | 57% routed | floorplan log, `make layout-check`, sign-off placement |
+| Outline and pins (frozen) | about 1.4:1, die 24,335 to 24,337 um2 | core 177.768 x 127.170 um, die 182.088 x 133.650 um (24,336 um2); every signal pin as in releases 1.0 to 1.2 | the same outline and pins (`flow/pins.csv`) | sign-off, placement and goals; `make layout-check` |
+| Static IR drop at 1x (3% at 1.25x), fed at the bump pads | at most 2.4% on each rail | VDD 0.72%, VDD_SW 0.80%, VSS 0.91% | VDD 0.88%, VDD_SW 0.82%, VSS 0.95%; with SRAM power scaled to 1.0 GHz at most 1.03, 0.97 and 1.11% (estimate) | sign-off, ir; run record Release 1.4 |
+| SRAM power in the drop analysis | 15.2 mW | 15.23 mW | 15.24 mW | sign-off, `macro_power_mw` |
+| Standard-cell power under the workload | release 1.3: at most 9.39 mW in sign-off, at most 11.64 mW at TT; 1.0 GHz grade: at most 10.8 mW in sign-off | 8.74 mW (1.1: 9.88 mW); 11.01 mW at TT (1.1: 12.25 mW) | 10.09 mW; 12.71 mW at TT | sign-off, goals; `make power-ratio` |
+| Idle standard-cell power | at most 15% of full load; at most 12% in both grades, and release 1.3: at most 1.40 mW | 8.39% (0.92 mW idle, 11.01 mW workload; 1.1: 14.53%, 1.78 mW) | 8.23% (1.05 mW idle, 12.71 mW workload) | `make power-ratio` on the routed netlist |
+| Power-off netlist simulation | no unknown past the clamps, all engines bit-exact | passes on the synthesized and on the routed netlist | passes on both | `make power-off-sim`, `make power-off-sim-routed` |
+| Layout held to the UPF | every cell in its domain | pass, placed and routed, domains read from the layout | pass, placed and routed | `make upf-layout-placed`, `make upf-layout` |
+| Clock skew, flops | bounded | 38.8 ps (sign-off; 1.1: 35.0); 39.9 ps slow, 20.1 ps fast | 50.6 ps (sign-off); 52.7 ps slow, 30.5 ps fast | sign-off clocks, `make clock-report` |
+| Clock trees balanced against each other | equal arrival | `ctl_clk` 13.1 ps before `core_clk` at SS (mean 263.3 and 276.4 ps), 8.3 ps at FF (1.1: 1.6 and 4.7 ps) | `ctl_clk` 1.0 ps before `core_clk` at SS (mean 255.4 and 256.4 ps), 6.0 ps at FF | `make clock-report` |
+| Skew allowed between the clock pins | given to integration, at least release 1.1's 37.0 ps later and 17.5 ps earlier | `ctl_clk` up to 74.5 ps later or 30.6 ps earlier than `core_clk` | up to 65.3 ps later or 33.1 ps earlier | `make clock-pin-skew` |
+| Liberty models against flat timing | at most 0.5 ps optimistic, 25 ps pessimistic | 0.07 ps optimistic, 22.4 ps pessimistic (1.1 and 1.2: 0.23 and 16.1 ps) | 0.01 ps optimistic, 19.5 ps pessimistic | `make handoff` |
+| Scan | 16 chains, at most 800 flops, within domains | 16 chains, 12,247 flops, all shift correctly | the same | `make scan-shift` |
+| Line and branch coverage | at least 90% | 98.1% lines, 97.3% branches | the same | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off mutants, run record Bench, coverage and mutants |
+| DRC, LVS, routing | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs, routing |
 
 Figures of paths through the SRAMs rest on their typical-only timing views and are estimates.
 
@@ -125,11 +141,19 @@ from `flow/pins.csv`, whatever the netlist.
 - The top-level routing trial of four instances routes every pin of the abstract, but OpenROAD's DRC
   check of the routed top reports three end-of-line markers in one net that the router's own check does
   not, so the trial's check fails (run record Top-level routing trial).
-- Release 1.3's clock skew at SS is 39.9 ps among the flops (1.1: 30.2 ps), and `ctl_clk` reaches its
+- The 850 MHz grade's clock skew at SS is 39.9 ps among the flops (1.1: 30.2 ps), and `ctl_clk` reaches its
   registers 13.1 ps before `core_clk` (1.1: 1.6 ps). Both are inside every check and inside the
-  clock-pin skew given to integration. 302 of the 430 clock gates still drive one buffer for about 27
-  registers. Trials with at most 24 registers a gate, or a 55 ps slew aim, each took about 0.25 mW and
-  60 um2 more off, but were not signed off and are not in release 1.3 (run record Release 1.3).
+  clock-pin skew given to integration. 295 of its 430 clock gates still drive one buffer. The 1.0 GHz grade
+  takes gates of at most 24 registers and a 55 ps slew aim (90 of 533 gates drive one buffer), but the
+  850 MHz grade keeps release 1.3's settings so that its layout stays release 1.3's.
+- The 1.0 GHz grade's flop skew at SS is 52.7 ps (sign-off 50.6 ps), and on the worst path of six of its
+  eight path classes the launch register is clocked 28 to 54 ps after the capture register. A 30 ps skew aim
+  cost setup and power and was not taken; useful skew on the loops was not tried (run record Release 1.4).
+- The drop of the 1.0 GHz grade with SRAM power scaled to its clock is a bound (at most 1.11%), not a run:
+  the sign-off command takes SRAM powers only from the locked limits, which give them for 850 MHz.
+- The sign-off command's lock check pairs a configuration with the locked limits of its own name, so it does
+  not hold `signoff/cabac_enc_1ghz.toml` to including `signoff/cabac_enc.limits.toml`. That file includes
+  them, and `signoff validate` reads them through it.
 - The hold slacks that the hold buffers were added for are estimates from placement, corrected
   endpoint by endpoint (run record Power, hold buffers and clock trees of release 1.1).
 - Release 1.2's ECO removed the M5 and M6 wires of seven nets that it routed again on M2 to M4, so
