@@ -180,7 +180,7 @@ equivalence of the placed netlist with the RTL and the early sign-off of the pla
 850 MHz grade. For the 1 GHz grade it checks the design file, runs the sign-off command's lock, design
 and bench checks (the bench at 1.0 ns), and synthesis and placement with the floorplan check, on six
 threads beside the mutant check. It took
-12 minutes on eight threads in a clean clone with an empty HOME at commit `7e8af3b`. The mutant check runs on two threads of its own: at eight, the
+11 minutes in a clean clone with an empty HOME at commit `c4cc124`. The mutant check runs on two threads of its own: at eight, the
 sign-off command's mutant check once failed to start a bench run ('Text file busy', at commit
 `cb15a8c`), because the script of one run was written while another run was being forked, and fewer
 runs side by side make that race rarer. Four more runs of the check at eight threads on that commit
