@@ -7,7 +7,7 @@ LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/cabac_enc/base
 LAYOUT_NETLIST ?= $(BUILD)/synth/cabac_enc.v
 LAYOUT_THREADS ?= 8
 LAYOUT_SDC ?= constraints/flow.sdc
-LAYOUT_CONFIG := $(abspath flow/config.mk)
+LAYOUT_CONFIG := $(abspath $(FLOW_CONFIG))
 
 # The tree builder trades skew for slack unless it is bounded. 40 ps keeps the registers on port paths
 # within what sign-off allows around the mean arrival. A 45 ps slew aim at the registers (sign-off allows 60 at
@@ -15,6 +15,7 @@ LAYOUT_CONFIG := $(abspath flow/config.mk)
 # which with its smaller gates gained 9 ps of setup and 0.2 mW (run record Setup paths at 1,000 ps).
 LAYOUT_SLEW_AIM.850mhz = 45
 LAYOUT_SLEW_AIM.1ghz = 55
+LAYOUT_SLEW_AIM.compact = 45
 LAYOUT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew $(LAYOUT_SLEW_AIM.$(GRADE))
 
 # The netlist and SDC are staged by hand, and -o keeps the flow from running its own synthesis on them.
@@ -28,8 +29,8 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) \
     SYNTH_NETLIST_FILES=$(LAYOUT_RESULTS)/1_2_yosys.v \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-# A new netlist or SDC removes the first database, so every later stage follows. The staged SDC names its
-# grade, so that it keeps it wherever the flow reads it.
+# A new netlist or SDC removes the first database, so every later stage follows. The staged SDC names the
+# grade's clocks, so that it keeps them wherever the flow reads it.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
@@ -37,7 +38,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
 	mkdir -p $(@D)
-	printf 'set constraints_dir %s\nset cabac_grade %s\nsource %s\n' $(abspath $(dir $(LAYOUT_SDC))) $(GRADE) \
+	printf 'set constraints_dir %s\nset cabac_grade %s\nsource %s\n' $(abspath $(dir $(LAYOUT_SDC))) $(CABAC_GRADE) \
 	    $(abspath $(LAYOUT_SDC)) > $@
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb
 
@@ -77,7 +78,7 @@ layout-run: $(LAYOUT_INPUTS)
 # FLOORPLAN CHECK
 .PHONY: layout-check
 layout-check: layout-place
-	python3 scripts/check_floorplan.py $(LAYOUT_WORK)/cabac_enc_placed.def --config flow/config.mk
+	python3 scripts/check_floorplan.py $(LAYOUT_WORK)/cabac_enc_placed.def --config $(FLOW_CONFIG)
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed DEF, in a folder of its own.
