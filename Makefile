@@ -3,27 +3,38 @@
 
 all: place
 
-# SPEED GRADE
-# GRADE picks the clocks, the design file, the sign-off configuration and the build folder, and reaches every
-# tool as CABAC_GRADE, from which the constraints take their periods. The 850 MHz grade builds in build/ as
-# releases 1.0 to 1.3 did.
+# SPEED GRADE AND DERIVATIVE
+# GRADE picks the clocks, the design file, the flow configuration, the sign-off configuration and the build
+# folder, and reaches every tool as CABAC_GRADE, from which the constraints take their periods. The 850 MHz grade
+# builds in build/ as releases 1.0 to 1.3 did. GRADE=compact builds the compact derivative, cabac_enc_compact: the
+# 850 MHz grade's netlist and clocks in the outline of a 172 x 122 um slot.
 GRADE ?= 850mhz
 GRADE_BUILD.850mhz = build
 GRADE_BUILD.1ghz = build/1ghz
+GRADE_BUILD.compact = build/compact
 GRADE_DESIGN.850mhz = design.json
 GRADE_DESIGN.1ghz = design_1ghz.json
+GRADE_DESIGN.compact = design_compact.json
 GRADE_SIGNOFF.850mhz = cabac_enc
 GRADE_SIGNOFF.1ghz = cabac_enc_1ghz
+GRADE_SIGNOFF.compact = cabac_enc_compact
+GRADE_CLOCKS.850mhz = 850mhz
+GRADE_CLOCKS.1ghz = 1ghz
+GRADE_CLOCKS.compact = 850mhz
+GRADE_FLOW_CONFIG.850mhz = flow/config.mk
+GRADE_FLOW_CONFIG.1ghz = flow/config.mk
+GRADE_FLOW_CONFIG.compact = flow/config_compact.mk
 
 ifeq ($(GRADE_BUILD.$(GRADE)),)
-$(error GRADE is '$(GRADE)', and must be 850mhz or 1ghz)
+$(error GRADE is '$(GRADE)', and must be 850mhz, 1ghz or compact)
 endif
 BUILD = $(GRADE_BUILD.$(GRADE))
 DESIGN_JSON = $(GRADE_DESIGN.$(GRADE))
+FLOW_CONFIG = $(GRADE_FLOW_CONFIG.$(GRADE))
 SIGNOFF_NAME = $(GRADE_SIGNOFF.$(GRADE))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
-export CABAC_GRADE := $(GRADE)
+export CABAC_GRADE := $(GRADE_CLOCKS.$(GRADE))
 
 SRAM_MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
 SRAM_VIEWS = $(foreach macro,$(SRAM_MACROS),$(BUILD)/views/$(macro).lib)

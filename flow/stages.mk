@@ -1,7 +1,7 @@
-$(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/clamps.tcl \
+$(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(FLOW_DIR)/config.mk $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/clamps.tcl \
     $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/power_region.tcl $(FLOW_DIR)/region_rows.tcl \
     $(FLOW_DIR)/region_groups.tcl
-$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(FLOW_DIR)/pins.csv
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(FROZEN_PINS)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(FLOW_DIR)/bumps.py $(FLOW_DIR)/region_supply.tcl $(FLOW_DIR)/clamps.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/clamps.tcl $(FLOW_DIR)/clamp_port_buffers.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py $(FLOW_DIR)/spare_cells.tcl \
     $(FLOW_DIR)/region_groups.tcl

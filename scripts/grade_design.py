@@ -23,11 +23,13 @@ def clock_periods(grade_name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the design file of a speed grade: the base design file with "
-                                                 "the grade's clock periods from constraints/grade.tcl, and nothing "
-                                                 "else changed.")
+    parser = argparse.ArgumentParser(description="Write the design file of a speed grade or derivative: the base "
+                                                 "design file with the grade's clock periods from "
+                                                 "constraints/grade.tcl and, for a derivative, its own flow "
+                                                 "configuration, and nothing else changed.")
     parser.add_argument("base", help="design file of the 850mhz grade")
     parser.add_argument("--grade", required=True, choices=grade.GRADES)
+    parser.add_argument("--flow-config", help="flow configuration of a derivative, in place of the base file's")
     output = parser.add_mutually_exclusive_group(required=True)
     output.add_argument("--out", help="write the grade's design file here")
     output.add_argument("--check", help="fail where this committed file differs from what would be written")
@@ -56,6 +58,10 @@ def main():
     for name, period in clock_periods(args.grade).items():
         clocks[name]["period_ns"] = period
         clocks[name]["target_ns"] = period
+    if args.flow_config:
+        if not os.path.isfile(args.flow_config):
+            fail(f"no flow configuration {args.flow_config}")
+        design["flow"]["config"] = args.flow_config
     result = json.dumps(design, indent=2)
 
     if args.out:
@@ -64,6 +70,7 @@ def main():
         os.replace(args.out + ".tmp", args.out)
         print(f"grade_design: wrote {args.out}")
         return
+    what = args.grade + (f" with {args.flow_config}" if args.flow_config else "")
     try:
         with open(args.check) as handle:
             committed = handle.read()
@@ -73,8 +80,8 @@ def main():
         sys.stdout.writelines(difflib.unified_diff(committed.splitlines(True), result.splitlines(True),
                                                    args.check, "written by scripts/grade_design.py"))
         print()
-        fail(f"{args.check} differs from what the generator writes from {args.base} for {args.grade}")
-    print(f"grade_design: {args.check} is what the generator writes from {args.base} for {args.grade}")
+        fail(f"{args.check} differs from what the generator writes from {args.base} for {what}")
+    print(f"grade_design: {args.check} is what the generator writes from {args.base} for {what}")
 
 
 if __name__ == "__main__":

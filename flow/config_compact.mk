@@ -1,0 +1,23 @@
+# COMPACT DERIVATIVE
+# cabac_enc_compact: the same netlist and flow as the 850 MHz grade in an outline that fits a slot of
+# 172.000 x 122.000 um. Only what the outline changes is set again here; the rest is the full-size block's.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# OUTLINE
+# With the full-size block's 2.16 um die margins, 3,105 sites (167.670 um) and 435 rows (117.450 um) are the
+# most that fit: die 171.990 x 121.770 um, 20,943 um2. The north margin stays 2.16 um, since the bump row
+# nearest the north edge has its pad on the die without more.
+export FROZEN_CORE_ROWS = 435
+export FROZEN_CORE_SITES = 3105
+export DIE_MAX = 172.000 122.000
+
+# PINS
+# The full-size block's pins on the same edges and in the same order, moved for the shorter edges by
+# scripts/pin_derive.py (make pins-compact).
+export FROZEN_PINS = $(FLOW_DIR)/pins_compact.csv
+
+# FLOORPLAN CHECK
+# The starting utilization that the outline gives, with the band that the floorplan check holds it to, and
+# the least number of spare clusters in each domain for the spare grid of the smaller core.
+export UTILIZATION_BAND = 58.0 64.0
+export SPARE_CLUSTERS = VDD_SW 16 VDD 24
