@@ -76,9 +76,18 @@ layout-run: $(LAYOUT_INPUTS)
 	$(LAYOUT_MAKE) $(LAYOUT_TARGET)
 
 # FLOORPLAN CHECK
-.PHONY: layout-check
+# On the placed DEF with the starting utilization from the floorplan's log, and with the routed one as well
+# for sign-off.
+LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/cabac_enc/base
+
+.PHONY: layout-check layout-check-routed
 layout-check: layout-place
-	python3 scripts/check_floorplan.py $(LAYOUT_WORK)/cabac_enc_placed.def --config $(FLOW_CONFIG)
+	python3 scripts/check_floorplan.py $(LAYOUT_WORK)/cabac_enc_placed.def --config $(FLOW_CONFIG) \
+	    --floorplan-log $(LAYOUT_LOGS)/2_1_floorplan.log
+
+layout-check-routed: layout-place
+	python3 scripts/check_floorplan.py $(LAYOUT_WORK)/cabac_enc_placed.def --config $(FLOW_CONFIG) \
+	    --floorplan-log $(LAYOUT_LOGS)/2_1_floorplan.log --routed $(LAYOUT_RESULTS)/6_final.def
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed DEF, in a folder of its own.
@@ -95,6 +104,20 @@ $(LAYOUT_WORK)/cabac_enc_placed.png: $(LAYOUT_WORK)/cabac_enc_placed.def flow/la
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    $(LAYOUT_MAKE) run OPENROAD_EXE=$(shell command -v openroad) OPENROAD_ARGS=-gui \
 	    RUN_SCRIPT=$(abspath flow/layout_image.tcl)
+
+# CONGESTION MAP
+# laypnr writes no map and OpenROAD cannot read its databases, so OpenROAD routes the tree stage's DEF
+# globally again with the flow's layers and draws its congestion.
+.PHONY: layout-congestion-image
+layout-congestion-image: $(LAYOUT_WORK)/cabac_enc_congestion.png
+
+$(LAYOUT_WORK)/cabac_enc_cts.def: $(LAYOUT_RESULTS)/4_cts.odb
+	ODB_FILE=$< DEF_FILE=$@ /usr/local/bin/laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+$(LAYOUT_WORK)/cabac_enc_congestion.png: $(LAYOUT_WORK)/cabac_enc_cts.def flow/congestion_image.tcl flow/pre_global_route.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    $(LAYOUT_MAKE) run OPENROAD_EXE=$(shell command -v openroad) OPENROAD_ARGS=-gui \
+	    RUN_SCRIPT=$(abspath flow/congestion_image.tcl) RUN_LOG_NAME_STEM=congestion_image
 
 # DROP ESTIMATE
 .PHONY: layout-ir
