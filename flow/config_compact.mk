@@ -17,7 +17,7 @@ export DIE_MAX = 172.000 122.000
 export FROZEN_PINS = $(FLOW_DIR)/pins_compact.csv
 
 # FLOORPLAN CHECK
-# The starting utilization that the outline gives, with the band that the floorplan check holds it to, and
-# the least number of spare clusters in each domain for the spare grid of the smaller core.
-export UTILIZATION_BAND = 58.0 64.0
+# The band that the floorplan check holds the placed utilization to (starting 60.7%), and the least number
+# of spare clusters in each domain on the spare grid of the smaller core.
+export UTILIZATION_BAND = 59.0 66.0
 export SPARE_CLUSTERS = VDD_SW 16 VDD 24

@@ -15,7 +15,8 @@ set bump_file $::env(RESULTS_DIR)/bumps.csv
 exec python3 $::env(FLOW_DIR)/bumps.py \
     --die {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }] \
     --region [ord::dbu_to_microns [$area yMin]] [ord::dbu_to_microns [$area yMax]] \
-    --pitch $::env(BUMP_PITCH) --pad $::env(BUMP_PAD) --out $bump_file >@ stdout
+    --pitch $::env(BUMP_PITCH) --pad $::env(BUMP_PAD) --rows [expr {[info exists ::env(BUMP_ROWS)] ? $::env(BUMP_ROWS) : "region"}] \
+    --out $bump_file >@ stdout
 
 # DOMAINS
 set_voltage_domain -name CORE -power VDD -ground VSS

@@ -18,6 +18,13 @@ SKETCH_WIDTH = 161.0
 POSITION_TOLERANCE = 0.05
 ORIENT = {"R0": "N", "MY": "FN"}
 
+# Fill of the routed layout. The flow places decaps only at the fill step, in whatever gaps are left, so
+# they are fill and not cells here.
+FILL_MASTERS = re.compile(r"^(FILLER|DECAP)")
+OUTLINE = re.compile(r"Outline: cells (\d+\.\d+) um2, macros (\d+\.\d+) um2, core (\d+\.\d+) x (\d+\.\d+) um "
+                     r"\((\d+) rows\), utilization (\d+\.\d+)%")
+MAKEFILE_FOLDER = "$(dir $(lastword $(MAKEFILE_LIST)))"
+
 # Spare clusters: the least number in each domain, the gates each must hold and the farthest that a
 # standard cell may stand from a cluster of its own domain (Manhattan, to the cluster's centre).
 SPARE_CLUSTERS = {"VDD_SW": 16, "VDD": 32}
@@ -65,17 +72,19 @@ def section(text, name):
     return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
 
 
-def read_def(path):
-    text = Path(path).read_text()
-    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-    die = [int(value) / units for value in re.search(
-        r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
+def read_units(text):
+    return float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
 
+
+def read_rows(text, units):
     rows = []
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
         rows.append((int(x) / units, int(y) / units, int(count_x) * int(step_x) / units, int(step_y) / units))
+    return rows
 
+
+def read_components(text, units):
     components = {}
     for statement in section(text, "COMPONENTS"):
         match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
@@ -86,6 +95,16 @@ def read_def(path):
             components[name] = (master, int(x) / units, int(y) / units, orient)
         else:
             components[name] = (master, None, None, None)
+    return components
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = read_units(text)
+    die = [int(value) / units for value in re.search(
+        r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
+    rows = read_rows(text, units)
+    components = read_components(text, units)
 
     pins = {}
     for statement in section(text, "PINS"):
@@ -123,13 +142,80 @@ def read_def(path):
     return units, die, rows, components, pins, regions, groups, blockages
 
 
-def read_config(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"^export (\w+)\s*\??=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+def read_config(path, settings=None, parents=()):
+    path = Path(path).resolve()
+    if path in parents:
+        raise ValueError(f"{path} includes itself")
+    settings = {} if settings is None else settings
+    for line in path.read_text().splitlines():
+        include = re.match(r"^include\s+(.*)$", line)
+        if include:
+            for name in include.group(1).replace(MAKEFILE_FOLDER, f"{path.parent}/").split():
+                if "$" in name:
+                    raise ValueError(f"{path}: cannot resolve the include {name}")
+                if not (path.parent / name).is_file():
+                    raise ValueError(f"{path}: the include {path.parent / name} does not exist")
+                read_config(path.parent / name, settings, parents + (path,))
+            continue
+        match = re.match(r"^export (\w+)\s*(\??=)\s*(.*)$", line)
+        if match and not (match.group(2) == "?=" and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3).strip()
     return settings
+
+
+def numbers(settings, name, count, default):
+    if not settings.get(name):
+        return default
+    try:
+        values = tuple(float(word) for word in settings[name].split())
+    except ValueError:
+        values = ()
+    if len(values) != count:
+        raise ValueError(f"{name} = {settings[name]} is not {count} numbers")
+    return values
+
+
+def spare_minimums(settings):
+    words = settings.get("SPARE_CLUSTERS", "").split()
+    if len(words) % 2 or not all(word.isdigit() for word in words[1::2]):
+        raise ValueError(f"SPARE_CLUSTERS = {settings['SPARE_CLUSTERS']} is not pairs of a domain and a count")
+    minimums = dict(SPARE_CLUSTERS)
+    minimums.update((domain, int(count)) for domain, count in zip(words[0::2], words[1::2]))
+    return minimums
+
+
+def read_outline(path):
+    lines = [line.strip() for line in Path(path).read_text().splitlines() if line.startswith("Outline: cells")]
+    if not lines:
+        raise ValueError(f"{path} has no line 'Outline: cells ...'")
+    for line in lines:
+        if not OUTLINE.fullmatch(line):
+            raise ValueError(f"cannot parse '{line}' in {path}")
+    return float(OUTLINE.fullmatch(lines[-1]).group(6))
+
+
+def core_of(rows):
+    return [min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + 0.27]
+
+
+def routed_utilization(path, sizes):
+    text = Path(path).read_text()
+    try:
+        units = read_units(text)
+        rows = read_rows(text, units)
+        components = read_components(text, units)
+    except (ValueError, AttributeError) as error:
+        raise ValueError(f"{path} is not a complete DEF ({error})")
+    if not rows:
+        raise ValueError(f"{path} has no rows")
+    masters = [master for master, *_ in components.values() if not FILL_MASTERS.match(master)]
+    missing = sorted(set(masters) - set(sizes))
+    if missing:
+        raise ValueError(f"no LEF size for {', '.join(missing[:5])} in {path}")
+    core = core_of(rows)
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master in masters)
+    return 100.0 * cell_area / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
 def plain(name):
@@ -163,6 +249,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--floorplan-log")
+    parser.add_argument("--routed")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     args = parser.parse_args()
@@ -170,11 +258,18 @@ def main():
     try:
         units, die, rows, components, pins, regions, groups, blockages = read_def(args.def_file)
         settings = read_config(args.config)
+        die_max = numbers(settings, "DIE_MAX", 2, None)
+        band = numbers(settings, "UTILIZATION_BAND", 2, UTILIZATION_BAND)
+        if band[0] > band[1]:
+            raise ValueError(f"UTILIZATION_BAND = {settings['UTILIZATION_BAND']} is not low then high")
+        spare_least = spare_minimums(settings)
+        starting = read_outline(args.floorplan_log) if args.floorplan_log else None
         lefs = sorted(Path(args.lef_dir).glob("asap7sc7p5t_28_*_1x_*.lef")) + [
             Path(args.lef_dir) / f"{macro}.lef" for macro in ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64")]
         sizes = read_lef_sizes(lefs)
         nets = read_nets(Path(args.def_file).read_text())
         directions = pin_directions(lefs)
+        routed = routed_utilization(args.routed, sizes) if args.routed else None
     except (OSError, ValueError, AttributeError) as error:
         sys.exit(f"check_floorplan: cannot read the inputs: {error}")
     if not rows:
@@ -186,8 +281,7 @@ def main():
     result = Floorplan()
     site_width = 0.054
     row_height = rows[0][3] if rows[0][3] else 0.27
-    core = [min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + 0.27]
+    core = core_of(rows)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
 
@@ -197,6 +291,13 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         return [x, y, x + width, y + height]
+
+    # DIE
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    if die_max:
+        result.check(die_width <= die_max[0] + 0.0005 and die_height <= die_max[1] + 0.0005,
+                     f"die {die_width:.3f} x {die_height:.3f} um exceeds {die_max[0]:.3f} x {die_max[1]:.3f} um")
 
     # SETTINGS
     # Signals may use M1 to M7; the flow starts at M2, because M1 wires broke corner spacing at cell pins.
@@ -215,8 +316,8 @@ def main():
     # UTILIZATION
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in components.values())
     utilization = 100.0 * cell_area / (core_width * core_height)
-    result.check(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
-                 f"utilization {utilization:.1f}% outside {UTILIZATION_BAND[0]}..{UTILIZATION_BAND[1]}%")
+    result.check(band[0] <= utilization <= band[1],
+                 f"placed utilization {utilization:.1f}% outside {band[0]}..{band[1]}%")
 
     # REGION
     region_box = None
@@ -347,7 +448,7 @@ def main():
         missing = [kind for kind in SPARE_KINDS if kind not in kinds]
         result.check(not missing, f"spare cluster of {tie} lacks {', '.join(missing)}")
     spare_cells = sum(len(members) + 1 for members in clusters.values())
-    for domain, least in SPARE_CLUSTERS.items():
+    for domain, least in spare_least.items():
         result.check(len(centres.get(domain, [])) >= least,
                      f"{len(centres.get(domain, []))} spare clusters in {domain}, {least} needed")
     spare_names = {name for tie, members in clusters.items() for name in [tie] + members}
@@ -392,8 +493,12 @@ def main():
     result.check(not wrong, f"{len(wrong)} pins off their edge, such as {wrong[:3]}")
 
     spare_area = sum(sizes[masters[name]][0] * sizes[masters[name]][1] for name in spare_names)
-    print(f"check_floorplan: core {core_width:.2f} x {core_height:.2f} um, utilization {utilization:.1f}%, "
+    print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.2f} x {core_height:.2f} um, "
           f"{scan_flops} scan flops, {len(macros)} macros, {len(pins)} pins")
+    figures = [f"starting {starting:.1f}%" if starting is not None else "starting not read (no --floorplan-log)",
+               f"placed {utilization:.1f}% (band {band[0]}..{band[1]}%)",
+               f"routed {routed:.1f}% without fillers and decaps" if routed is not None else "routed not read (no --routed)"]
+    print(f"check_floorplan: utilization {', '.join(figures)}")
     print(f"check_floorplan: {len(clusters)} spare clusters ({len(centres.get('VDD_SW', []))} in VDD_SW, "
           f"{len(centres.get('VDD', []))} in VDD), {spare_cells} spare and tie cells of {len(components)}, "
           f"{spare_area:.1f} um2 ({100.0 * spare_area / (core_width * core_height):.2f}% of the core), "
