@@ -76,7 +76,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage
 CI_GRADE_CHECKS ?= lock,design,bench
 CI_THREADS ?= 8
 
-.PHONY: ci ci-function ci-model ci-layout ci-mutants ci-side ci-1ghz ci-grade ci-grade-function
+.PHONY: ci ci-function ci-model ci-layout ci-mutants ci-side ci-1ghz ci-compact ci-grade ci-grade-function
 ci: ci-model ci-function rc-rows-unit ci-side ci-layout
 
 ci-model:
@@ -93,10 +93,16 @@ ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants -j 2
 
 ci-side:
-	$(MAKE) --no-print-directory --output-sync=target -k -j 2 ci-mutants ci-1ghz
+	$(MAKE) --no-print-directory --output-sync=target -k -j 3 ci-mutants ci-1ghz ci-compact
 
 ci-1ghz: design-json-check
 	$(MAKE) --no-print-directory -j 1 GRADE=1ghz CI_THREADS=6 SYNTH_THREADS=6 LAYOUT_THREADS=6 ci-grade
+
+# The compact derivative gets its design file, pin table and lock checked, and synthesis and placement in the
+# slot held to the floorplan targets.
+ci-compact: design-json-check pins-compact-check
+	$(MAKE) --no-print-directory -j 1 GRADE=compact CI_GRADE_CHECKS=lock,design CI_THREADS=4 SYNTH_THREADS=4 \
+	    LAYOUT_THREADS=4 ci-grade
 
 ci-grade: ci-grade-function synth layout-place layout-check
 
@@ -106,17 +112,37 @@ ci-grade-function:
 ci-layout: synth layout-place layout-check upf-layout-placed layout-equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(CI_DIR)/early -j $(CI_THREADS)
 
-# DESIGN FILE OF THE 1 GHZ GRADE
-# design_1ghz.json is written by scripts/grade_design.py from design.json and the grade's clocks, and the check
-# fails where the committed file (GRADE_DESIGN_FILE) differs from what the generator writes.
+# DESIGN FILES OF THE 1 GHZ GRADE AND THE COMPACT DERIVATIVE
+# design_1ghz.json and design_compact.json are written by scripts/grade_design.py from design.json, with the
+# grade's clocks or the derivative's flow configuration, and the check fails where a committed file
+# (GRADE_DESIGN_FILE, COMPACT_DESIGN_FILE) differs from what the generator writes.
 GRADE_DESIGN_FILE ?= design_1ghz.json
+COMPACT_DESIGN_FILE ?= design_compact.json
+COMPACT_DESIGN_ARGS = design.json --grade 850mhz --flow-config flow/config_compact.mk
 
 .PHONY: design-json design-json-check
 design-json:
 	python3 scripts/grade_design.py design.json --grade 1ghz --out design_1ghz.json
+	python3 scripts/grade_design.py $(COMPACT_DESIGN_ARGS) --out design_compact.json
 
 design-json-check:
 	python3 scripts/grade_design.py design.json --grade 1ghz --check $(GRADE_DESIGN_FILE)
+	python3 scripts/grade_design.py $(COMPACT_DESIGN_ARGS) --check $(COMPACT_DESIGN_FILE)
+
+# PIN TABLE OF THE COMPACT DERIVATIVE
+# The full-size block's pins moved to the derivative's edges. The windows are those of flow/io_pins.tcl on the
+# derivative's floorplan: west and east from 1 um above the region to 1 um below the die's top, north from 2 um
+# east of the macros to 1 um inside the die's east edge.
+COMPACT_PINS_FILE ?= flow/pins_compact.csv
+COMPACT_PINS_ARGS = flow/pins.csv --die 182.088 133.650 --new-die 171.990 121.770 --side-window 47.060 120.770 \
+    --north-window 135.580 170.990
+
+.PHONY: pins-compact pins-compact-check
+pins-compact:
+	python3 scripts/pin_derive.py $(COMPACT_PINS_ARGS) --out flow/pins_compact.csv
+
+pins-compact-check:
+	python3 scripts/pin_derive.py $(COMPACT_PINS_ARGS) --check $(COMPACT_PINS_FILE)
 
 # BUMP SOURCES OF THE COMPACT DERIVATIVE
 # The drop analysis is fed at the derivative's own bump pads, which the routed layout's M9 supply pins give

@@ -4,7 +4,8 @@
 Each edge keeps its pins, their layers, sizes and order along the edge, and their spacing: the edge's pins move
 together by one shift along the edge, a whole multiple of every track pitch that they use, so that each pin stays
 on its track. As the full-size block's pins were placed, each edge's pins start at the low end (south or west) of
-the edge's window on the new outline, and the pins move across the edge with the die's side. A pin group that does not fit in its window stops the script."""
+the edge's window on the new outline, and the pins move across the edge with the die's side. A pin group that
+does not fit in its window stops the script."""
 import argparse
 import csv
 import io
