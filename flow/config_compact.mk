@@ -21,3 +21,8 @@ export FROZEN_PINS = $(FLOW_DIR)/pins_compact.csv
 # of spare clusters in each domain on the spare grid of the smaller core.
 export UTILIZATION_BAND = 59.0 66.0
 export SPARE_CLUSTERS = VDD_SW 16 VDD 24
+
+# BUMPS
+# Phased through the region's middle as on the full-size die, the 50 um array has two rows here, with two VDD
+# bumps for the whole always-on domain. Phased for the most rows, it has three, as on the full-size die.
+export BUMP_ROWS = most
