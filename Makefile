@@ -4,10 +4,11 @@
 all: place
 
 # SPEED GRADE AND DERIVATIVE
-# GRADE picks the clocks, the design file, the flow configuration, the sign-off configuration and the build
-# folder, and reaches every tool as CABAC_GRADE, from which the constraints take their periods. The 850 MHz grade
-# builds in build/ as releases 1.0 to 1.3 did. GRADE=compact builds the compact derivative, cabac_enc_compact: the
-# 850 MHz grade's netlist and clocks in the outline of a 172 x 122 um slot.
+# GRADE picks the clocks, the design file, the flow configuration, the sign-off configuration, the build
+# folder and the cell name of the hand-off views, and reaches every tool as CABAC_GRADE, from which the
+# constraints take their periods. The 850 MHz grade builds in build/ as releases 1.0 to 1.3 did. GRADE=compact
+# builds the compact derivative, cabac_enc_compact: the 850 MHz grade's netlist and clocks in the outline of a
+# 172 x 122 um slot. Its database keeps the RTL's name, cabac_enc, and only its hand-off views are renamed.
 GRADE ?= 850mhz
 GRADE_BUILD.850mhz = build
 GRADE_BUILD.1ghz = build/1ghz
@@ -24,6 +25,9 @@ GRADE_CLOCKS.compact = 850mhz
 GRADE_FLOW_CONFIG.850mhz = flow/config.mk
 GRADE_FLOW_CONFIG.1ghz = flow/config.mk
 GRADE_FLOW_CONFIG.compact = flow/config_compact.mk
+GRADE_CELL.850mhz = cabac_enc
+GRADE_CELL.1ghz = cabac_enc
+GRADE_CELL.compact = cabac_enc_compact
 
 ifeq ($(GRADE_BUILD.$(GRADE)),)
 $(error GRADE is '$(GRADE)', and must be 850mhz, 1ghz or compact)
@@ -34,6 +38,7 @@ FLOW_CONFIG = $(GRADE_FLOW_CONFIG.$(GRADE))
 SIGNOFF_NAME = $(GRADE_SIGNOFF.$(GRADE))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
+HANDOFF_NAME = $(GRADE_CELL.$(GRADE))
 export CABAC_GRADE := $(GRADE_CLOCKS.$(GRADE))
 
 SRAM_MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
@@ -80,7 +85,7 @@ CI_THREADS ?= 8
 ci: ci-model ci-function rc-rows-unit ci-side ci-layout
 
 ci-model:
-	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py
+	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py tests/test_handoff_name.py
 
 ci-function:
 	signoff lock
@@ -300,9 +305,10 @@ signoff-grade:
 
 # HAND-OFF COMPARISON
 # The 850 MHz grade builds release 1.3's layout, so its models must equal release 1.3's arc by arc. These are kept
-# compressed in tools/release_1_3 (they carry the name of the tool that wrote them). The 1 GHz grade's models
-# are compared with the 850 MHz grade's in build/handoff. Every arc may move between grades, and the table lists
-# those that did; a pin in one model only still fails.
+# compressed in tools/release_1_3 (they carry the name of the tool that wrote them). The 1 GHz grade's and the
+# compact derivative's models are compared with the 850 MHz grade's in build/handoff. Every arc may move between
+# grades, and the table lists those that did; a pin in one model only still fails. The derivative's cell is
+# paired with the 850 MHz grade's by name, cabac_enc_compact with cabac_enc.
 ifeq ($(GRADE),850mhz)
 HANDOFF_BASE_DIR = $(BUILD)/handoff_1_3/lib
 HANDOFF_BASE_MODELS = $(patsubst tools/release_1_3/lib/%.xz,$(HANDOFF_BASE_DIR)/%,$(wildcard tools/release_1_3/lib/*.lib.xz))
@@ -317,7 +323,7 @@ else
 HANDOFF_BASE_DIR = $(GRADE_BUILD.850mhz)/handoff/lib
 HANDOFF_BASE_MODELS =
 HANDOFF_BASE_STEM = cabac_enc_850mhz
-HANDOFF_COMPARE_ARGS = --unbounded
+HANDOFF_COMPARE_ARGS = --unbounded $(if $(HANDOFF_RENAMED),--cells cabac_enc $(HANDOFF_NAME))
 HANDOFF_COMPARE_TABLE = $(HANDOFF_DIR)/compare_850mhz.txt
 endif
 

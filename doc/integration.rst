@@ -306,6 +306,13 @@ speed grade (``GRADE``: ``850mhz``, or ``1ghz`` from ``build/1ghz/handoff``) in 
 library names, and each hand-off SDC states its grade and clock periods in its header. This note and
 its tables describe the 850 MHz grade.
 
+The compact derivative's views are in ``build/compact/handoff``. They carry ``cabac_enc_compact`` where the
+table below has ``cabac_enc``, both in the file names (``cabac_enc_compact.lef``,
+``cabac_enc_compact_func_slow.lib`` and so on) and as the cell name inside every view: the GDS top cell,
+the LEF macro and its FOREIGN, the module of both netlists, the SPEF's ``*DESIGN``, ``current_design`` in
+the SDC and the Liberty cell and library. The chip instantiates it as ``cabac_enc_compact``, so both blocks
+can share one library. Its constraints and models use the 850 MHz clocks.
+
 .. list-table:: Hand-off views
    :header-rows: 1
 

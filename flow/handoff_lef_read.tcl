@@ -2,8 +2,13 @@ read_lef $::env(HANDOFF_TECH_LEF)
 read_lef $::env(HANDOFF_LEF)
 
 # TOP WITH ONE BLOCK
+# The block is the macro that the LEF holds, whatever its name, and the check holds that name to the view's.
+set masters [[lindex [[ord::get_db] getLibs] end] getMasters]
+if {[llength $masters] != 1} {
+    error "the LEF holds [llength $masters] macros, not one"
+}
 set handle [open $::env(HANDOFF_TOP) w]
-puts $handle "module handoff_top ();\n  cabac_enc u_block ();\nendmodule"
+puts $handle "module handoff_top ();\n  [[lindex $masters 0] getName] u_block ();\nendmodule"
 close $handle
 read_verilog $::env(HANDOFF_TOP)
 link_design handoff_top

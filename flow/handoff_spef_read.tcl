@@ -8,7 +8,7 @@ foreach library $libraries {
 }
 puts "Hand-off: reading $::env(SPEF_NETLIST)"
 read_verilog $::env(SPEF_NETLIST)
-link_design cabac_enc
+link_design $::env(SPEF_TOP)
 
 # PARASITICS
 read_spef $::env(SPEF_FILE)

@@ -4,6 +4,7 @@ import csv
 import sys
 
 from handoff_def import die_area, pins as def_pins
+from handoff_name import compare
 
 SUPPLY_USE = {"VDD": "POWER", "VDD_SW": "POWER", "VSS": "GROUND"}
 
@@ -76,7 +77,12 @@ def main():
     parser.add_argument("--obstructed", nargs="+", required=True, help="layers obstructed over the whole die")
     parser.add_argument("--cut-back", type=float, required=True, help="widest clearance, in um, around a pin")
     parser.add_argument("--tolerance", type=int, default=1, help="in database units")
+    parser.add_argument("--name", help="macro of a derivative's LEF, which must equal --source apart from that name")
+    parser.add_argument("--lef", help="the LEF that was read")
+    parser.add_argument("--source", help="the same LEF under the database's name")
     args = parser.parse_args()
+    if args.name and not (args.lef and args.source):
+        sys.exit("handoff_check_lef: --name needs --lef and --source")
 
     macro, lef, obstructions = read_dump(args.dump)
     design, units, outline = die_area(args.def_file)
@@ -85,14 +91,25 @@ def main():
     tolerance = args.tolerance
 
     # OUTLINE
-    if macro["name"] != design or macro["class"] != "BLOCK":
-        faults.append("macro %s of class %s, expected block %s" % (macro["name"], macro["class"], design))
+    expected = args.name or design
+    if macro["name"] != expected or macro["class"] != "BLOCK":
+        faults.append("macro %s of class %s, expected block %s" % (macro["name"], macro["class"], expected))
     if macro["units"] != units:
         faults.append("LEF units %d against DEF units %d" % (macro["units"], units))
     width, height = outline[2] - outline[0], outline[3] - outline[1]
     if outline[:2] != (0, 0) or abs(macro["width"] - width) > tolerance or abs(macro["height"] - height) > tolerance:
         faults.append("size %d x %d against DIEAREA %s" % (macro["width"], macro["height"], outline))
     print("LEF: %s %d x %d dbu, DEF DIEAREA %s" % (macro["name"], macro["width"], macro["height"], outline))
+
+    # SAME AS WRITTEN
+    # A derivative's macro is renamed after the abstract is written, in its MACRO, FOREIGN and END lines only.
+    if args.name:
+        old, renamed, differences = compare("lef", args.source, args.lef, args.name)
+        if old and old != design:
+            differences.append("the source's macro is %s, the DEF's design %s" % (old, design))
+        print("LEF: %s %s %s apart from the macro's name (%s there, renamed in %d lines)"
+              % (args.lef, "DIFFERS FROM" if differences else "equals", args.source, old, renamed))
+        faults += differences
 
     # PINS AGAINST THE DEF
     print("LEF: %d pins, DEF: %d pins" % (len(lef), len(placed)))

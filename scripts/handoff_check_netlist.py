@@ -7,6 +7,8 @@ import shlex
 import subprocess
 import sys
 
+from handoff_name import compare
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACRO_MODELS = sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.sv")))
 SUPPLY_PINS = ("VDD", "VSS")
@@ -53,7 +55,12 @@ def main():
     parser.add_argument("--elaborate", required=True, help="the simulator's elaboration command")
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="cabac_enc")
+    parser.add_argument("--source", help="netlist of the database, which a derivative's must equal apart from the "
+                                         "module's name (--top)")
+    parser.add_argument("--power-source", help="netlist with supplies as written, likewise")
     args = parser.parse_args()
+    if bool(args.source) != bool(args.power_source):
+        sys.exit("handoff_check_netlist: --source and --power-source go together")
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -86,6 +93,16 @@ def main():
     if not instances["netlist"] or instances["netlist"] != instances["power"]:
         faults.append("the two netlists differ in %d instances"
                       % len(instances["netlist"] ^ instances["power"]))
+
+    # SAME AS WRITTEN
+    # A derivative's netlists differ from the database's only in the module's name.
+    if args.source:
+        for name, source in (("netlist", args.source), ("power", args.power_source)):
+            old, renamed, differences = compare("verilog", source, netlists[name], args.top)
+            print("NETLIST: %s %s %s apart from the module's name (%s there, renamed in %d lines)"
+                  % (os.path.basename(netlists[name]), "DIFFERS FROM" if differences else "equals", source, old,
+                     renamed))
+            faults += ["%s: %s" % (os.path.basename(netlists[name]), fault) for fault in differences]
 
     # ELABORATION
     runs = {"netlist": [netlists["netlist"]] + MACRO_MODELS + [cells],

@@ -5,6 +5,8 @@ import re
 import subprocess
 import sys
 
+from handoff_name import compare
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -15,6 +17,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--libs", required=True, help="Liberty files of the corner, one a line")
     parser.add_argument("--log", required=True)
+    parser.add_argument("--top", default="cabac_enc", help="the netlist's module")
+    parser.add_argument("--source", help="the extraction as written, which a derivative's SPEF must equal apart "
+                                         "from the design's name (--top)")
     args = parser.parse_args()
 
     with open(args.libs) as handle:
@@ -23,7 +28,8 @@ def main():
     if not libraries or missing:
         sys.exit("handoff_check_spef: no Liberty files, or missing: %s" % " ".join(missing))
 
-    environment = dict(os.environ, SPEF_LIBS=args.libs, SPEF_NETLIST=args.netlist, SPEF_FILE=args.spef)
+    environment = dict(os.environ, SPEF_LIBS=args.libs, SPEF_NETLIST=args.netlist, SPEF_FILE=args.spef,
+                       SPEF_TOP=args.top)
     command = ["sta", "-no_init", "-exit", os.path.join(ROOT, "flow/handoff_spef_read.tcl")]
     try:
         result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=1800)
@@ -84,6 +90,14 @@ def main():
     for kind in ("unannotated", "partially unannotated"):
         print("SPEF: %s drivers: %s" % (kind, counts.get(kind, "not reported")))
     print("SPEF: of those, %d are open output pins with no net" % open_outputs)
+
+    # SAME AS EXTRACTED
+    # The timer does not compare *DESIGN with the linked module, so a derivative's is compared here.
+    if args.source:
+        old, renamed, differences = compare("spef", args.source, args.spef, args.top)
+        print("SPEF: %s %s %s apart from the design's name (%s there, renamed in %d lines)"
+              % (args.spef, "DIFFERS FROM" if differences else "equals", args.source, old, renamed))
+        faults += differences
     for fault in sorted(set(faults))[:20]:
         print("SPEF FAULT: %s" % fault)
     if faults:

@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from handoff_name import compare
+
 KINDS = ("setup", "hold", "late", "early")
 
 # A model figure is optimistic where it asks less of the top than the flat timing. Setup and hold figures are
@@ -39,7 +41,11 @@ def main():
     parser.add_argument("--optimistic", type=float, required=True, help="largest optimistic difference, ps")
     parser.add_argument("--pessimistic", type=float, required=True, help="largest pessimistic difference, ps")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--name", help="cell of a derivative's model, which must equal --source apart from that name")
+    parser.add_argument("--source", help="the model as written, under the database's cell name")
     args = parser.parse_args()
+    if args.name and not args.source:
+        sys.exit("FAIL: --name needs --source")
 
     for path in [args.flat, args.model, args.wrapper, args.constraints, *args.cell_libs]:
         if not Path(path).is_file():
@@ -48,10 +54,13 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     figures = work / "wrapper.tsv"
     figures.unlink(missing_ok=True)
+    top = re.match(r"module (\w+) ", Path(args.wrapper).read_text())
+    if not top:
+        sys.exit(f"FAIL: no module in {args.wrapper}")
     script = Path(__file__).resolve().parent.parent / "flow" / "handoff_timing_wrapper.tcl"
     environment = {
         "HANDOFF_CELL_LIBS": " ".join(args.cell_libs), "HANDOFF_MODEL": args.model, "HANDOFF_WRAPPER": args.wrapper,
-        "HANDOFF_TOP": "cabac_enc_wrapper", "HANDOFF_WRAPPER_CONSTRAINTS": args.constraints,
+        "HANDOFF_TOP": top.group(1), "HANDOFF_WRAPPER_CONSTRAINTS": args.constraints,
         "HANDOFF_FIGURES": str(figures),
     }
     run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], stdout=subprocess.PIPE,
@@ -81,6 +90,19 @@ def main():
 
     print(f"Model {args.model} against the flat timing {args.flat}, tolerance {args.optimistic:g} ps optimistic, "
           f"{args.pessimistic:g} ps pessimistic")
+
+    # A derivative's model differs from the one written only in its cell's name, and its library is named
+    # as its file.
+    renaming = []
+    if args.name:
+        old, renamed, renaming = compare("liberty", args.source, args.model, args.name)
+        library = re.search(r"^library\s*\(\s*\"?([^\")\s]+)\"?\s*\)", Path(args.model).read_text(), re.M)
+        if not library or library.group(1) != Path(args.model).stem:
+            renaming.append(f"library {library.group(1) if library else 'not found'}, expected {Path(args.model).stem}")
+        print(f"Library {library.group(1) if library else 'not found'}: the model "
+              f"{'DIFFERS FROM' if renaming else 'equals'} {args.source} apart from the cell's name ({old} there, "
+              f"renamed {args.name} in {renamed} lines)")
+
     print(f"{'figure':7s} {'group':16s} {'ports':>5s} {'optimistic ps':>14s}  {'port':16s} "
           f"{'pessimistic ps':>15s}  port")
     worst = {"optimistic": (0.0, ""), "pessimistic": (0.0, "")}
@@ -102,8 +124,10 @@ def main():
           f"{worst['pessimistic'][0]:.2f} ps ({worst['pessimistic'][1] or 'none'}), {len(over)} figures over the "
           f"tolerance, {len(missing)} only in the flat timing, {len(extra)} only in the model")
 
-    if over or missing or extra:
+    if over or missing or extra or renaming:
         print(f"FAIL {args.model}")
+        for fault in renaming:
+            print(f"  {fault}")
         for kind, port, difference in sorted(over, key=lambda entry: -abs(entry[2])):
             side = "optimistic" if difference > 0 else "pessimistic"
             print(f"  {kind} of {port}: {abs(difference):.2f} ps {side}")

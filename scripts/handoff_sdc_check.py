@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from handoff_name import compare
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -15,6 +17,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--log", required=True)
+    parser.add_argument("--source", help="the SDC as written, which a derivative's must equal apart from "
+                                         "current_design (--top)")
     args = parser.parse_args()
 
     for path in [args.sdc, args.netlist, args.spef, *args.libs]:
@@ -47,6 +51,13 @@ def main():
             problems.append("no clock defined")
         if not any(re.search(r"\(\s*(MET|VIOLATED)\s*\)|\bMET\b|\bVIOLATED\b", line) for line in lines):
             problems.append("no timed endpoint after reading")
+
+    # A derivative's SDC differs from the one written only in current_design.
+    if args.source:
+        old, renamed, differences = compare("sdc", args.source, args.sdc, args.top)
+        print(f"{args.sdc} {'DIFFERS FROM' if differences else 'equals'} {args.source} apart from current_design "
+              f"({old} there, renamed in {renamed} lines)")
+        problems += differences
 
     if problems:
         print(f"FAIL {args.sdc}")

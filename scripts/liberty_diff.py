@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Compare two timing models of one block, arc by arc: every table of every timing group of every pin,
 with its indices, and the pins' capacitances. Prints the arcs that moved and by how much, and exits 1 if
-an arc of a pin that --allow does not name moved by more than --tolerance ps (or fF), or if a pin or arc
-is in one model only."""
+an arc of a pin that --allow does not name moved by more than --tolerance ps (or fF), if a pin or arc
+is in one model only, or if the cells' names differ other than as --cells pairs them."""
 import argparse
 import re
 import sys
@@ -42,15 +42,16 @@ def numbers(text):
 def read_model(path):
     text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
     library = text.index("{", text.index("library"))
-    templates, cell = {}, None
+    templates, cells = {}, []
     for header, body in blocks(text, library):
         match = re.match(r"lu_table_template\s*\(\s*(\w+)\s*\)", header)
         if match:
             templates[match.group(1)] = [numbers(index) for index in re.findall(r"index_\d\s*\(\s*\"([^\"]*)\"", body)]
         elif header.startswith("cell"):
-            cell = body
-    if cell is None:
-        sys.exit(f"liberty_diff: {path} has no cell")
+            cells.append((re.sub(r'^cell\s*\(\s*"?([^")]*?)"?\s*\)$', r"\1", header), body))
+    if len(cells) != 1:
+        sys.exit(f"liberty_diff: {path} holds {len(cells)} cells, not one")
+    cell = cells[0][1]
     arcs = {}
     pins = []
     for header, body in blocks("{" + cell + "}", 0):
@@ -91,7 +92,7 @@ def read_model(path):
                 own = [numbers(index) for index in re.findall(r"index_\d\s*\(\s*\"([^\"]*)\"", table_body)]
                 values = numbers(" ".join(re.findall(r"values\s*\((.*?)\)\s*;", table_body, re.S)))
                 arcs[(name, f"{key} {match.group(1)}")] = (own or indices, values)
-    return arcs
+    return cells[0][0], arcs
 
 
 def main():
@@ -102,11 +103,18 @@ def main():
     parser.add_argument("--allow", nargs="*", default=[], help="pins whose arcs may move by any amount")
     parser.add_argument("--unbounded", action="store_true",
                         help="every arc may move by any amount (two base-layer releases); the table lists them")
+    parser.add_argument("--cells", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="names of the two models' cells, where a derivative's differs")
     args = parser.parse_args()
-    before, after = read_model(args.before), read_model(args.after)
+    (before_cell, before), (after_cell, after) = read_model(args.before), read_model(args.after)
     if not before or not after:
         sys.exit("liberty_diff: no arc read")
     faults, moved, resized = [], [], []
+    if [before_cell, after_cell] != (args.cells or [before_cell, before_cell]):
+        faults.append(f"cells {before_cell} and {after_cell}, expected "
+                      f"{' and '.join(args.cells) if args.cells else 'the same name'}")
+    elif args.cells:
+        print(f"liberty_diff: cell {before_cell} of the first model paired with {after_cell} of the second")
     for pin in sorted({key[0] for key in before} ^ {key[0] for key in after}):
         faults.append(f"pin {pin}: only in the {'second' if pin not in {key[0] for key in before} else 'first'} model")
     for key in sorted(set(before) | set(after)):

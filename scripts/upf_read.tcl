@@ -1,4 +1,5 @@
-# openroad -no_init -exit scripts/upf_read.tcl, with UPF_NETLIST, UPF_FILE and UPF_OUT set
+# openroad -no_init -exit scripts/upf_read.tcl, with UPF_NETLIST, UPF_FILE and UPF_OUT set, and UPF_TOP where the
+# netlist's module is not cabac_enc
 set platform $::env(FLOW_HOME)/platforms/asap7
 set netlist $::env(UPF_NETLIST)
 set upf_file $::env(UPF_FILE)
@@ -13,7 +14,7 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
     read_lef $platform/lef/$macro.lef
 }
 read_verilog $netlist
-link_design cabac_enc
+link_design [expr {[info exists ::env(UPF_TOP)] ? $::env(UPF_TOP) : "cabac_enc"}]
 set block [ord::get_db_block]
 
 # SUPPLY COMMANDS

@@ -209,7 +209,7 @@ passed; at two it takes about seven minutes.
 | `make hold-kinds` | the routed database's hold buffers by the kind of path that needed them, with each endpoint's hold slack without them per mode and corner |
 | `make clock-tree-stats` | the clock trees' levels, leaf nets and clock gates, with the tree's power per level in a power-ratio run's workload window |
 | `make rc-rows-unit` | RC_ROWS and the rate controller alone, held to the clamp to 2..34 rows |
-| `make handoff-compare` | the timing models arc by arc: the 850 MHz grade's against release 1.3's, which they must equal, and the 1 GHz grade's against the 850 MHz grade's in `build/handoff`, as a table of the arcs that moved |
+| `make handoff-compare` | the timing models arc by arc: the 850 MHz grade's against release 1.3's, which they must equal, and the 1 GHz grade's and the compact derivative's against the 850 MHz grade's in `build/handoff`, as a table of the arcs that moved |
 | `make design-json`, `make design-json-check` | `design_1ghz.json` written from `design.json`, and checked against what the generator writes |
 | `make top-trial` | four instances of the abstract (`TOP_ABSTRACT`, by default `build/handoff/cabac_enc.lef`) in a 2 x 2 top, routed, checked and drawn in `build/top_trial` |
 | `make top-trial-faults` | the trial's check on faulty copies of its inputs, each of which it must fail |
@@ -230,6 +230,18 @@ grade's with the 850 MHz grade's (table in `build/1ghz/handoff/compare_850mhz.tx
 move and only a pin in one model fails. None of the views is committed; release 1.3's four models are
 kept compressed in `tools/release_1_3` as the reference. The integration notes say how to place, power,
 clock, test and time the block with them.
+
+The compact derivative (`GRADE=compact`) hands off its views in `build/compact/handoff` under its own name,
+`cabac_enc_compact`, in place of `cabac_enc`: in every file name below (`cabac_enc_compact.gds`,
+`sdc/cabac_enc_compact_func.sdc`, `lib/cabac_enc_compact_func_slow.lib` and so on) and in every cell name
+(GDS top cell, LEF macro and its FOREIGN, the module of both netlists, the SPEF design, current_design, the
+Liberty cell and library). A chip library that holds both blocks therefore cannot pair one's abstract with the
+other's layout. The derivative's database keeps the RTL's name, so each view is first written under cabac_enc
+(the GDS and the netlist are the database's own files) and `scripts/handoff_name.py` copies it out renamed.
+Each read-back then also holds the view to what was written: the GDS record by record and the other views
+line by line, where only the records or lines that carry the name may differ, and those must carry the new
+one. Its timing models are compared with the 850 MHz grade's (table in
+`build/compact/handoff/compare_850mhz.txt`), its cell paired with cabac_enc.
 
 | View | File | What it is | Read back by |
 |---|---|---|---|
