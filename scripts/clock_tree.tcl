@@ -42,9 +42,9 @@ foreach clock {core_clk ctl_clk} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin_name [[$iterm getMTerm] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {$depth + 1}] \
-                    [expr {$inverted ^ [string match INV* $master]}]]
+                    [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]]
                 continue
             }
             if {[string match ICG* $master] && $pin_name eq "CLK"} {

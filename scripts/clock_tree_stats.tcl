@@ -46,7 +46,7 @@ foreach clock {core_clk ctl_clk} {
             set name [$inst getName]
             set master [[$inst getMaster] getName]
             set pin_name [[$iterm getMTerm] getName]
-            if {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && $pin_name eq "CLK")} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && $pin_name eq "CLK")} {
                 puts $cells [format "%s %s %s %d %s %s" $clock $name $master [expr {$level + 1}] $gate $parent]
                 set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
                 set below [expr {[string match ICG* $master] ? $name : $gate}]
