@@ -17,10 +17,13 @@ export DIE_MAX = 172.000 122.000
 export FROZEN_PINS = $(FLOW_DIR)/pins_compact.csv
 
 # FLOORPLAN CHECK
-# The band that the floorplan check holds the placed utilization to (starting 60.7%), and the least number
-# of spare clusters in each domain on the spare grid of the smaller core.
+# The band that the floorplan check holds the placed utilization to (starting 60.7%).
 export UTILIZATION_BAND = 59.0 66.0
-export SPARE_CLUSTERS = VDD_SW 16 VDD 24
+
+# SPARE CELLS
+# At the full-size pitch of 22 um the always-on band of the shorter core takes three rows of clusters, 40 in
+# all, which is under 1% of the routed cells. At 20 um it takes four, and the block keeps 48 clusters.
+export SPARE_PITCH = 20
 
 # BUMPS
 # Phased through the region's middle as on the full-size die, the 50 um array has two rows here, with two VDD
