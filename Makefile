@@ -261,17 +261,18 @@ clock-tree-stats: $(SRAM_VIEWS) power-ratio
 	    --views $(OWN_VIEWS) --design $(OWN_DESIGN) --activity $(CLOCK_ACTIVITY) --work $(OWN_LAYOUT_WORK)/clock_tree_stats
 
 # SIGN-OFF
-# From a clean checkout to the GDS and its sign-off in every mode, for each grade of GRADES. The layouts run one
+# From a clean checkout to the GDS and its sign-off in every mode, for each grade of GRADES, the compact
+# derivative included. The layouts run one
 # after the other, eight threads each. Then each grade's sign-off run, every own check on the same database and
 # the hand-off views, each read back, run with the grades side by side (log in the grade's build folder), and
 # last the timing models are compared arc by arc. Each run records its figures in runs/signoff.csv under its
 # configuration's name. A grade that fails leaves the others to finish, and make signoff then fails. Failures
 # here are the next work.
-GRADES ?= 850mhz 1ghz
+GRADES ?= 850mhz 1ghz compact
 SIGNOFF_ARGS ?= --record
 SIGNOFF_THREADS ?= 8
 OWN_THREADS ?= 4
-SIDE_SIGNOFF_THREADS ?= 7
+SIDE_SIGNOFF_THREADS ?= 5
 SIDE_OWN_THREADS ?= 2
 SIGNOFF_SUMMARY = ^SIGNOFF \|^PASS \|^FAIL \|^ERROR\|^[A-Z][A-Z -]* \(PASS\|FAIL\)\|\*\*\*
 
@@ -335,7 +336,7 @@ handoff-compare: $(HANDOFF_BASE_MODELS)
 	    python3 scripts/liberty_diff.py $$base $$model $(HANDOFF_COMPARE_ARGS) >> $(HANDOFF_COMPARE_TABLE) 2>&1 || status=1; \
 	done; grep -A8 "^cabac_enc" $(HANDOFF_COMPARE_TABLE); exit $$status
 
-signoff-own: qp-latency layout-check upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
+signoff-own: qp-latency layout-check-routed upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing clock-pin-skew power-breakdown hold-kinds clock-tree-stats slvt-share
 
 # CLOCK PIN SKEW
