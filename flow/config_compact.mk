@@ -29,3 +29,9 @@ export SPARE_PITCH = 20
 # Phased through the region's middle as on the full-size die, the 50 um array has two rows here, with two VDD
 # bumps for the whole always-on domain. Phased for the most rows, it has three, as on the full-size die.
 export BUMP_ROWS = most
+
+# ROUTED HOLD REPAIR
+# The repair on routed wires reads the fast corner from the one extraction that the clock balance makes,
+# which put a scan-in port path (scan_in[8] to engine 1's skid buffer) 2 to 3 ps above what sign-off reads
+# at FF: 9.9 ps in func_sw_off on the layout with the 20 um spare grid. The derivative repairs to 15 ps.
+export ROUTED_HOLD_MARGIN = 15
