@@ -162,9 +162,10 @@ compact-bumps: $(GRADE_BUILD.compact)/layout/power_sources.toml
 	  echo "[power]"; cat $<; } > $(COMPACT_BUMPS)
 
 # PICTURES FOR THE README
-# One of each grade's routed layout, each made with its own GRADE.
+# One of each grade's routed layout and the compact derivative's, each made with its own GRADE.
 README_PICTURE.850mhz = doc/images/cabac_enc_routed.png
 README_PICTURE.1ghz = doc/images/cabac_enc_1ghz_routed.png
+README_PICTURE.compact = doc/images/cabac_enc_compact_routed.png
 
 .PHONY: readme-picture
 readme-picture: $(README_PICTURE.$(GRADE))

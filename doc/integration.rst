@@ -518,6 +518,84 @@ The port budgets are the same in picoseconds in both grades. The tables at the e
 850 MHz grade. The same tables for the 1.0 GHz grade, written by the same script from that grade's sign-off run
 and layout, are committed beside the 850 MHz grade's.
 
+Compact derivative
+------------------
+
+``cabac_enc_compact`` is the 850 MHz block in a smaller outline for slots of 172.000 x 122.000 um. Its
+function, registers, ports, clocks, port budgets, resets, UPF, scan ports and chain lengths and spare cells are
+those of the 850 MHz grade, so everything above holds for it except what this section gives. Its views are
+in ``build/compact/handoff`` under its own name, and its tables, written by the same script from its sign-off
+run and layout, are committed beside the 850 MHz grade's.
+
+Outline, pins and bumps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 171.990 x 121.770 um (20,943 um2), the core 167.670 x 117.450 um inside margins of 2.16 um, and
+the VDD_SW region spans the core's width from y = 1.46 to 46.06 um. The pins keep their edges, layers, order and
+spacing. Each edge's pins are moved as a group by a whole number of the 192 nm track period, so that they
+start at the same place in their window as on the full-size die:
+
+==========  ======  =========================  ===========================
+Edge        Pins    Full-size                  Compact
+==========  ======  =========================  ===========================
+west        317     y 50.844 to 124.284 um     y 47.196 to 120.636 um
+east        148     y 50.844 to 80.464 um      y 47.196 to 76.816 um
+north       147     x 142.524 to 175.452 um    x 135.612 to 168.540 um
+==========  ======  =========================  ===========================
+
+Pins on the east and north edges keep their depth into the die, so they move with those edges.
+``flow/pins_compact.csv`` lists every pin's layer and shape. The chip's floorplan must bring each
+interface to the same edge as for the full-size block, over a shorter span.
+
+The bump array has the same pitch, pads and nets as on the full-size die, three rows of four bumps:
+
+==========  ==========  ==========  ==========  ==========
+y (um)      x 10.995    x 60.995    x 110.995   x 160.995
+==========  ==========  ==========  ==========  ==========
+113.770     VDD         VSS         VDD         VSS
+63.770      VSS         VDD         VSS         VDD
+13.770      VDD_SW      VSS         VDD_SW      VSS
+==========  ==========  ==========  ==========  ==========
+
+The rows lie 13.77 um from the south edge and 8.0 um from the north edge, and the columns 10.995 um from the
+west and east edges. An instance must be placed so that these centres fall on the chip's 50 um bump grid. Two
+instances that face each other on their south edges keep that grid with 22.46 um between those edges (or 50 um
+more), and two side by side with 28.01 um between them (or 50 um more). Neither side is a whole number of the
+192 nm track period, so mirrored instances need the extra M6 and M7 tracks that the top-level routing trial
+adds.
+
+Figures that differ
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's clock trees, drop and models are its own (run record Release 1.5, and the derivative's
+tables, written from the release 1.5 sign-off run at commit ``5bb2cd0``):
+
+==================================================  ===============  ===============
+figure                                              850 MHz          compact
+==================================================  ===============  ===============
+mean ``core_clk`` arrival at SS, FF                 276.4, 162.4 ps  287.9, 164.9 ps
+``ctl_clk`` against ``core_clk`` at SS, FF          13.1, 8.3 ps     12.3, 4.2 ps
+                                                    earlier          earlier
+``ctl_clk`` pin later than ``core_clk``, at most    74.5 ps          64.2 ps
+``ctl_clk`` pin earlier than ``core_clk``, at most  30.6 ps          20.6 ps
+Liberty against flat timing, worst                  0.07 ps          0.14 ps
+optimistic, pessimistic                             22.4 ps          16.7 ps
+drop at 1x, VDD, VDD_SW, VSS                        0.72, 0.80,      0.90, 1.02,
+                                                    0.91%            0.89%
+==================================================  ===============  ===============
+
+What differs for a chip:
+
+- The cell name in every view is ``cabac_enc_compact``, and the chip instantiates it under that name. Both
+  blocks can share one library: the GDS subcells that the two layouts have in common (standard cells, vias,
+  SRAM outlines) are the same cells.
+- The outline, the pin positions and the bump positions above, and with them the chip's floorplan, bump map
+  and package routing for the slot.
+- Every view that follows from the layout: GDS, LEF, both netlists, both SPEF files, the constraints (whose
+  port delays count from the derivative's own mean clock arrivals) and the timing models.
+- The scan order within each chain, which the layout decides. Test patterns are generated for the derivative
+  on its own netlist.
+
 Estimates and open items
 ------------------------
 

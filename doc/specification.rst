@@ -218,19 +218,19 @@ uncertainty leaves 1141 ps. With a 5% late derate on cells and nets, a flop's
 clock-to-output and setup of about 70 ps together, about 1,020 ps of logic remain per
 stage.
 
-========================= ============== ================================================
-Path                      Outside        Inside the block
-========================= ============== ================================================
-``se_*``, ``cx_*`` in     470 ps         671 ps to the first flop, which is at the pin
-``se_ready``, ``qp_*`` out 470 ps        671 ps from the last flop
-``bs_*`` out              590 ps         551 ps from the last flop
-``bs_ready`` in           590 ps         551 ps to the output buffer's load enable
-AXI4-Lite                 1060 ps        1,292 ps of the 2352 ps period
-SRAM read data            --             218 ps clock-to-output plus 10% (typical-only
-                                         view) is 240 ps, leaving about 780 ps for the
-                                         coder's word select, lane select and range
-                                         update
-========================= ============== ================================================
+=========================== ============== ================================================
+Path                        Outside        Inside the block
+=========================== ============== ================================================
+``se_*``, ``cx_*`` in       470 ps         671 ps to the first flop, which is at the pin
+``se_ready``, ``qp_*`` out  470 ps         671 ps from the last flop
+``bs_*`` out                590 ps         551 ps from the last flop
+``bs_ready`` in             590 ps         551 ps to the output buffer's load enable
+AXI4-Lite                   1060 ps        1,292 ps of the 2352 ps period
+SRAM read data              --             218 ps clock-to-output plus 10% (typical-only
+                                           view) is 240 ps, leaving about 780 ps for the
+                                           coder's word select, lane select and range
+                                           update
+=========================== ============== ================================================
 
 Hold is repaired to at least +10 ps at FF and SS in every mode, on top of the 8 ps hold
 uncertainty. A chip's flat timing reads hold inside a block 4 to 6 ps worse than the block timed
@@ -279,6 +279,61 @@ three settings, each derived in the run record Setup paths at 1,000 ps:
   ``scan_en`` free. Sign-off times it in shift.
 - Synthesis gives each clock gate at most 24 registers (32 at 850 MHz).
 - The tree aims at a 55 ps slew at the registers (45 ps at 850 MHz).
+
+Compact derivative
+------------------
+
+A second chip carries four blocks in slots of 172.000 x 122.000 um, where the full-size die
+(182.088 x 133.650 um) does not fit. The compact derivative, ``cabac_enc_compact``, is the 850 MHz
+grade's netlist, clocks, port budgets, UPF, scan chains and spare cells in a smaller outline. Its
+views carry its own cell name, so that a chip library can hold both blocks.
+
+The outline keeps the full-size die margins of 2.16 um (eight rows, 40 sites) on every side. The core
+may then be 167.68 x 117.68 um at most, which on whole sites and rows is 3,105 sites (167.670 um)
+by 435 rows (117.450 um). The die is 171.990 x 121.770 um, 20,943 um2, or 86.1% of the full-size
+die.
+
+================================ ================ ================
+Item                             full-size        compact
+================================ ================ ================
+core                             177.768 x        167.670 x
+                                 127.170 um       117.450 um
+die                              182.088 x        171.990 x
+                                 133.650 um       121.770 um
+starting utilization             52.9%            60.7%
+placed utilization               54.7%            62.7%
+routed utilization               57.1%            65.2%
+VDD_SW region                    174 rows,        160 rows,
+                                 y 1.46-49.84 um  y 1.46-46.06 um
+bump rows                        3                3
+spare cluster pitch              22 um            20 um
+================================ ================ ================
+
+The starting utilization is the netlist's 8,489 um2 of cells (flops counted as their scan twins)
+and 3,464 um2 of SRAM over the core. Placed and routed, it counts every cell but the fillers and
+decaps (release 1.5's layouts). The region takes the same 0.38 of the core height as on the
+full-size die, in whole rows plus 0.7 um at each end. The macro plan is the full-size one, scaled
+with the core width (by 1.041 in place of 1.104), with the same channels and keep-outs. The pins
+keep their edges, layers, order and spacing, each edge moved as a group to the low end of its window
+on the shorter edges; the derivative's pin table lists them.
+
+The power grid is the full-size one: M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 every
+10.8 um, and the M8 and M9 mesh every 8 um. Phased through the region's middle, the 50 um bump
+array would have only two rows on the shorter die, with two VDD bumps for the whole always-on
+domain. The rows are therefore phased so that the most rows fit the die while one lies over the
+region. That gives the full-size map again:
+
+======== ======== ======== ======== ========
+y (um)   x 11.0   x 61.0   x 111.0  x 161.0
+======== ======== ======== ======== ========
+113.77   VDD      VSS      VDD      VSS
+63.77    VSS      VDD      VSS      VDD
+13.77    VDD_SW   VSS      VDD_SW   VSS
+======== ======== ======== ======== ========
+
+The spare grid is 20 um, so that the always-on band keeps four rows of clusters and the block 48
+clusters, as on the full-size die. The routed hold repair aims at 15 ps in place of 12 ps, because
+its reading of one scan-in port path came out 2 to 3 ps above sign-off's at FF.
 
 IR drop budget
 --------------

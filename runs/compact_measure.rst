@@ -90,17 +90,17 @@ Setup by path class
 ``make path-classes`` at SS, func, on the global route (placement estimates of the router) and on the routed
 layout (extracted, as the ECO timing view times it). Worst slack of each class in ps:
 
-============  ==========  ==========  ==========  ==========
-Class         GRT full    GRT cpt     routed full routed cpt
-============  ==========  ==========  ==========  ==========
-SRAM read     45.7        54.2        54.8        76.0
-carry         44.0        75.0        58.9        82.9
-bit writer    57.1        55.4        70.1        81.3
-binarizer     44.3        55.3        61.2        84.0
-rate control  64.4        54.6        92.0        87.8
-AXI, control  136.6       103.8       --          138.4
-ports         --          59.6        --          148.1
-============  ==========  ==========  ==========  ==========
+============  ========  ========  ===========  ===========
+Class         GRT full  GRT cpt   routed full  routed cpt
+============  ========  ========  ===========  ===========
+SRAM read     45.7      54.2      54.8         76.0
+carry         44.0      75.0      58.9         82.9
+bit writer    57.1      55.4      70.1         81.3
+binarizer     44.3      55.3      61.2         84.0
+rate control  64.4      54.6      92.0         87.8
+AXI, control  136.6     103.8     --           138.4
+ports         --        59.6      --           148.1
+============  ========  ========  ===========  ===========
 
 No class came within 50 ps of failing. The shorter die shortens the tree: on the SRAM read path the SRAM is
 clocked 21.8 ps after the capture register, against 37.5 ps on the full-size die, and the cells of the path are
@@ -110,16 +110,16 @@ die.
 Buffers
 -------
 
-==============================  =========  =======
-Cells (routed)                  full-size  compact
-==============================  =========  =======
-hold buffers after the tree     3,403      3,481
-hold buffers after global route 2,052      1,679
-hold buffers after routing      0          1
-rebuffered nets' buffers        2,277      1,499
-repair buffers after the tree   2,849      525
-slew buffers                    146        250
-==============================  =========  =======
+================================  =========  =======
+Cells (routed)                    full-size  compact
+================================  =========  =======
+hold buffers after the tree       3,403      3,481
+hold buffers after global route   2,052      1,679
+hold buffers after routing        0          1
+rebuffered nets' buffers          2,277      1,499
+repair buffers after the tree     2,849      525
+slew buffers                      146        250
+================================  =========  =======
 
 Sign-off on this layout
 -----------------------
@@ -132,7 +132,7 @@ twice the full-size block's VDD drop.
 What followed
 -------------
 
-Two causes remained, each fixed on a layout of its own:
+Two causes remained, each fixed on a layout of its own, and the second fix uncovered a third:
 
 ============================================  ============================================  =========================
 Cause                                         Change                                        Gain
@@ -143,7 +143,16 @@ VDD bumps for the whole always-on domain      full-size die (4 VDD, 2 VDD_SW, 6 
 Spare grid of 22 um gives three rows of       ``SPARE_PITCH = 20``: four rows, 48 clusters  720 spare and tie cells,
 clusters in the always-on band, 40 clusters,  as on the full-size die                       1.1% of the cells;
 600 cells, under 1% of the routed cells                                                     farthest cell 21.3 um
+                                                                                            (commit 43455a8)
+Routed hold repair reads the fast corner      ``ROUTED_HOLD_MARGIN = 15`` (12 on the        hold at FF +9.9 to
+from the clock balance's one extraction, and  full-size die): 162 endpoints read under      +13.5 ps, setup +70.4
+put ``scan_in[8]`` to engine 1's skid buffer  15 ps, 189 hold buffers                       ps unchanged (commit
+2 to 3 ps above sign-off's reading                                                          5bb2cd0)
 ============================================  ============================================  =========================
 
-Not checked here: DRC, LVS and the function checks on the first layout (they ran on the derivative's final
-layout), and the drop of the first layout with the second layout's grid.
+The layout with the 20 um spare grid ran the whole sign-off: every check passed but the hold goal (+9.9 ps in
+func_sw_off at FF, against 10 ps), on the path above. The hold fix was judged by sign-off's slack and power
+checks alone, and the release run then signed off the derivative's layout from it (run record Release 1.5).
+
+Not checked here: DRC, LVS and the function checks on the first layout and on the bump-row layout (they ran on
+the spare-grid layout and on the release's).

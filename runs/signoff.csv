@@ -39,3 +39,23 @@ cabac_enc_1ghz,setup_slack_ns,0.054748
 cabac_enc_1ghz,synth_cells,51772
 cabac_enc_1ghz,timed_endpoints,78139
 cabac_enc_1ghz,wire_length_um,335090
+cabac_enc_compact,bench_bypass_share_pct,54.9
+cabac_enc_compact,bench_cycles,32454
+cabac_enc_compact,bench_engine_bins_per_cycle,1.62
+cabac_enc_compact,bench_idle_end_ns,15844.2
+cabac_enc_compact,bench_idle_start_ns,12904.2
+cabac_enc_compact,bench_workload_end_ns,37406.8
+cabac_enc_compact,bench_workload_start_ns,7903.31
+cabac_enc_compact,cell_area_um2,9281.86
+cabac_enc_compact,cell_power_mw,8.58694
+cabac_enc_compact,core_area_um2,19692.8
+cabac_enc_compact,die_area_um2,20943.2
+cabac_enc_compact,excepted_endpoints,0
+cabac_enc_compact,exceptions,7
+cabac_enc_compact,hold_slack_ns,0.013547
+cabac_enc_compact,period_ns,1.176
+cabac_enc_compact,power_mw,23.8144
+cabac_enc_compact,setup_slack_ns,0.070438
+cabac_enc_compact,synth_cells,50922
+cabac_enc_compact,timed_endpoints,77838
+cabac_enc_compact,wire_length_um,317453

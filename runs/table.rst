@@ -52,4 +52,11 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``paths_1ghz``, skew aim 30 ps           final  +38.9  0      +12.4     --        0    9,463
 ``release_1_4``, 850 MHz grade           sign   +54.8  0      +12.1     --        0    9,343
 ``release_1_4``, 1.0 GHz grade           sign   +54.7  0      +11.7     --        0    9,287
+``compact_measure``, first layout        final  +76.0  0      +11.7     0         --   9,258
+``compact_measure``, three bump rows     final  --     --     --        0         --   --
+``compact_measure``, spare pitch 20 um   sign   +70.4  0      +9.9      0         0    9,271
+``compact_measure``, routed hold 15 ps   final  +70.4  0      +13.5     0         --   9,282
+``release_1_5``, 850 MHz grade           sign   +54.8  0      +12.1     --        0    9,343
+``release_1_5``, 1.0 GHz grade           sign   +54.7  0      +11.7     --        0    9,287
+``release_1_5``, compact derivative      sign   +70.4  0      +13.5     0         0    9,282
 =======================================  =====  =====  =====  ========  ========  ===  ========
