@@ -223,8 +223,8 @@ equivalence of the placed netlist with the RTL and the early sign-off of the pla
 and bench checks (the bench at 1.0 ns), and synthesis and placement with the floorplan check, on six
 threads beside the mutant check. For the compact derivative it checks the design file, the pin table and the
 sign-off command's lock and design checks, and runs synthesis and placement in the slot with the floorplan
-check, on four threads beside those. Before those were added it took 11 minutes in a clean clone with an
-empty HOME at commit `c4cc124`. The mutant check runs on two threads of its own: at eight, the
+check, on four threads beside those. It took 14 minutes in a clean clone with an empty HOME at commit
+`8a7ca0e`. The mutant check runs on two threads of its own: at eight, the
 sign-off command's mutant check once failed to start a bench run ('Text file busy', at commit
 `cb15a8c`), because the script of one run was written while another run was being forked, and fewer
 runs side by side make that race rarer. Four more runs of the check at eight threads on that commit
