@@ -306,36 +306,40 @@ signoff-grade:
 	    $(MAKE) -k -j $(OWN_THREADS) handoff || status=1; exit $$status
 
 # HAND-OFF COMPARISON
-# The 850 MHz grade builds release 1.3's layout, so its models must equal release 1.3's arc by arc. These are kept
-# compressed in tools/release_1_3 (they carry the name of the tool that wrote them). The 1 GHz grade's and the
-# compact derivative's models are compared with the 850 MHz grade's in build/handoff. Every arc may move between
-# grades, and the table lists those that did; a pin in one model only still fails. The derivative's cell is
-# paired with the 850 MHz grade's by name, cabac_enc_compact with cabac_enc.
-ifeq ($(GRADE),850mhz)
-HANDOFF_BASE_DIR = $(BUILD)/handoff_1_3/lib
-HANDOFF_BASE_MODELS = $(patsubst tools/release_1_3/lib/%.xz,$(HANDOFF_BASE_DIR)/%,$(wildcard tools/release_1_3/lib/*.lib.xz))
-HANDOFF_BASE_STEM = cabac_enc
-HANDOFF_COMPARE_ARGS =
-HANDOFF_COMPARE_TABLE = $(HANDOFF_DIR)/compare_1_3.txt
+# Each layout's timing models must equal, arc by arc, those of the release that last changed that layout: the
+# 850 MHz grade release 1.3's, the 1.0 GHz grade release 1.4's and the compact derivative release 1.5's. These
+# are kept compressed in tools/release_<release>/lib, since they carry the name of the tool that wrote them, and
+# make release-models writes them from a finished hand-off. Release 1.3 had one grade, so its library names
+# carry no grade.
+HANDOFF_RELEASE.850mhz = 1_3
+HANDOFF_RELEASE.1ghz = 1_4
+HANDOFF_RELEASE.compact = 1_5
+HANDOFF_RELEASE = $(HANDOFF_RELEASE.$(GRADE))
+HANDOFF_RELEASE_STEM.850mhz = cabac_enc
+HANDOFF_RELEASE_STEM = $(or $(HANDOFF_RELEASE_STEM.$(GRADE)),$(HANDOFF_STEM))
+HANDOFF_BASE_DIR = $(BUILD)/handoff_$(HANDOFF_RELEASE)/lib
+HANDOFF_BASE_MODELS = $(foreach stem,$(HANDOFF_MODEL_STEMS),$(HANDOFF_BASE_DIR)/$(HANDOFF_RELEASE_STEM)_$(stem).lib)
+HANDOFF_COMPARE_TABLE = $(HANDOFF_DIR)/compare_$(HANDOFF_RELEASE).txt
 
-$(HANDOFF_BASE_DIR)/%.lib: tools/release_1_3/lib/%.lib.xz
+$(HANDOFF_BASE_DIR)/%.lib: tools/release_$(HANDOFF_RELEASE)/lib/%.lib.xz
 	mkdir -p $(@D)
 	xz -dc $< > $@
-else
-HANDOFF_BASE_DIR = $(GRADE_BUILD.850mhz)/handoff/lib
-HANDOFF_BASE_MODELS =
-HANDOFF_BASE_STEM = cabac_enc_850mhz
-HANDOFF_COMPARE_ARGS = --unbounded $(if $(HANDOFF_RENAMED),--cells cabac_enc $(HANDOFF_NAME))
-HANDOFF_COMPARE_TABLE = $(HANDOFF_DIR)/compare_850mhz.txt
-endif
 
+.PHONY: handoff-compare release-models
 handoff-compare: $(HANDOFF_BASE_MODELS)
 	rm -f $(HANDOFF_COMPARE_TABLE)
 	status=0; for stem in $(HANDOFF_MODEL_STEMS); do \
-	    base=$(HANDOFF_BASE_DIR)/$(HANDOFF_BASE_STEM)_$$stem.lib; model=$(HANDOFF_DIR)/lib/$(HANDOFF_STEM)_$$stem.lib; \
+	    base=$(HANDOFF_BASE_DIR)/$(HANDOFF_RELEASE_STEM)_$$stem.lib; model=$(HANDOFF_DIR)/lib/$(HANDOFF_STEM)_$$stem.lib; \
 	    echo "$(HANDOFF_STEM)_$$stem.lib against $$base" >> $(HANDOFF_COMPARE_TABLE); \
-	    python3 scripts/liberty_diff.py $$base $$model $(HANDOFF_COMPARE_ARGS) >> $(HANDOFF_COMPARE_TABLE) 2>&1 || status=1; \
+	    python3 scripts/liberty_diff.py $$base $$model >> $(HANDOFF_COMPARE_TABLE) 2>&1 || status=1; \
 	done; grep -A8 "^cabac_enc" $(HANDOFF_COMPARE_TABLE); exit $$status
+
+# A new reference for a layout that a release changes: make GRADE=... HANDOFF_RELEASE=1_6 release-models
+release-models:
+	mkdir -p tools/release_$(HANDOFF_RELEASE)/lib
+	for stem in $(HANDOFF_MODEL_STEMS); do \
+	    xz -9 -c $(HANDOFF_DIR)/lib/$(HANDOFF_STEM)_$$stem.lib > tools/release_$(HANDOFF_RELEASE)/lib/$(HANDOFF_STEM)_$$stem.lib.xz; \
+	done
 
 signoff-own: qp-latency layout-check-routed upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing clock-pin-skew power-breakdown hold-kinds clock-tree-stats slvt-share
