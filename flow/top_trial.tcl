@@ -4,23 +4,12 @@ read_lef $::env(TOP_TECH_LEF)
 read_lef $::env(TOP_CELL_LEF)
 read_lef $::env(TOP_ABSTRACT)
 read_verilog $::env(TOP_NETLIST)
-link_design cabac_quad
 
 # FLOORPLAN
-# The lower row is mirrored so that both rows face each other on their south edges, which have no pins, and
-# the right column is mirrored so that every west edge faces the die edge. Columns 200.064 um and rows
-# 182.346 um apart keep the bumps within 64 nm of the chip's 50 um grid (the integration notes, Power) and
-# every pin of the unmirrored instances on the kit's tracks.
-set column_x {9.984 210.048}
-set row_y {20.022 202.368}
-set die_width 402.120
-set die_height 356.040
-set placements {
-    u_enc0 0 0 MX
-    u_enc1 1 0 R180
-    u_enc2 0 1 R0
-    u_enc3 1 1 MY
-}
+# The trial's own file gives the top's name and die, the instances' origins and orientations, and for a
+# chip's slots their boxes and the bump grid.
+source $::env(TOP_FLOORPLAN)
+link_design $top_name
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
     -site asap7sc7p5t
@@ -32,16 +21,69 @@ foreach row [[ord::get_db_block] getRows] {
 
 source $::env(TOP_PLATFORM)/openRoad/make_tracks.tcl
 
-# A mirrored instance cannot have its pins of both layers on one set of tracks, because the outline is not a
-# whole number of their common pitch. The router reaches a block pin only from a track, so M6 and M7 get a
-# second set of tracks through the mirrored instances' pins.
-make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.056 -y_pitch 0.064
-make_tracks M7 -x_offset 0.056 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
-
 foreach {name column row orientation} $placements {
     place_inst -name $name -location [list [lindex $column_x $column] [lindex $row_y $row]] \
         -orientation $orientation -status FIRM
 }
+
+# TRACKS THROUGH MIRRORED PINS
+# The router reaches a block pin only from a track of the pin's layer. An outline that is not a whole number
+# of a layer's pitch puts a mirrored instance's pins off the kit's tracks, so each such layer gets one more set
+# of tracks through them, across the pins' direction only.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set track_offsets [dict create]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        set box [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set position [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set position [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        dict lappend track_offsets [$layer getName] $position
+    }
+}
+foreach layer_name [lsort [dict keys $track_offsets]] {
+    set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    set horizontal [expr {[[$tech findLayer $layer_name] getDirection] eq "HORIZONTAL"}]
+    set step [expr {$horizontal ? $y_step : $x_step}]
+    set kit_offset [expr {($horizontal ? $y_origin : $x_origin) % $step}]
+    set offsets {}
+    foreach position [dict get $track_offsets $layer_name] {
+        set offset [expr {$position % $step}]
+        if {$offset != $kit_offset && $offset ni $offsets} {
+            lappend offsets $offset
+        }
+    }
+    foreach offset [lsort -integer $offsets] {
+        if {$horizontal} {
+            set y_offset $offset
+            set x_offset [expr {$x_origin % $x_step}]
+        } else {
+            set x_offset $offset
+            set y_offset [expr {$y_origin % $y_step}]
+        }
+        puts "Top trial: $layer_name tracks through mirrored pins at offset [ord::dbu_to_microns $offset]"
+        make_tracks $layer_name -x_offset [ord::dbu_to_microns $x_offset] -x_pitch [ord::dbu_to_microns $x_step] \
+            -y_offset [ord::dbu_to_microns $y_offset] -y_pitch [ord::dbu_to_microns $y_step]
+    }
+}
+
+# SLOTS
+# Written for the trial's check, which holds each die to its slot and the bumps to the chip's grid.
+set handle [open $::env(TOP_WORK)/floorplan.txt w]
+puts $handle "bump_grid $bump_grid"
+foreach {name slot} $slots {
+    puts $handle "slot $name $slot"
+}
+close $handle
 
 # PORTS
 # A port of one instance goes to the die edge nearest its pin. Where the pin faces that edge, the port is
@@ -100,4 +142,4 @@ global_route -congestion_report_file $::env(TOP_WORK)/congestion.rpt -guide_file
     -verbose
 detailed_route -output_drc $::env(TOP_WORK)/route_drc.rpt -verbose 1
 
-write_def $::env(TOP_WORK)/cabac_quad_routed.def
+write_def $::env(TOP_WORK)/${top_name}_routed.def

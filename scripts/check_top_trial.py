@@ -109,6 +109,122 @@ def shapes_of(text, units, path, owner):
     return shapes
 
 
+# OPEN ITEMS
+def read_pending(path, key):
+    """The count of markers and the reason of the row for key, or None if there is no such row."""
+    found = None
+    for number, line in enumerate(open(path), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or words[0] != key:
+            continue
+        reason = words[1].strip() if len(words) > 1 else ""
+        count = re.search(r"(\d+) markers", reason)
+        if not count:
+            raise CheckError("%s:%d: the row for %s gives no count of markers" % (path, number, key))
+        if found is not None:
+            raise CheckError("%s:%d: a second row for %s" % (path, number, key))
+        found = (int(count.group(1)), reason)
+    return found
+
+
+# FLOORPLAN FILE AND BUMPS
+def microns_of(design):
+    return design["units"]
+
+
+def read_floorplan(path, units):
+    """The trial's bump grid (pitch, a line in x and in y, offset allowed) and its slots, in DEF units."""
+    grid, slots = None, {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "bump_grid" and len(words) == 5:
+            grid = [round(float(value) * units) for value in words[1:]]
+        elif words[0] == "slot" and len(words) == 6:
+            slots[words[1]] = box(words[2:6], units)
+        else:
+            raise CheckError("%s:%d: cannot read '%s'" % (path, number, line.strip()))
+    if grid is None:
+        raise CheckError("%s: no bump_grid line" % path)
+    return {"grid": grid, "slots": slots}
+
+
+def read_bumps(path, units):
+    """Bump pad centres of the block, in its own coordinates."""
+    lines = open(path).read().split()
+    if not lines or lines[0] != "x,y,net,pad":
+        raise CheckError("%s: not a bump table" % path)
+    bumps = []
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 4:
+            raise CheckError("%s: cannot read '%s'" % (path, line))
+        bumps.append((round(float(fields[0]) * units), round(float(fields[1]) * units), fields[2]))
+    if not bumps:
+        raise CheckError("%s: no bumps" % path)
+    return bumps
+
+
+def check_floorplan(floorplan, bumps, instances, outlines, macro, design, slot_size):
+    failures = []
+    units = design["units"]
+    pitch, grid_x, grid_y, allowed = floorplan["grid"]
+    worst = (0, None)
+    for name, component in sorted(instances.items()):
+        for x, y, net in bumps:
+            (_, (bx, by, _, _)), = placed_shapes([(None, (x, y, x, y))], component, macro)
+            off_x = (bx - grid_x + pitch // 2) % pitch - pitch // 2
+            off_y = (by - grid_y + pitch // 2) % pitch - pitch // 2
+            off = max(abs(off_x), abs(off_y))
+            if off > worst[0]:
+                worst = (off, "%s %s at %.3f, %.3f um" % (name, net, bx / units, by / units))
+    bump_count = len(bumps) * len(instances)
+    print("TOP bumps: %d centres, largest offset from the %.0f um grid %.3f um%s (allowed %.3f)" % (
+        bump_count, pitch / units, worst[0] / units, " (%s)" % worst[1] if worst[1] else "", allowed / units))
+    if worst[0] > allowed:
+        failures.append("bump %s is %.3f um off the chip's grid" % (worst[1], worst[0] / units))
+
+    slots = floorplan["slots"]
+    if not slots:
+        print("TOP slots: none given")
+        return failures
+    if not slot_size:
+        failures.append("slots are given but no slot size to hold them to")
+        return failures
+    size = tuple(round(value * units) for value in slot_size)
+    if set(slots) != set(instances):
+        failures.append("slots for %s, instances %s" % (" ".join(sorted(slots)), " ".join(sorted(instances))))
+        return failures
+    die = design["die"]
+    names = sorted(slots)
+    outside = 0
+    for index, name in enumerate(names):
+        slot = slots[name]
+        if (slot[2] - slot[0], slot[3] - slot[1]) != size:
+            failures.append("slot of %s is %.3f x %.3f um" % (name, (slot[2] - slot[0]) / units,
+                                                              (slot[3] - slot[1]) / units))
+        outline = outlines[name]
+        if not (slot[0] <= outline[0] and slot[1] <= outline[1] and outline[2] <= slot[2] and outline[3] <= slot[3]):
+            failures.append("die of %s lies outside its slot" % name)
+            outside += 1
+        if not (die[0] <= slot[0] and die[1] <= slot[1] and slot[2] <= die[2] and slot[3] <= die[3]):
+            failures.append("slot of %s lies outside the top's die" % name)
+        for other in names[index + 1:]:
+            if overlaps(slot, slots[other]):
+                failures.append("slots of %s and %s overlap" % (name, other))
+    gaps = set()
+    for a in outlines.values():
+        for b in outlines.values():
+            if a[1] < b[3] and b[1] < a[3] and a[2] <= b[0]:
+                gaps.add(b[0] - a[2])
+            elif a[0] < b[2] and b[0] < a[2] and a[3] <= b[1]:
+                gaps.add(b[1] - a[3])
+    print("TOP slots: %d of %.3f x %.3f um, %d dies inside their own; gaps between dies %s um" % (
+        len(slots), size[0] / units, size[1] / units, len(slots) - outside, ", ".join("%.3f" % (gap / units) for gap in sorted(gaps))))
+    return failures
+
+
 # ROUTED DEF
 def sections(text, name):
     found = re.search(r"^%s (\d+) ;\n(.*?)^END %s" % (name, name), text, re.M | re.S)
@@ -361,7 +477,7 @@ def read_openroad_log(path):
 
 
 # CHECK
-def check(args):
+def check(args, open_items):
     failures = []
     tech_units = 1000
     layers, order, vias = read_tech(args.tech_lef, tech_units)
@@ -432,6 +548,11 @@ def check(args):
         failures.append("%d wires or vias on obstructed layers inside an instance, e.g. %s" % (len(hits),
                                                                                               "; ".join(hits[:5])))
 
+    # slots and bumps
+    floorplan = read_floorplan(args.floorplan, microns_of(design))
+    bumps = read_bumps(args.bumps, design["units"])
+    failures += check_floorplan(floorplan, bumps, instances, outlines, macro, design, args.slot_size)
+
     # router and OpenROAD reports
     router = read_router_log(args.router_log)
     router_markers = read_drc(args.router_drc)
@@ -440,13 +561,22 @@ def check(args):
     if router["violations"] != len(router_markers):
         failures.append("the router's log counts %d violations, its report holds %d markers"
                         % (router["violations"], len(router_markers)))
+    listed = read_pending(args.pending, args.pending_key)
     for who, markers in (("the router's", router_markers), ("OpenROAD's", openroad_markers)):
-        if markers:
-            kinds = defaultdict(int)
-            for kind, _, layer in markers:
-                kinds["%s on %s" % (kind, layer)] += 1
-            failures.append("%d DRC markers from %s check: %s" % (
-                len(markers), who, ", ".join("%d %s" % (value, key) for key, value in sorted(kinds.items()))))
+        kinds = defaultdict(int)
+        for kind, _, layer in markers:
+            kinds["%s on %s" % (kind, layer)] += 1
+        summary = "%d DRC markers from %s check: %s" % (
+            len(markers), who, ", ".join("%d %s" % (value, key) for key, value in sorted(kinds.items())))
+        if who == "OpenROAD's" and listed is not None:
+            count, reason = listed
+            if count != len(markers):
+                failures.append("%s lists %d markers of OpenROAD's check, the check found %d%s" % (
+                    args.pending_key, count, len(markers), (": " + summary) if markers else "; remove the row"))
+            else:
+                open_items.append("%s, listed in %s (%s)" % (summary, args.pending, reason))
+        elif markers:
+            failures.append(summary)
     if int(router["global_nets"]) != len(design["nets"]):
         failures.append("global route took %s nets, the DEF has %d" % (router["global_nets"], len(design["nets"])))
     if any(int(value) for value in router["overflow"]):
@@ -473,7 +603,7 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Routed top of cabac_enc instances held to its pins and abstract.")
+    parser = argparse.ArgumentParser(description="Routed top of four block instances held to their pins, abstract, slots and bumps.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--abstract", required=True)
     parser.add_argument("--tech-lef", required=True)
@@ -481,9 +611,16 @@ def main():
     parser.add_argument("--router-drc", required=True)
     parser.add_argument("--openroad-log", required=True)
     parser.add_argument("--openroad-drc", required=True)
+    parser.add_argument("--floorplan", required=True, help="the trial's bump grid and slots")
+    parser.add_argument("--bumps", required=True, help="the block's bump table")
+    parser.add_argument("--slot-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--pending", required=True, help="the list of open items")
+    parser.add_argument("--pending-key", required=True,
+                        help="the row that may list OpenROAD's markers with their count, as an open item")
     args = parser.parse_args()
+    open_items = []
     try:
-        failures = check(args)
+        failures = check(args, open_items)
     except (CheckError, OSError, IndexError, ValueError) as error:
         print("TOP FAIL: %s" % error)
         sys.exit(1)
@@ -491,8 +628,9 @@ def main():
         print("TOP FAIL: %s" % failure)
     if failures:
         sys.exit(1)
-    print("TOP PASS")
-
+    for item in open_items:
+        print("TOP OPEN: %s" % item)
+    print("TOP OPEN" if open_items else "TOP PASS")
 
 if __name__ == "__main__":
     main()

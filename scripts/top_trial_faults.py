@@ -48,13 +48,22 @@ def extend_wire(text, net, length):
     return text[:end - 1].rstrip() + extra + text[end:]
 
 
+def move_instance(text, instance, distance):
+    """The DEF with one instance moved east by distance DEF units."""
+    placed = re.search(r"^(\s*- %s \S+ \+ (?:FIXED|PLACED|FIRM) \( )(-?\d+)( -?\d+ \))" % re.escape(instance), text, re.M)
+    if not placed:
+        sys.exit("top_trial_faults: no placed instance %s" % instance)
+    moved = "%s%d%s" % (placed.group(1), int(placed.group(2)) + distance, placed.group(3))
+    return text[:placed.start()] + moved + text[placed.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Faulty copies of the trial's inputs, for its check to fail on.")
-    parser.add_argument("fault", choices=["move-pin", "drop-wire", "extend-wire"])
+    parser.add_argument("fault", choices=["move-pin", "drop-wire", "extend-wire", "move-instance"])
     parser.add_argument("source")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--name", required=True, help="the pin or net")
-    parser.add_argument("--amount", type=float, default=1.0, help="um for a pin, DEF units for a wire")
+    parser.add_argument("--name", required=True, help="the pin, net or instance")
+    parser.add_argument("--amount", type=float, default=1.0, help="um for a pin, DEF units for a wire or an instance")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -62,8 +71,10 @@ def main():
         text = move_pin(text, args.name, args.amount)
     elif args.fault == "drop-wire":
         text = drop_wire(text, args.name)
-    else:
+    elif args.fault == "extend-wire":
         text = extend_wire(text, args.name, int(args.amount))
+    else:
+        text = move_instance(text, args.name, int(args.amount))
     with open(args.out, "w") as handle:
         handle.write(text)
 
