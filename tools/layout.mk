@@ -67,8 +67,13 @@ layout-cts: $(LAYOUT_INPUTS)
 layout-route: $(LAYOUT_INPUTS)
 	$(LAYOUT_MAKE) route
 
+# KLayout writes the time of the merge into every structure of the GDS, so the dates are set to zero to make
+# two builds of one commit give the same file. The merged file comes first, so that the final copy stays newer.
+LAYOUT_GDS_DATES = python3 scripts/gds_dates.py fix $(1)/6_1_merged.gds $(1)/6_final.gds
+
 layout-finish: $(LAYOUT_INPUTS)
 	$(LAYOUT_MAKE) finish
+	$(call LAYOUT_GDS_DATES,$(LAYOUT_RESULTS))
 
 # Any other target of the flow, e.g. make layout-run LAYOUT_TARGET=gui_floorplan
 .PHONY: layout-run
@@ -174,6 +179,7 @@ $(ECO_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_1_fill.odb flow/eco.tcl flow/eco
 	    VIEW_DIR=$(abspath $(dir $(ICG_VIEWS))) ECO_VIEW_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_VIEW_MODE=$(ECO_MODE) \
 	    ECO_VIEW_SPEF=$(ECO_RESULTS)/eco.spef $(ECO_MAKE) CORNERS=$(ECO_CORNER) run RUN_SCRIPT=$(abspath flow/eco.tcl)
 	$(ECO_MAKE) do-6_report do-gds
+	$(call LAYOUT_GDS_DATES,$(ECO_RESULTS))
 
 # ECO TIMING VIEW
 # Each mode at each corner in a session of its own, as sign-off times the routed database. The session is
