@@ -85,7 +85,8 @@ CI_THREADS ?= 8
 ci: ci-model ci-function rc-rows-unit ci-side ci-layout
 
 ci-model:
-	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py tests/test_handoff_name.py
+	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py tests/test_handoff_name.py \
+	    tests/test_gds_library.py tests/test_gds_dates.py
 
 ci-function:
 	signoff lock
@@ -265,11 +266,14 @@ clock-tree-stats: $(SRAM_VIEWS) power-ratio
 # From a clean checkout to the GDS and its sign-off in every mode, for each grade of GRADES, the compact
 # derivative included. The layouts run one
 # after the other, eight threads each. Then each grade's sign-off run, every own check on the same database and
-# the hand-off views, each read back, run with the grades side by side (log in the grade's build folder), and
-# last the timing models are compared arc by arc. Each run records its figures in runs/signoff.csv under its
+# the hand-off views, each read back, run with the grades side by side (log in the grade's build folder). Last
+# the timing models are compared arc by arc, both top-level trials run on the abstracts just written, with
+# their faults test, and the library of both blocks is checked. A subset of GRADES that leaves out a trial's
+# or the library's layout fails. Each run records its figures in runs/signoff.csv under its
 # configuration's name. A grade that fails leaves the others to finish, and make signoff then fails. Failures
 # here are the next work.
 GRADES ?= 850mhz 1ghz compact
+TOP_TRIAL_GRADES = full:850mhz compact:compact
 SIGNOFF_ARGS ?= --record
 SIGNOFF_THREADS ?= 8
 OWN_THREADS ?= 4
@@ -291,6 +295,15 @@ signoff:
 	    $(MAKE) --no-print-directory -k -j $$# $$threads $$(printf 'signoff-grade-%s ' "$$@") || status=1; \
 	fi; \
 	for grade in $$ready; do $(MAKE) --no-print-directory GRADE=$$grade handoff-compare || status=1; done; \
+	for pair in $(TOP_TRIAL_GRADES); do trial=$${pair%:*}; grade=$${pair#*:}; \
+	    case " $$ready " in *" $$grade "*) \
+	        $(MAKE) --no-print-directory -k TOP_TRIALS=$$trial top-trial top-trial-faults || status=1;; \
+	    *) echo "signoff: no top-level trial $$trial without the $$grade layout"; status=1;; esac; \
+	done; \
+	case " $$ready " in *" 850mhz "*) case " $$ready " in *" compact "*) \
+	    $(MAKE) --no-print-directory gds-library || status=1;; \
+	*) echo "signoff: no library check without the compact layout"; status=1;; esac;; \
+	*) echo "signoff: no library check without the 850mhz layout"; status=1;; esac; \
 	exit $$status
 
 signoff-grade-%:
@@ -340,6 +353,24 @@ release-models:
 	for stem in $(HANDOFF_MODEL_STEMS); do \
 	    xz -9 -c $(HANDOFF_DIR)/lib/$(HANDOFF_STEM)_$$stem.lib > tools/release_$(HANDOFF_RELEASE)/lib/$(HANDOFF_STEM)_$$stem.lib.xz; \
 	done
+
+# LIBRARY OF BOTH BLOCKS
+# The 850 MHz grade's and the compact derivative's views as one chip library: distinct top cells, LEF macros
+# and Liberty names, and every GDS cell that both hold equal layer by layer. The SRAM macros are placed in both
+# but drawn in neither, since the chip takes them from the memory library.
+LIBRARY_EXTERNAL = $(SRAM_MACROS)
+LIBRARY_DIR = $(GRADE_BUILD.850mhz)/library
+LIBRARY_VIEWS.850mhz = $(GRADE_BUILD.850mhz)/handoff/cabac_enc
+LIBRARY_VIEWS.compact = $(GRADE_BUILD.compact)/handoff/cabac_enc_compact
+
+.PHONY: gds-library
+gds-library:
+	mkdir -p $(LIBRARY_DIR)
+	python3 scripts/gds_library.py --gds $(LIBRARY_VIEWS.850mhz).gds $(LIBRARY_VIEWS.compact).gds \
+	    --lef $(LIBRARY_VIEWS.850mhz).lef $(LIBRARY_VIEWS.compact).lef \
+	    --liberty $(GRADE_BUILD.850mhz)/handoff/lib/*.lib --liberty $(GRADE_BUILD.compact)/handoff/lib/*.lib \
+	    --external $(LIBRARY_EXTERNAL) --out $(LIBRARY_DIR)/cabac_enc_library.gds
+	python3 scripts/gds_dates.py fix $(LIBRARY_DIR)/cabac_enc_library.gds
 
 signoff-own: qp-latency layout-check-routed upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing clock-pin-skew power-breakdown hold-kinds clock-tree-stats slvt-share
