@@ -34,7 +34,7 @@ TOP_CHECK = python3 scripts/check_top_trial.py --tech-lef $(TOP_TECH_LEF) --abst
 
 .PHONY: top-trial top-netlist top-trial-always top-trial-faults
 top-trial: $(foreach trial,$(TOP_TRIALS),$(TOP_WORK.$(trial))/$(TOP_NAME.$(trial))_routed.png \
-    $(TOP_WORK.$(trial))/check.log)
+    $(TOP_WORK.$(trial))/check.log $(TOP_WORK.$(trial))/$(TOP_NAME.$(trial)).gds)
 top-trial-faults: $(foreach trial,$(TOP_TRIALS),top-trial-faults-$(trial))
 top-trial-always:
 
@@ -71,6 +71,16 @@ $(TOP_WORK.$(1))/$(TOP_NAME.$(1))_routed.png: $(TOP_WORK.$(1))/$(TOP_NAME.$(1))_
 	    openroad -gui -threads $(TOP_THREADS) -no_init -no_splash -exit flow/top_trial_image.tcl \
 	    > $(TOP_WORK.$(1))/image.log 2>&1 || { tail -20 $(TOP_WORK.$(1))/image.log; exit 1; }
 	test -s $$@
+
+# GDS
+# The top's wires with the four instances taken from the block's GDS, its dates set to zero.
+$(TOP_WORK.$(1))/$(TOP_NAME.$(1)).gds: $(TOP_WORK.$(1))/$(TOP_NAME.$(1))_routed.def scripts/top_gds.py scripts/gds_dates.py
+	python3 scripts/top_gds.py $$< --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --lef $(TOP_TECH_LEF) $(abspath $(TOP_ABSTRACT.$(1))) --gds $(abspath $(basename $(TOP_ABSTRACT.$(1))).gds) \
+	    --external $(SRAM_MACROS) --out $(TOP_WORK.$(1))/merge.gds > $(TOP_WORK.$(1))/gds.log 2>&1; status=$$$$?; \
+	    grep "^TOP GDS" $(TOP_WORK.$(1))/gds.log; test $$$$status -eq 0
+	python3 scripts/gds_dates.py fix $(TOP_WORK.$(1))/merge.gds
+	mv $(TOP_WORK.$(1))/merge.gds $$@
 
 # OWN CHECK
 # The log is kept only when the check passes, so a failed check runs again.
