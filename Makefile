@@ -174,8 +174,14 @@ readme-picture: $(README_PICTURE.$(GRADE))
 $(README_PICTURE.$(GRADE)): $(LAYOUT_WORK)/cabac_enc_routed.png
 	convert $< -resize 640x -colors 64 $@
 
-# PICTURE OF THE TOP-LEVEL ROUTING TRIAL
-doc/images/cabac_quad_routed.png: $(TOP_WORK)/cabac_quad_routed.png
+# PICTURES OF THE TOP-LEVEL ROUTING TRIALS
+.PHONY: top-trial-pictures
+top-trial-pictures: $(foreach trial,$(TOP_TRIALS),doc/images/$(TOP_NAME.$(trial))_routed.png)
+
+doc/images/%_routed.png: $(GRADE_BUILD.850mhz)/top_trial/%_routed.png
+	cp $< $@
+
+doc/images/cabac_quad_compact_routed.png: $(GRADE_BUILD.850mhz)/top_trial_compact/cabac_quad_compact_routed.png
 	cp $< $@
 
 # OWN CHECKS
