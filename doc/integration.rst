@@ -403,17 +403,18 @@ The release 1.0 read-back compared the flat required time before the driver's de
 behind a driver cell, and counted a later setup required time as pessimistic. The figures in the
 hand-off section of the release 1.0 record therefore do not measure the models' error.
 
-Top-level routing trial
------------------------
+Top-level routing trials
+------------------------
 
-``make top-trial`` places four instances of the abstract in a 2 x 2 top and routes every signal pin to a
-port of its own, or to one shared port for the clocks, resets, ``scan_en`` and ``test_mode``. The lower
-row is mirrored so that the two rows face each other on their south edges, which have no pins, and the
-right column is mirrored so that every west edge faces the die edge. In the run at commit ``fc3d195`` on
-the release 1.2 abstract of a clean ``make signoff`` run, all 2448 instance pins of the 2430 nets were
-reached from outside the outlines and routed on M2 to M7, with 85,838 um of wire, no wire over an
-obstruction and no marker of the router, on a die of 402.120 x 356.040 um. The run record Top-level
-routing trial derives the die and channels.
+``make top-trial`` places four instances of an abstract in a 2 x 2 top and routes every signal pin to a port
+of its own, or to one shared port for the clocks, resets, ``scan_en`` and ``test_mode``: the 850 MHz grade's
+abstract in ``cabac_quad`` and the compact derivative's in ``cabac_quad_compact`` (see Compact derivative). In
+both, the lower row is mirrored so that the two rows face each other on their south edges, which have no pins.
+In the full-size top the right column is mirrored as well, so that every west edge faces the die edge. In the
+release 1.6 run all 2448 instance pins of the 2430 nets of each top were reached from outside the outlines and
+routed on M2 to M7 without global-route overflow, with no wire over an obstruction and no marker of the router:
+85,838 um of wire on a die of 402.120 x 356.040 um, and 97,507 um on 391.958 x 305.860 um. The run record
+Top-level routing trials derives the dies and channels.
 
 .. image:: images/cabac_quad_routed.png
    :alt: The four instances with their pins routed to the die edges, the east pins through the middle channel
@@ -422,18 +423,18 @@ A chip that mirrors the block must allow for the following:
 
 - The outline is not a whole number of the 192 nm period of the pin layers' tracks. A mirrored instance
   has its M6 pins (mirrored in y) or its M7 pins (mirrored in x) off the kit's tracks, and the router
-  reaches a block pin only from a track. The trial adds a second set of M6 and M7 tracks through those
-  pins.
+  reaches a block pin only from a track. The trial adds a set of tracks through those pins.
 - The bump rows lie 25.65 um from the south edge and 8.0 um from the north edge. Two rows that face each
   other on their south edges keep the 50 um bump grid only 48.7 um apart (or 50 um more). Columns must be
   a whole number of 50 um apart, because the bumps are 16.044 um from both the west and the east edge.
 - The bump grid and the tracks cannot both be met exactly. The trial is 4 nm off the bump grid in y and
   64 nm in x.
 
-The trial shows routability and pin access only. It has no timing at the top, no power grid and no
-supply connection to the bumps, no antenna check (neither the kit nor the abstract has the data) and no
-DRC with the sign-off deck. OpenROAD's DRC check of the routed top reports three end-of-line markers on
-M4 in one net that the router's own check does not report, so the trial's check has not passed.
+The trials show routability and pin access only. They have no timing at the top, no power grid and no
+supply connection to the bumps, and no antenna check (neither the kit nor the abstracts have the data). Their
+merged GDS was not run through the sign-off deck. OpenROAD's DRC check of the routed tops reports 3 and 4
+markers that the router's own check does not. They come from the windows that OpenROAD's check cuts the die
+into, not from the wires (the same DEF gives 0 to 8 markers as the windows move), and stand as open items.
 
 Changes between releases
 ------------------------
@@ -564,6 +565,33 @@ more), and two side by side with 28.01 um between them (or 50 um more). Neither 
 192 nm track period, so mirrored instances need the extra M6 and M7 tracks that the top-level routing trial
 adds.
 
+Placement in the second chip's slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level trial places four derivatives as a 2 x 2 array of slots with exactly these gaps, and every one of
+its 48 bump centres lies on one 50 um grid, with no offset:
+
+========  ===========  ================  ====================================
+Instance  Orientation  Origin (um)       Slot (um)
+========  ===========  ================  ====================================
+u_enc0    MX           9.984, 19.930     9.974, 19.700 to 181.974, 141.700
+u_enc1    MX           209.984, 19.930   209.984, 19.700 to 381.984, 141.700
+u_enc2    R0           9.984, 164.160    9.974, 164.160 to 181.974, 286.160
+u_enc3    R0           209.984, 164.160  209.984, 164.160 to 381.984, 286.160
+========  ===========  ================  ====================================
+
+The columns are 200.000 um apart and the rows 144.230 um. Each die sits in its slot flush with the slot's edges
+that face the channels. A column that starts on a whole number of the 192 nm track period has all its pins on
+the kit's tracks. The second column is not mirrored: the die's width is 6 nm over a whole number of the M5
+pitch and 22 nm over one of the M7 pitch, so at this pitch a mirrored column would have its M5 and M7 pins 14
+and 10 nm off the first column's tracks, and the router could not use both sets. Unmirrored, both columns' M7
+pins share the kit's tracks, and a second set of M5 tracks 16 nm away serves the second column. The rows
+mirrored in y need one more set of tracks on M4 and on M6, as in the full-size trial. The second column's west
+pins then face the channel between the columns, which carries 465 nets of each row in the trial.
+
+.. image:: images/cabac_quad_compact_routed.png
+   :alt: Four compact derivatives in their slots, with the right column's west pins routed through the middle channel
+
 Figures that differ
 ~~~~~~~~~~~~~~~~~~~
 
@@ -587,14 +615,32 @@ drop at 1x, VDD, VDD_SW, VSS                        0.72, 0.80,      0.90, 1.02,
 What differs for a chip:
 
 - The cell name in every view is ``cabac_enc_compact``, and the chip instantiates it under that name. Both
-  blocks can share one library: the GDS subcells that the two layouts have in common (standard cells, vias,
-  SRAM outlines) are the same cells.
+  blocks can share one library (One library for both blocks, below).
 - The outline, the pin positions and the bump positions above, and with them the chip's floorplan, bump map
   and package routing for the slot.
 - Every view that follows from the layout: GDS, LEF, both netlists, both SPEF files, the constraints (whose
   port delays count from the derivative's own mean clock arrivals) and the timing models.
 - The scan order within each chain, which the layout decides. Test patterns are generated for the derivative
   on its own netlist.
+
+One library for both blocks
+---------------------------
+
+The 850 MHz grade and the compact derivative can go into one chip library. ``make gds-library`` merges their
+GDS files and checks the result, and ``make signoff`` runs it on the views that it writes:
+
+- The two top cells, LEF macros and Liberty cells are ``cabac_enc`` and ``cabac_enc_compact``, and every Liberty
+  library has a name of its own (the grade or derivative, mode and corner).
+- Every cell that both GDS files hold (the kit's standard cells and the via cells) has the same geometry, layer
+  by layer, and every other cell belongs to one top only. The via cells that only one layout uses carry
+  names that only it uses.
+- The SRAM macros ``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeregfile_64x64`` are placed in both blocks
+  and drawn in neither. The chip takes their layout from its memory library, once for both blocks.
+- Both LEF macros use the layers M1 to M9 and name no site.
+
+The GDS files are written with every date record set to zero, so two builds of one release give the same
+files byte for byte and can be compared by their sha256. In the release 1.6 run the merged library held 221
+cells under two top cells (run record Release 1.6).
 
 Estimates and open items
 ------------------------
@@ -611,7 +657,7 @@ The following figures are estimates:
 
 The following was not run:
 
-- timing, a power grid and bump connections at the top, which the top-level routing trial leaves out
+- timing, a power grid and bump connections at the top, which the top-level routing trials leave out
 - an antenna check, because the kit has no antenna rules, and the LEF carries no antenna data for
   the pins
 - a chip-level IR analysis, because the block's analysis assumes ideal supplies at its bumps

@@ -3,7 +3,9 @@ Runs
 
 Layout runs, oldest first. Setup is at the slow corner and hold at the fast corner, in ps, with ideal
 clocks until a tree exists. Overflow is from a global route. Area is the standard cells' (taps included),
-without the 3,464 um2 of SRAM. A dash means the figure was not taken or does not exist at that stage.
+without the 3,464 um2 of SRAM. A dash means the figure was not taken or does not exist at that stage. For a
+top-level trial (stage top), DRC counts the router's markers; OpenROAD's are in the run record Top-level
+routing trials, and the mirrored column did not route (no access to 294 pins).
 
 =======================================  =====  =====  =====  ========  ========  ===  ========
 Run                                      Stage  WNS    TNS    Hold WNS  Overflow  DRC  Area um2
@@ -59,4 +61,12 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``release_1_5``, 850 MHz grade           sign   +54.8  0      +12.1     --        0    9,343
 ``release_1_5``, 1.0 GHz grade           sign   +54.7  0      +11.7     --        0    9,287
 ``release_1_5``, compact derivative      sign   +70.4  0      +13.5     0         0    9,282
+``top_trial``, compact, mirrored column  top    --     --     --        --        --   --
+``top_trial``, compact in slots          top    --     --     --        0         0    --
+``top_trial``, M4 to M7 only             top    --     --     --        0         0    --
+``top_trial``, M3 tracks on M5's         top    --     --     --        0         0    --
+``top_trial``, OpenROAD's router         top    --     --     --        0         8    --
+``release_1_6``, 850 MHz grade           sign   +54.8  0      +12.1     --        0    9,343
+``release_1_6``, 1.0 GHz grade           sign   +54.7  0      +11.7     --        0    9,287
+``release_1_6``, compact derivative      sign   +70.4  0      +13.5     0         0    9,282
 =======================================  =====  =====  =====  ========  ========  ===  ========
