@@ -596,7 +596,7 @@ Figures that differ
 ~~~~~~~~~~~~~~~~~~~
 
 The derivative's clock trees, drop and models are its own (run record Release 1.5, and the derivative's
-tables, written from the release 1.5 sign-off run at commit ``5bb2cd0``):
+tables, written from the release 1.6 sign-off run at commit ``892689c``, whose figures equal release 1.5's):
 
 ==================================================  ===============  ===============
 figure                                              850 MHz          compact
