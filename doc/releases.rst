@@ -18,6 +18,7 @@ Release  Commit       Layouts signed off                      Run time  Run reco
 1.3      ``7e8af3b``  850 MHz                                 40 min    Release 1.3: power and area recovery
 1.4      ``67409b6``  850 MHz, 1.0 GHz                        47 min    Release 1.4
 1.5      ``5bb2cd0``  850 MHz, 1.0 GHz, compact derivative    55 min    Release 1.5
+1.6      ``892689c``  850 MHz, 1.0 GHz, compact derivative    73 min    Release 1.6
 =======  ===========  ======================================  ========  ===========================================
 
 Every run in the table ended with **SIGNOFF PASS** for each of its configurations in all three modes (func,
@@ -267,7 +268,49 @@ Not checked
   compact derivative in the second chip's slots.
 - That the two blocks' GDS files can share one library rests on a comparison made once by hand on the release
   1.5 views: the 169 subcells that they have in common (standard cells, vias, SRAM outlines) have the same
-  geometry, and only the top cells differ. No committed check repeats it.
+  geometry, and only the top cells differ. No committed check repeats it. (Release 1.6's check found that three
+  of the 169, the SRAM macros, are drawn in neither file, so 166 were compared.)
+
+Release 1.6
+-----------
+
+Release 1.6 is the integration package for both chips, and changes no layout. Its three layouts' netlists and
+routed DEFs are byte-identical to release 1.5's, and their timing models equal those of the release that last
+changed each layout (850 MHz 1.3, 1.0 GHz 1.4, compact 1.5). It adds:
+
+- a top-level routing trial of the compact derivative, four instances in 172.000 x 122.000 um slots with every
+  bump centre on the chip's 50 um grid, beside the full-size trial, both run by ``make top-trial`` and by
+  ``make signoff`` on the abstracts that it writes;
+- the cause of the full-size trial's three markers: OpenROAD's DRC check works in windows of 7 x 7 gcells and,
+  where a window's edge runs between a wire and the taller enclosures of its vias, judges the vias without the
+  wire. The same DEF gives 0 to 7 markers as the windows move, and the router's check none. Three attempts in
+  the trial's setup did not remove them, so both trials' markers (3 and 4) stand in ``signoff/pending`` with
+  their count, and the trials' check passes them as open only at that count;
+- ``make gds-library``, which merges the 850 MHz grade's and the derivative's GDS into one library and checks
+  the two top cells, every common cell layer by layer, the LEF macros and the Liberty names;
+- GDS files written with every date record set to zero. Two builds of ``892689c`` gave byte-identical GDS files,
+  and release 1.5's GDS files differ from release 1.6's in those records alone. From this release on, the
+  release records compare GDS files by their sha256;
+- reference models of release 1.4 (1.0 GHz grade) and release 1.5 (compact derivative) in ``tools/``, beside
+  release 1.3's, written by ``make release-models``.
+
+Release run
+~~~~~~~~~~~
+
+At ``892689c``, ``make signoff`` gave **SIGNOFF PASS** for both grades and the derivative with every goal met,
+every own check and hand-off read-back passing, the three model comparisons with no arc moved, both trials'
+checks open only on the listed markers, both faults tests failing on each faulty input, and the library check
+passing, with exit 0 after 73 minutes (run record Release 1.6). ``runs/signoff.csv`` came out unchanged, so the
+figures of all three layouts are release 1.5's. The diagnosis, the window probe and the three attempts are in the
+run record Top-level routing trials.
+
+Not checked
+~~~~~~~~~~~
+
+- The merged GDS of the top-level trials was not run through the sign-off deck, which sign-off runs only through
+  a block's configuration.
+- The library check does not compare GDS properties or text sizes, and reads Liberty names with a pattern
+  match.
 
 Hand-off views
 --------------
@@ -314,21 +357,21 @@ say how to place, power, clock, test and time the block with them.
      - the power intent, supply ports named as the LEF's power pins
      - OpenROAD
 
-``make signoff`` writes the views for the signed-off layout and compares the timing models arc by arc between
-releases and grades (``make handoff-compare``):
+``make signoff`` writes the views for the signed-off layout and compares each layout's timing models arc by arc
+with those of the release that last changed that layout (``make handoff-compare``), which they must equal:
 
 ==========================  ============================  ==============================================
 Models of                   Compared with                 Table
 ==========================  ============================  ==============================================
-850 MHz grade               release 1.3's, which they     ``build/handoff/compare_1_3.txt``
-                            must equal
-1.0 GHz grade               the 850 MHz grade's           ``build/1ghz/handoff/compare_850mhz.txt``
-compact derivative          the 850 MHz grade's, its      ``build/compact/handoff/compare_850mhz.txt``
-                            cell paired with cabac_enc
+850 MHz grade               release 1.3's                 ``build/handoff/compare_1_3.txt``
+1.0 GHz grade               release 1.4's                 ``build/1ghz/handoff/compare_1_4.txt``
+compact derivative          release 1.5's                 ``build/compact/handoff/compare_1_5.txt``
 ==========================  ============================  ==============================================
 
-Against the 850 MHz grade every arc may move, and only a pin in one model fails. Release 1.3's four models are
-kept compressed in ``tools/release_1_3`` as the reference.
+The reference models are kept compressed in ``tools/release_1_3``, ``tools/release_1_4`` and
+``tools/release_1_5``, and ``make release-models`` writes them from a finished hand-off. Until release 1.5 the
+1.0 GHz grade's and the derivative's models were compared with the 850 MHz grade's, where every arc may move,
+and the 1.0 GHz grade's were compared with release 1.4's by hand.
 
 The compact derivative hands off its views in ``build/compact/handoff`` under its own name,
 ``cabac_enc_compact``, in place of ``cabac_enc``. The name is in every file name (``cabac_enc_compact.gds``,

@@ -13,7 +13,8 @@ on VDD_SW, a rail that the board switches off.
 
 ## Targets and results
 
-The figures come from the release 1.5 run at commit `5bb2cd0` (run record Release 1.5). Sign-off names the
+The figures come from the release 1.6 run at commit `892689c` (run record Release 1.6), which gave each layout the
+same figures as the release 1.5 run at `5bb2cd0`. Sign-off names the
 sign-off command's check and `make X` the own check in that run. Both grades' figures are release 1.4's, and at
 850 MHz release 1.3's. Release 1.1's figure (the same as 1.2's) follows where 1.3 changed it.
 
@@ -47,6 +48,8 @@ sign-off command's check and `make X` the own check in that run. Both grades' fi
 | Line and branch coverage | at least 90% | 98.1% lines, 97.3% branches | the same | the same | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off mutants, run record Bench, coverage and mutants |
 | DRC, LVS, routing | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs, routing |
+| Top-level routing trial, 2 x 2 | every pin routed, 0 markers | routed, no overflow, router 0 markers; OpenROAD's check 3, open | the 850 MHz trial (the same LEF abstract, byte for byte) | routed in 172 x 122 um slots, bumps on the 50 um grid, router 0 markers; OpenROAD's check 4, open | `make top-trial` |
+| GDS | byte-identical between two builds, one library for both blocks | sha256 equal in two builds | sha256 equal in two builds | sha256 equal in two builds; shares the library with the 850 MHz grade | `make gds-library`, run record Release 1.6 |
 
 Figures of paths through the SRAMs rest on their typical-only timing views and are estimates.
 
@@ -54,6 +57,7 @@ Figures of paths through the SRAMs rest on their typical-only timing views and a
 
 | Release | Commit | What changed |
 |---|---|---|
+| 1.6 | `892689c` | the integration package: a top-level trial of the compact derivative, the full-size trial's markers traced to OpenROAD's check, one GDS library for both blocks, GDS that rebuilds byte for byte, each layout's models compared with its own release; no layout changed |
 | 1.5 | `5bb2cd0` | a compact derivative, `cabac_enc_compact`, in a 172 x 122 um slot, from the same sources; both speed grades are release 1.4's layouts |
 | 1.4 | `67409b6` | a 1.0 GHz speed grade in the same footprint, from the same sources; the 850 MHz grade is release 1.3's layout |
 | 1.3 | `7e8af3b` | new base layers with release 1.2's RC_ROWS clamp in the RTL; standard-cell power, area and hold buffers recovered |
@@ -70,27 +74,28 @@ The [Release notes](doc/releases.rst) give each release's run, its figures and h
 - Design review rows DR-13 and DR-14 are covered only in part, and one half of DR-18 only by RTL assertions ([Design review](doc/design_review.rst)).
 - The Liberty models rely on the chip's timer to take each input pin's lower capacitance on early paths, and only OpenSTA was tried ([integration notes, Timing model accuracy](doc/integration.rst)).
 - The sign-off command's mutant check can fail to start a bench run ('Text file busy'), a race in the command, and such a failure is no verdict on the bench ([Building and testing](#building-and-testing), below).
-- OpenROAD's DRC check of the routed top-level trial reports three end-of-line markers in one net that the router's own check does not, so the trial's check fails ([run record Top-level routing trial](runs/top_trial.rst)).
+- OpenROAD's DRC check reports 3 markers in the full-size top-level trial and 4 in the compact one, which come from the windows it cuts the die into and not from the wires; the router's check reports none, and both stand in `signoff/pending` with their count ([run record Top-level routing trials, OpenROAD's markers](runs/top_trial.rst)).
+- The merged GDS of the top-level trials was not run through the sign-off deck ([run record Top-level routing trials, GDS and the kit's deck](runs/top_trial.rst)).
+- A column of compact derivatives mirrored in x at the 200 um pitch leaves 294 pins that the router cannot reach, so the second chip's trial keeps both columns unmirrored ([run record Top-level routing trials, Floorplan and slots](runs/top_trial.rst)).
 - The 850 MHz grade's flop skew and clock balance grew in release 1.3 but stay inside every check, and 295 of its 430 clock gates still drive one buffer ([Release notes, Release 1.4](doc/releases.rst)).
 - On the worst paths of six of its eight path classes the 1.0 GHz grade clocks the launch register 28 to 54 ps after the capture register, and useful skew was not tried ([Release notes, Release 1.4](doc/releases.rst)).
 - The 1.0 GHz grade's drop with SRAM power scaled to its clock is a bound, not a run ([Release notes, Release 1.4](doc/releases.rst)).
 - The sign-off command's lock check does not hold the 1.0 GHz grade's configuration to including the 850 MHz grade's locked limits ([Release notes, Release 1.4](doc/releases.rst)).
 - The compact derivative's routed hold repair aims at 15 ps, where both grades keep 12 ps ([Release notes, Release 1.5](doc/releases.rst)).
-- The top-level routing trial was not run with four instances of the compact derivative ([Release notes, Release 1.5](doc/releases.rst)).
-- That both blocks' GDS files can share one library rests on one comparison by hand ([Release notes, Release 1.5](doc/releases.rst)).
+- The library check compares GDS geometry, instances and texts, not GDS properties or text sizes ([run record Release 1.6](runs/release_1_6.rst)).
 - The hold slacks that the hold buffers were added for are placement estimates, corrected endpoint by endpoint ([run record Power, hold buffers and clock trees of release 1.1](runs/power_baseline.rst)).
 - Release 1.2's ECO changed the M5 and M6 masks by removal ([Release notes, Release 1.2](doc/releases.rst)).
 
 ## Building and testing
 
-`make ci` is the test command, and `.ci/run` calls it. For the 850 MHz grade it runs the model's tests, the
+`make ci` is the test command, and `.ci/run` calls it. For the 850 MHz grade it runs the model's tests and the GDS scripts' unit tests, the
 sign-off command's lock, design, bench, coverage and mutant checks, the RC_ROWS unit testbench, synthesis, the
 flow through placement, the floorplan check, the layout check against the UPF, equivalence of the placed netlist
 with the RTL and the early sign-off of the placed DEF. For the 1 GHz grade it checks the design file, runs the
 lock, design and bench checks (the bench at 1.0 ns) and synthesis and placement with the floorplan check, on six
 threads beside the mutant check. For the compact derivative it checks the design file, the pin table and the lock
 and design checks, and runs synthesis and placement in the slot with the floorplan check, on four threads beside
-those. It took 14 minutes in a clean clone with an empty HOME at commit `8a7ca0e`. The mutant check runs on two
+those. It took 14 minutes in a clean clone with an empty HOME at commit `c165e64`, beside a `make signoff` in another checkout. The mutant check runs on two
 threads of its own, in about seven minutes. At eight it once failed to start a bench run ('Text file busy', at
 commit `cb15a8c`), because the script of one run was written while another was being forked. Fewer runs side by
 side make that race rarer, and four more runs at eight threads on that commit passed.
@@ -101,8 +106,8 @@ side make that race rarer, and four more runs at eight threads on that commit pa
 | Target | What it does |
 |---|---|
 | `make synth`, `make place`, `make layout-finish` | the flow in three steps: synthesis with the cell count per unit, placement with the floorplan, power grid and scan chains, and the clock tree, routing and GDS |
-| `make signoff` | for each grade of `GRADES` (all three by default, `GRADES=compact` for one), a clean build to the GDS and its sign-off, with every own check on the same database, the hand-off views and the model comparison |
-| `make handoff`, `make handoff-compare` | the hand-off views in the grade's `handoff` folder, each read back, and their timing models compared arc by arc: the 850 MHz grade's with release 1.3's, which they must equal, and the other two with the 850 MHz grade's |
+| `make signoff` | for each grade of `GRADES` (all three by default, `GRADES=compact` for one), a clean build to the GDS and its sign-off, with every own check on the same database, the hand-off views and the model comparison; then both top-level trials and the library check on the views just written |
+| `make handoff`, `make handoff-compare`, `make release-models` | the hand-off views in the grade's `handoff` folder, each read back, and their timing models compared arc by arc with those of the release that last changed the layout (850 MHz 1.3, 1.0 GHz 1.4, compact 1.5, kept in `tools/release_*`), which they must equal; `release-models` writes such a reference |
 | `make layout-check`, `make layout-check-routed`, `make layout-congestion-image` | the placed or routed design held to the die bound, utilization band and spare counts of the grade's flow configuration, and the congestion map of a global route of the tree stage's DEF by floorplan zone |
 | `make layout-eco-timing`, `make layout-eco` | the routed database timed as sign-off times it, with the hold endpoints below 10, 15 and 20 ps, and a repair round judged by that view |
 | `make path-classes`, `make clock-pin-skew` | setup endpoints below 150 ps at SS by the class of their worst path (`PATH_DB` and `CONSTRAINTS_DIR` pick the layout), and the skew between the clock pins that the paths between the clocks allow |
@@ -111,7 +116,8 @@ side make that race rarer, and four more runs at eight threads on that commit pa
 | `make power-off-sim`, `make power-off-sim-routed`, `make upf-read`, `make upf-layout` | netlist simulation with VDD_SW off and its outputs forced unknown, the UPF read into OpenROAD, and the routed layout held to it |
 | `make power-ratio`, `make power-breakdown` | idle-to-full standard-cell power, and the same windows' power by unit, clock, supply and cell class |
 | `make design-json`, `make design-json-check`, `make pins-compact`, `make pins-compact-check`, `make compact-bumps` | `design_1ghz.json` and `design_compact.json` written from `design.json`, the compact derivative's pin table from `flow/pins.csv` and its bump sources from its routed layout, and the design files and pin table checked against what their scripts write |
-| `make top-trial`, `make top-trial-faults` | four instances of the abstract (`TOP_ABSTRACT`, by default `build/handoff/cabac_enc.lef`) in a 2 x 2 top, routed, checked and drawn in `build/top_trial`, and the trial's check run on faulty copies of its inputs, each of which it must fail |
+| `make top-trial`, `make top-trial-faults`, `make top-trial-pictures` | four instances of the 850 MHz abstract (`build/top_trial`) and of the compact derivative's in the second chip's slots (`build/top_trial_compact`), each in a 2 x 2 top, routed, checked, merged into a GDS and drawn; the trials' check run on faulty copies of their inputs, each of which it must fail; the pictures copied to `doc/images` |
+| `make gds-library` | the 850 MHz grade's and the compact derivative's GDS merged into one library in `build/library`, with distinct tops, common cells equal layer by layer, and distinct LEF and Liberty names |
 
 The project needs the `signoff` command, which is the sign-off, and only its **SIGNOFF PASS** counts as signed
 off. It also needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout, Verilator, ImageMagick for
