@@ -1,4 +1,4 @@
-include = ["signoff/cabac_enc.limits.toml", "signoff/cabac_enc.common.toml", "signoff/cabac_enc.bumps.toml"]
+include = ["signoff/cabac_enc_1ghz.limits.toml", "signoff/cabac_enc.common.toml", "signoff/cabac_enc.bumps.toml"]
 design = "$design"
 
 [vars]
