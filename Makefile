@@ -72,7 +72,7 @@ signoff-early: synth
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/cabac_enc.v --out $(BUILD)/signoff_early
 
 # CONTINUOUS INTEGRATION
-# The model's tests, the lock, the bench with its coverage and mutants, the RC_ROWS unit testbench, then synthesis
+# The model's tests, the lock, the bench with its coverage and mutants, the RC_ROWS and level unit testbenches, then synthesis
 # and the flow through placement, held to the floorplan targets and the UPF, equivalence with the RTL and the
 # early sign-off. The 1 GHz grade gets its design file, lock, design and bench checks, and synthesis and placement
 # held to the floorplan targets, beside the mutant check.
@@ -82,7 +82,7 @@ CI_GRADE_CHECKS ?= lock,design,bench
 CI_THREADS ?= 8
 
 .PHONY: ci ci-function ci-model ci-layout ci-mutants ci-side ci-1ghz ci-compact ci-grade ci-grade-function
-ci: ci-model ci-function rc-rows-unit ci-side ci-layout
+ci: ci-model ci-function rc-rows-unit rc-level-unit ci-side ci-layout
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py tests/test_handoff_name.py \

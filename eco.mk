@@ -43,6 +43,26 @@ rc-rows-unit:
 	    grep "^NOTE .*frames\|^RC ROWS" $(RC_ROWS_WORK)/rc_rows.log; \
 	    grep -q "^RC ROWS PASS" $(RC_ROWS_WORK)/rc_rows.log && exit $$status || exit 1
 
+# LEVEL LIMIT UNIT BENCH
+# The rate controller behind the register file and the core side of the register path, with V driven to
+# 2^26 - 1 and past it on all four streams. The plan and every expected figure are written by the rate model
+# into the work folder at each run.
+RC_LEVEL_RTL = rtl/cabac_pkg.sv rtl/log2q.sv rtl/clock_gate.sv rtl/axi_regs.sv rtl/core_access.sv \
+    rtl/rate_ctrl.sv rtl/sram_256x64.sv rtl/models/fakeram_256x64.sv
+RC_LEVEL_WORK = $(BUILD)/rc_level
+
+.PHONY: rc-level-unit
+rc-level-unit:
+	mkdir -p $(RC_LEVEL_WORK)
+	python3 scripts/cell_models.py rtl/clock_gate.sv --out $(RC_LEVEL_WORK)/cells.v
+	python3 tests/rc_level_cases.py --out $(RC_LEVEL_WORK)/plan.txt
+	printf '%s\n' $(RC_LEVEL_RTL) $(RC_LEVEL_WORK)/cells.v tests/rc_level_tb.sv > $(RC_LEVEL_WORK)/rc_level.f
+	tools/simulate.sh $(RC_LEVEL_WORK)/rc_level.f rc_level_tb $(RC_LEVEL_WORK)/rc_level.log \
+	    +plan=$(RC_LEVEL_WORK)/plan.txt; status=$$?; \
+	    grep -m 10 "^ERROR" $(RC_LEVEL_WORK)/rc_level.log; \
+	    grep "^NOTE\|^RC LEVEL" $(RC_LEVEL_WORK)/rc_level.log; \
+	    grep -q "^RC LEVEL PASS" $(RC_LEVEL_WORK)/rc_level.log && exit $$status || exit 1
+
 # SYNTHESIS OF THE PATCHED COPY
 # The sign-off configuration of the ECO proves the layout against this netlist. The copy keeps the dates of
 # files whose content is unchanged, so the netlist is made again only when the patches change.

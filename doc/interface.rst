@@ -386,14 +386,14 @@ Algorithm
 
 All arithmetic is on integers. ``log2q(x)`` is ``8 * floor(log2(x))`` plus the three
 bits that follow the leading one of x (zero-filled below bit 0), for x >= 1, and 0 for
-x = 0, and a complexity of 0 counts as 1. ``>>>`` is an arithmetic shift. V is not
-saturated.
+x = 0, and a complexity of 0 counts as 1. ``>>>`` is an arithmetic shift. V is held
+in 26 bits and saturates at 2^26 - 1.
 
 At the row bit count b of row r of stream s, with refresh-column bits f:
 
-#. The virtual buffer is ``V = max(0, V + b + X - T)``, and the pending extra bits X of
-   the stream are cleared. X collects the extra bits of the stream's slices (saturating
-   at 2^24 - 1). If V > B, the stream's overflow interrupt bit is set.
+#. The virtual buffer is ``V = Clip3(0, 2^26 - 1, V + b + X - T)``, and the pending extra
+   bits X of the stream are cleared. X collects the extra bits of the stream's slices
+   (saturating at 2^24 - 1). If V > B, the stream's overflow interrupt bit is set.
 #. The statistics entry of (s, r) is written with b, f, the QP that row r used, and
    ``log2q`` of row r's complexity.
 
@@ -414,6 +414,13 @@ statistics entry of (s, r') from the previous frame (b_p, f_p, qp_p, clog_p):
 The buffer term raises QP steeply as V approaches B, which keeps every frame within one
 frame of buffer at the channel rate when the bits of a row fall as QP rises. V starts at
 0 at a stream restart.
+
+V reaches its limit only after the stream has run far above T for several rows. At the
+limit RC_STATUS reads 0x03FF_FFFF, and no other status bit or interrupt marks it. Because
+B is below 2^24, a V at the limit is always above B, so every row end that leaves V there
+sets the stream's overflow interrupt bit again, and the next QP takes the buffer term +8.
+The bits above the limit are lost. Rows below T then lower V from 2^26 - 1, not from the
+unclipped sum. ``make rc-level-unit`` checks this on all four streams against the model.
 
 Row statistics
 ~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@ from dataclasses import dataclass, replace
 
 STREAMS = 4
 X_LIMIT = (1 << 24) - 1
+V_LIMIT = (1 << 26) - 1
 ROWS_MIN = 2
 ROWS_MAX = 34
 
@@ -119,9 +120,8 @@ class RateController:
         if state.active is None or state.active[0] != row:
             raise ValueError("row count of stream %d row %d without its QP" % (stream, row))
         _, qp, complexity_log, settings = state.active
-        state.v = max(0, state.v + bits + state.x - settings.target)
+        state.v = clip3(0, V_LIMIT, state.v + bits + state.x - settings.target)
         state.x = 0
-        assert state.v < (1 << 26)
         if state.v > settings.buffer:
             self.overflow[stream] = True
         self.v_trace[stream].append(state.v)

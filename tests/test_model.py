@@ -480,6 +480,50 @@ def test_rate_control_first_rows_and_statistics():
     assert controller.stats[65] >> 54 == log2q(5000)
 
 
+
+# BUFFER LEVEL LIMIT
+# V is held at 2^26 - 1 rather than wrapping. Every figure below is written out by hand.
+MAX_ROW_BITS = (1 << 24) - 1
+LEVEL_LIMIT = (1 << 26) - 1
+
+
+def code_rows(controller, stream, rows):
+    levels, overflows = [], []
+    for row, (bits, extra) in enumerate(rows):
+        controller.complexity(stream, row, 1000)
+        if extra:
+            controller.extra_bits(stream, extra)
+        controller.overflow[stream] = False
+        controller.row_bits(stream, row, bits, 0)
+        levels.append(controller.streams[stream].v)
+        overflows.append(controller.overflow[stream])
+    qps = [(result >> 4) & 63 for result in controller.results[stream]]
+    return levels, overflows, qps
+
+
+def test_buffer_level_saturates_and_recovers_from_the_limit():
+    controller = RateController()
+    controller.write_settings(2, Settings(1 << 16, MAX_ROW_BITS, 34, 20 | 10 << 8 | 51 << 16, 0))
+    rows = [(MAX_ROW_BITS, 0)] * 6 + [(0, 0), (0, MAX_ROW_BITS), (0, 0)]
+    levels, overflows, qps = code_rows(controller, 2, rows)
+    assert levels == [16711679, 33423358, 50135037, 66846716, LEVEL_LIMIT, LEVEL_LIMIT,
+                      LEVEL_LIMIT - (1 << 16), LEVEL_LIMIT, LEVEL_LIMIT - (1 << 16)]
+    assert overflows == [False] + [True] * 8
+    assert qps == [18] + [28] * 8
+    controller.restart(2)
+    assert controller.streams[2].v == 0
+
+
+def test_buffer_level_reaches_the_limit_exactly():
+    controller = RateController()
+    controller.write_settings(0, Settings(0, MAX_ROW_BITS, 34, 20 | 10 << 8 | 24 << 16, 0))
+    rows = [(MAX_ROW_BITS, 0)] * 4 + [(3, 0), (1, 0), (0, 0)]
+    levels, overflows, qps = code_rows(controller, 0, rows)
+    assert levels == [16777215, 33554430, 50331645, 67108860, LEVEL_LIMIT, LEVEL_LIMIT, LEVEL_LIMIT]
+    assert overflows == [False, True, True, True, True, True, True]
+    assert qps == [18, 24, 24, 24, 24, 24, 24]
+
+
 # CYCLE MODEL
 def test_cycle_groups():
     cases = [
