@@ -86,7 +86,7 @@ ci: ci-model ci-function rc-rows-unit rc-level-unit ci-side ci-layout
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py tests/test_handoff_name.py \
-	    tests/test_gds_library.py tests/test_gds_dates.py
+	    tests/test_gds_library.py tests/test_gds_dates.py tests/test_gds_masks.py
 
 ci-function:
 	signoff lock
