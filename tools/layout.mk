@@ -82,7 +82,7 @@ layout-run: $(LAYOUT_INPUTS)
 
 # FLOORPLAN CHECK
 # On the placed DEF with the starting utilization from the floorplan's log, and with the routed one as well
-# for sign-off.
+# for sign-off (OWN_RESULTS, the base layout's or an ECO's).
 LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/cabac_enc/base
 
 .PHONY: layout-check layout-check-routed
@@ -92,7 +92,7 @@ layout-check: layout-place
 
 layout-check-routed: layout-place
 	python3 scripts/check_floorplan.py $(LAYOUT_WORK)/cabac_enc_placed.def --config $(FLOW_CONFIG) \
-	    --floorplan-log $(LAYOUT_LOGS)/2_1_floorplan.log --routed $(LAYOUT_RESULTS)/6_final.def
+	    --floorplan-log $(LAYOUT_LOGS)/2_1_floorplan.log --routed $(OWN_RESULTS)/6_final.def
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed DEF, in a folder of its own.
