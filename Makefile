@@ -274,9 +274,10 @@ clock-tree-stats: $(SRAM_VIEWS) power-ratio
 # after the other, eight threads each. Then each grade's sign-off run, every own check on the same database and
 # the hand-off views, each read back, run with the grades side by side (log in the grade's build folder). Last
 # the timing models are compared arc by arc, both top-level trials run on the abstracts just written, with
-# their faults test, and the library of both blocks is checked. A subset of GRADES that leaves out a trial's
-# or the library's layout fails. Each run records its figures in runs/signoff.csv under its
-# configuration's name. A grade that fails leaves the others to finish, and make signoff then fails. Failures
+# their faults test, the library of both blocks is checked, and revision 1 of the 850 MHz grade is made on its
+# base layout and signed off. Last, each base layout is held to release 1.6's files. A subset of GRADES that
+# leaves out a trial's, the library's or the revision's layout fails. Each run records its figures in
+# runs/signoff.csv under its configuration's name. A grade that fails leaves the others to finish, and make signoff then fails. Failures
 # here are the next work.
 GRADES ?= 850mhz 1ghz compact
 TOP_TRIAL_GRADES = full:850mhz compact:compact
@@ -310,6 +311,9 @@ signoff:
 	    $(MAKE) --no-print-directory gds-library || status=1;; \
 	*) echo "signoff: no library check without the compact layout"; status=1;; esac;; \
 	*) echo "signoff: no library check without the 850mhz layout"; status=1;; esac; \
+	case " $$ready " in *" 850mhz "*) $(MAKE) --no-print-directory signoff-rev1 || status=1;; \
+	*) echo "signoff: no revision 1 without the 850mhz layout"; status=1;; esac; \
+	$(MAKE) --no-print-directory base-unchanged GRADES="$$ready" || status=1; \
 	exit $$status
 
 signoff-grade-%:
@@ -377,6 +381,107 @@ gds-library:
 	    --liberty $(GRADE_BUILD.850mhz)/handoff/lib/*.lib --liberty $(GRADE_BUILD.compact)/handoff/lib/*.lib \
 	    --external $(LIBRARY_EXTERNAL) --out $(LIBRARY_DIR)/cabac_enc_library.gds
 	python3 scripts/gds_dates.py fix $(LIBRARY_DIR)/cabac_enc_library.gds
+
+# METAL REVISION 1
+# The 850 MHz grade's metal-only ECO (eco.mk) on its routed base database, the patched copy's synthesis and the
+# revision's sign-off. Then every own check on the revision's database, the kept wiring of the changed nets, the
+# spare cells by domain, the mask-change report against the base GDS, and the hand-off views in a folder of
+# their own, each read back, with the LEF abstract held to the base's and the timing models compared arc by arc
+# with release 1.6's 850 MHz models (release 1.3's, which no later release changed). Log in REV1_DIR.
+REV1_DIR = $(GRADE_BUILD.850mhz)/rev1
+REV1_OWN = OWN_NETLIST=$(ECO_SYNTH_DIR)/cabac_enc.v OWN_DESIGN=$(ECO_SRC)/design.json OWN_RESULTS=$(ECO_LAYOUT) \
+    OWN_WORK=$(REV1_DIR)/verif OWN_LAYOUT_WORK=$(REV1_DIR)/layout_scripts ECO_TIMING_DB=$(ECO_LAYOUT)/6_final.def \
+    ECO_TIMING_DIR=$(REV1_DIR)/eco_timing
+REV1_HANDOFF_DIR = $(REV1_DIR)/handoff
+
+.PHONY: signoff-rev1 signoff-rev1-run rev1-own rev1-checks rev1-seen eco-wiring eco-spares rev1-lef rev1-models
+signoff-rev1:
+	mkdir -p $(REV1_DIR)
+	$(MAKE) --no-print-directory GRADE=850mhz signoff-rev1-run > $(REV1_DIR)/signoff.log 2>&1; status=$$?; \
+	    grep -h "$(SIGNOFF_SUMMARY)\|^REV1 " $(REV1_DIR)/signoff.log; \
+	    echo "signoff: revision 1 ended with exit status $$status (log $(REV1_DIR)/signoff.log)"; exit $$status
+
+signoff-rev1-run:
+	$(MAKE) --no-print-directory eco-layout eco-synth
+	signoff run signoff/cabac_enc_rev1.toml -j $(SIGNOFF_THREADS) --out $(REV1_DIR)/signoff $(SIGNOFF_ARGS); status=$$?; \
+	    $(MAKE) -k rev1-own || status=1; \
+	    $(MAKE) -k rev1-checks || status=1; \
+	    $(MAKE) -k -j $(OWN_THREADS) handoff HANDOFF_DB=$(ECO_LAYOUT) HANDOFF_DIR=$(REV1_HANDOFF_DIR) || status=1; \
+	    $(MAKE) -k rev1-lef rev1-models || status=1; exit $$status
+
+rev1-own:
+	$(MAKE) -k -j $(OWN_THREADS) signoff-own $(REV1_OWN)
+
+rev1-checks: eco-wiring eco-spares mask-changes
+
+# The changed nets keep every path of their start wiring but those that led only to a removed pin.
+eco-wiring:
+	python3 scripts/eco_wiring.py $(LAYOUT_RESULTS)/6_final.def $(ECO_LAYOUT)/6_final.def
+	python3 scripts/eco_wiring.py $(LAYOUT_RESULTS)/6_final.def $(ECO_LAYOUT)/6_final.def --wiring $(ECO_LAYOUT)/wiring.txt \
+	    && echo "REV1 WIRING PASS" || { echo "REV1 WIRING FAIL"; exit 1; }
+
+eco-spares:
+	python3 scripts/spare_report.py --base $(LAYOUT_RESULTS)/6_final.def --revised $(ECO_LAYOUT)/6_final.def \
+	    --lef $(ECO_LEF) --domain VDD
+
+# CHANGE SEEN BY THE BENCH
+# The unpatched bench, in a copy with the RTL patch alone, must fail on the revision's netlists (the synthesized
+# patched RTL and the routed ECO netlist) at its reads of ID, and nowhere else. Sign-off's gate simulation runs it.
+REV1_UNPATCHED = $(REV1_DIR)/unpatched_bench
+
+.PHONY: rev1-seen
+rev1-seen:
+	$(MAKE) --no-print-directory eco-sources ECO_SRC=$(REV1_UNPATCHED)/src ECO_PATCHES=eco/rev1_id_rtl.patch
+	signoff run signoff/cabac_enc_rev1.toml --only gatesim -D source=$(REV1_UNPATCHED)/src \
+	    --out $(REV1_UNPATCHED)/signoff -j $(SIGNOFF_THREADS) > $(REV1_UNPATCHED)/signoff.log 2>&1; \
+	    grep -h "^[A-Z][A-Z]* *gatesim\|^SIGNOFF" $(REV1_UNPATCHED)/signoff.log
+	python3 scripts/bench_misses.py $(REV1_UNPATCHED)/signoff/gatesim/final --expect "read of ID" --min-logs 12
+	python3 scripts/bench_misses.py $(REV1_UNPATCHED)/signoff/gatesim/synth --expect "read of ID" --min-logs 12
+
+# MASK CHANGES
+# The revision's GDS against the base's, layer by layer by XOR, with the area added and removed on each layer and
+# the masks that change. It fails on a change outside M1 to M4 and V1 to V3, the layers that sign-off's frozen
+# check leaves free. 31/0 and 32/0 hold the DEF's placement blockages and fence region, which the kit's layer
+# map does not list, so the GDS writer numbers them itself and they are named here.
+MASK_BASE_GDS ?= $(LAYOUT_RESULTS)/6_final.gds
+MASK_REVISED_GDS ?= $(ECO_LAYOUT)/6_final.gds
+MASK_REPORT ?= $(REV1_DIR)/mask_changes.txt
+MASK_NAMED_LAYERS ?= 31/0=PLACEMENT_BLK 32/0=REGIONS
+
+.PHONY: mask-changes
+mask-changes:
+	python3 scripts/gds_masks.py --base $(MASK_BASE_GDS) --revised $(MASK_REVISED_GDS) \
+	    --name-layer $(MASK_NAMED_LAYERS) --out $(MASK_REPORT)
+
+# The abstract must be the base's, so that the top-level trial stands for the revision too.
+rev1-lef:
+	cmp $(BUILD)/handoff/cabac_enc.lef $(REV1_HANDOFF_DIR)/cabac_enc.lef && echo "REV1 LEF PASS: equal to the base's" \
+	    || { echo "REV1 LEF FAIL: differs from the base's"; exit 1; }
+
+# Every arc within 0.5 ps of release 1.6's 850 MHz models but those of the pins in REV1_MOVED_PINS.
+REV1_MOVED_PINS ?=
+REV1_MODELS_TABLE = $(REV1_HANDOFF_DIR)/compare_1_6.txt
+
+rev1-models: $(HANDOFF_BASE_MODELS)
+	rm -f $(REV1_MODELS_TABLE)
+	status=0; for stem in $(HANDOFF_MODEL_STEMS); do \
+	    base=$(HANDOFF_BASE_DIR)/$(HANDOFF_RELEASE_STEM)_$$stem.lib; model=$(REV1_HANDOFF_DIR)/lib/$(HANDOFF_STEM)_$$stem.lib; \
+	    echo "$(HANDOFF_STEM)_$$stem.lib against $$base" >> $(REV1_MODELS_TABLE); \
+	    python3 scripts/liberty_diff.py $$base $$model --tolerance 0.5 $(if $(REV1_MOVED_PINS),--allow $(REV1_MOVED_PINS)) \
+	        >> $(REV1_MODELS_TABLE) 2>&1 || status=1; \
+	done; cat $(REV1_MODELS_TABLE); \
+	[ $$status = 0 ] && echo "REV1 MODELS PASS" || echo "REV1 MODELS FAIL"; exit $$status
+
+# BASE LAYOUTS
+# The routed netlist, DEF and GDS of each base layout must equal release 1.6's (runs/release_1_6.sha256).
+.PHONY: base-unchanged release-sha256
+base-unchanged:
+	grep -h $(foreach grade,$(GRADES),-e " $(GRADE_BUILD.$(grade))/layout/") runs/release_1_6.sha256 | sha256sum -c -
+
+release-sha256:
+	{ echo "# Generated by make release-sha256 from the release 1.6 build of each base layout"; \
+	  sha256sum $(foreach grade,850mhz 1ghz compact,$(addprefix $(GRADE_BUILD.$(grade))/layout/results/asap7/cabac_enc/base/6_final.,v def gds)); \
+	} > runs/release_1_6.sha256
 
 signoff-own: qp-latency layout-check-routed upf-layout-placed reset-xcheck power-off-sim power-off-sim-routed upf-read upf-layout scan-shift power-ratio \
     clock-report layout-eco-timing clock-pin-skew power-breakdown hold-kinds clock-tree-stats slvt-share

@@ -1,12 +1,11 @@
-# METAL-ONLY ECO TOOLING
+# METAL-ONLY ECO
 # A change after a base-layer release is made as RTL, model and bench patches, applied to a copy of the sources
 # in ECO_SRC with its own design file (never to rtl/, model/ or tb/), and as a gate-level patch on spare cells
-# that eco-layout maps onto the routed database. Release 1.2 (commit c6bc3a2) was made this way: its patches,
-# gate list, sign-off configuration and make signoff are there. Release 1.3 took that change into the sources,
-# so no patch is pending here and make signoff runs none of this. A next change names its patches, gate list,
-# flow variant and registers below.
+# that eco-layout maps onto the routed database. Release 1.2 (commit c6bc3a2) was the first made this way.
+# Revision 1 of the 850 MHz grade is the change below: ID bits [7:4] read 1. make signoff builds it on the
+# base layout of the 850 MHz grade and signs it off with signoff/cabac_enc_rev1.toml.
 ECO_SRC ?= $(BUILD)/eco/src
-ECO_PATCHES ?=
+ECO_PATCHES ?= eco/rev1_id_rtl.patch eco/rev1_id_bench.patch
 ECO_RUN_REPLACE ?=
 
 .PHONY: eco-sources eco-model rc-rows-unit
@@ -74,23 +73,28 @@ eco-synth: eco-sources
 	    SYNTH_RTL="$$(python3 -c 'import json; print(*json.load(open("$(ECO_SRC)/design.json"))["files"])')"
 
 # METAL-ONLY LAYOUT CHANGE
-# The patch's gates (ECO_GATES) are mapped onto the spare cells nearest the registers they feed in the routed
-# database, and the changed nets are routed again in the flow variant ECO_VARIANT, which then gets its final
-# report and GDS.
-ECO_VARIANT ?= change
+# The patch's gates (ECO_GATES) are mapped onto the spare cells nearest the loads they take over in the routed
+# database, in the supply domain ECO_DOMAIN. ECO_BIND names the routed net of each input, ECO_REPLACE the net
+# whose loads each output takes. A net that loses a pin keeps the wiring that still serves its other pins, and
+# the changed nets are routed in the flow variant ECO_VARIANT, which then gets its final report and GDS.
+ECO_VARIANT ?= rev1
 ECO_LAYOUT = $(LAYOUT_WORK)/results/asap7/cabac_enc/$(ECO_VARIANT)
-ECO_GATES ?=
+ECO_GATES ?= eco/rev1_id_gates.v
+ECO_BIND ?= local_n4=u_axi_regs._0297_ id_read_n=u_axi_regs._0480_
+ECO_REPLACE ?= local_n4_new=u_axi_regs._0297_
+ECO_DOMAIN ?= VDD
 ECO_TOP_LAYER ?= M4
 ECO_LEF = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 
 .PHONY: eco-layout
 eco-layout: $(ECO_LAYOUT)/6_final.gds
 
-$(ECO_LAYOUT)/edits.tcl: $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.def $(ECO_GATES) scripts/eco_patch.py \
-        scripts/spare_query.py
+$(ECO_LAYOUT)/edits.tcl: $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.def $(ECO_GATES) scripts/eco_gates.py \
+        scripts/eco_patch.py scripts/spare_query.py
 	mkdir -p $(@D)
-	python3 scripts/eco_patch.py --netlist $(LAYOUT_RESULTS)/6_final.v --def $(LAYOUT_RESULTS)/6_final.def \
-	    --patch $(ECO_GATES) --lef $(ECO_LEF) --tcl $@.tmp --table $(@D)/patch.csv
+	python3 scripts/eco_gates.py --netlist $(LAYOUT_RESULTS)/6_final.v --def $(LAYOUT_RESULTS)/6_final.def \
+	    --patch $(ECO_GATES) --lef $(ECO_LEF) --bind $(ECO_BIND) --replace $(ECO_REPLACE) --domain $(ECO_DOMAIN) \
+	    --prefix eco_$(ECO_VARIANT) --tcl $@.tmp --table $(@D)/patch.csv --wiring $(@D)/wiring.txt
 	mv $@.tmp $@
 
 $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/edits.tcl $(LAYOUT_RESULTS)/6_final.odb flow/eco_metal.tcl flow/spares.tcl tools/eco_route_layers.tcl \

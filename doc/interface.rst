@@ -447,8 +447,8 @@ Other registers live in the ``ctl_clk`` domain.
 =============== ======== ====== ============ ================================================
 Address         Name     Side   Reset        Function
 =============== ======== ====== ============ ================================================
-0x000           ID       ctl    0x4341_0000  RO; bits [3:0] hold NUM_ENGINES
-                                + N
+0x000           ID       ctl    0x4341_0000  RO; bits [3:0] hold NUM_ENGINES, bits [7:4]
+                                + 0x10 M + N the metal revision M
 0x004           POWER    core   0x0000_0003  switched domain: [0] isolation, [1] domain
                                              reset, [2] clock on
 0x008           ENGINES  core   0x0000_0000  RO; engine e in bits [4e+3:4e]: [0] idle,
@@ -471,6 +471,10 @@ Address         Name     Side   Reset        Function
 0x1000 - 0x17FF INIT     core   --           context init table word w: bits [31:0] at
                                              0x1000 + 8w, bits [63:32] at 0x1004 + 8w
 =============== ======== ====== ============ ================================================
+
+M is the layout's metal revision. It is 0 in every base-layer layout (the 850 MHz
+grade, the 1.0 GHz grade and the compact derivative), where ID reads 0x4341_0004, and 1
+in revision 1 of the 850 MHz grade, where ID reads 0x4341_0014.
 
 Any other address answers SLVERR with read data 0, as does a write to a read-only
 register or to STATS. Status and STATS reads of the core side are taken from the

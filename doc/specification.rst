@@ -198,6 +198,10 @@ clusters hold 720 cells, about 1.2% of the block's cells, and take 81 um2, 0.36%
 which adds that much to the utilization. The floorplan check holds every placed layout to these
 counts, the cluster contents and the 24 um reach.
 
+Bits [7:4] of the ID register hold the layout's metal revision, which is 0 in every base-layer
+layout (both speed grades and the compact derivative) and 1 in revision 1 of the 850 MHz grade
+(ERLANGEN-CABAC interface, Registers).
+
 Power domains
 -------------
 

@@ -55,6 +55,46 @@ proc eco_pin {inst_name pin net_name} {
     dict set ::eco_cells $inst_name [[$inst getMaster] getName]
 }
 
+# KEPT WIRING
+# A net that loses a pin keeps the wiring that still serves its other pins, and a net that only gains pins keeps
+# all of its wiring. The edits give that wiring, which replaces the net's own, path by path as the DEF writes it.
+set ::eco_rewired [dict create]
+set ::eco_tech [[ord::get_db] getTech]
+
+proc eco_wire_begin {name} {
+    set net [find_named Net $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set ::eco_encoder [odb::dbWireEncoder]
+    $::eco_encoder begin [odb::dbWire_create $net]
+    dict set ::eco_rewired [$net getName] $net
+}
+
+proc eco_wire_path {layer} {
+    $::eco_encoder newPath [$::eco_tech findLayer $layer] ROUTED
+}
+
+proc eco_wire_point {x y args} {
+    $::eco_encoder addPoint $x $y {*}$args
+}
+
+proc eco_wire_via {name} {
+    set via [$::eco_tech findVia $name]
+    if {$via eq "NULL"} {
+        error "ECO: no via $name"
+    }
+    $::eco_encoder addTechVia $via
+}
+
+proc eco_wire_rect {x0 y0 x1 y1} {
+    $::eco_encoder addRect $x0 $y0 $x1 $y1
+}
+
+proc eco_wire_end {} {
+    $::eco_encoder end
+}
+
 # EDITS
 set masters_before [dict create]
 foreach inst [$block getInsts] {
@@ -64,6 +104,7 @@ source $::env(FLOW_DIR)/spares.tcl
 set spares_before [lmap inst [find_spares] { $inst getName }]
 global_route -start_incremental
 source $::env(ECO_EDITS)
+eco_kept_wiring
 
 # SPARES USED
 # The spares that the edits took are no longer spares, and every one of them must be among the cells that the
@@ -91,22 +132,27 @@ foreach name $spares_before {
 [odb::dbIntProperty_find $block spare_cells] setValue [llength $spares_after]
 puts "ECO: [llength $used] spare cells used, [llength $spares_after] spare and tie cells left"
 
-# A net that lost a pin loses its wires, since they still reach that pin. A net that only gained pins keeps
-# its wires, and the router adds the branches to the new pins.
+# A net that lost a pin and got no cut wiring from the edits loses its wires, since they still reach that pin.
+# A net that only gained pins keeps its wires, and the router adds the branches to the new pins.
 set rerouted 0
 dict for {name net} $::eco_losing {
-    if {[$net getWire] ne "NULL"} {
+    if {![dict exists $::eco_rewired $name] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
 }
-puts "ECO: [dict size $::eco_cells] cells reconnected, [dict size $::eco_nets] nets changed, $rerouted of them lose their wires"
+puts "ECO: [dict size $::eco_cells] cells reconnected, [dict size $::eco_nets] nets changed,\
+    [dict size $::eco_rewired] cut back to the wiring that still serves them, $rerouted lose their wires"
 
 # Every changed net is held to the layers from MIN_ROUTING_LAYER to ECO_TOP_LAYER by the router's own
 # setting, in a hook that the make include names. A net that kept wires above that range is routed anew.
 set ::eco_route_nets [dict keys $::eco_nets]
 source $::env(ECO_ROUTE_HOOK)
 global_route -end_incremental
+
+# The incremental global route takes the wires off a net whose guides it changes. Each changed net gets its kept
+# wiring back, so that the router only adds the new branches.
+eco_kept_wiring
 
 # Every other signal net is held under dont_touch for the route, so that the router neither moves nor
 # reroutes it, and the changed nets keep to their guides' layers.
