@@ -72,6 +72,19 @@ def bench_period(design):
     return period
 
 
+def bench_files(design):
+    """The testbench files of a design file, so that a patched copy's own bench is simulated."""
+    try:
+        with open(os.path.join(ROOT, design)) as handle:
+            files = [os.path.join(ROOT, path) for path in json.load(handle)["bench"]["files"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit("no testbench files in %s (%s)" % (design, error))
+    missing = [path for path in files if not os.path.exists(path)]
+    if not files or missing:
+        sys.exit("%s names no testbench or missing files: %s" % (design, " ".join(missing)))
+    return files
+
+
 def logged_period(text):
     """The core_clk period in ns that a testbench run printed, else None."""
     periods = set(re.findall(r"^NOTE test \S+, core_clk period ([\d.]+) ns", text, re.M))

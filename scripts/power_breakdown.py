@@ -8,8 +8,8 @@ import re
 import subprocess
 import sys
 
-from layout_db import (PLATFORM_DIR, ROOT, bench_period, liberty_files, logged_period, newest_stage, run_layout_script,
-                       spef_file, write_netlist)
+from layout_db import (PLATFORM_DIR, ROOT, bench_files, bench_period, liberty_files, logged_period, newest_stage,
+                       run_layout_script, spef_file, write_netlist)
 
 WINDOWS = (("idle", "idle_start_ns", "idle_end_ns"), ("workload", "workload_start_ns", "workload_end_ns"))
 SCOPE = "power_activity_tb/bench/dut"
@@ -136,7 +136,7 @@ if activity_dir is None:
     file_list = os.path.join(work, "power_activity.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join([netlist, *sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.sv"))), cells,
-                                os.path.join(ROOT, "tb/cabac_enc_tb.sv"),
+                                *bench_files(args.design),
                                 os.path.join(ROOT, "tests/power_activity_tb.sv")]) + "\n")
     for test, _, _ in WINDOWS:
         log = os.path.join(work, test + ".log")

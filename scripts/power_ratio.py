@@ -6,8 +6,8 @@ import re
 import subprocess
 import sys
 
-from layout_db import (PLATFORM_DIR, ROOT, bench_period, liberty_files, logged_period, newest_stage, run_layout_script,
-                       spef_file, write_netlist)
+from layout_db import (PLATFORM_DIR, ROOT, bench_files, bench_period, liberty_files, logged_period, newest_stage,
+                       run_layout_script, spef_file, write_netlist)
 
 LIMIT_PCT = 15.0
 
@@ -48,7 +48,7 @@ if subprocess.run([sys.executable, "scripts/cell_models.py", netlist, "--out", c
 file_list = os.path.join(work, "power_activity.f")
 with open(file_list, "w") as handle:
     handle.write("\n".join([netlist, *sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.sv"))), cells,
-                            os.path.join(ROOT, "tb/cabac_enc_tb.sv"),
+                            *bench_files(args.design),
                             os.path.join(ROOT, "tests/power_activity_tb.sv")]) + "\n")
 
 

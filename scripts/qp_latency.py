@@ -24,7 +24,14 @@ args = parser.parse_args()
 
 with open(os.path.join(ROOT, args.design)) as handle:
     design = json.load(handle)
-all_tests = [plusarg.split("=", 1)[1] for plusarg in design["bench"]["plusargs"] if plusarg.startswith("+test=")]
+# A run's entry may carry more plusargs than +test= (a patched copy's +cases=), which go with it.
+run_words = {}
+for entry in design["bench"]["plusargs"]:
+    words = entry.split()
+    tests = [word.split("=", 1)[1] for word in words if word.startswith("+test=")]
+    if len(tests) == 1:
+        run_words[tests[0]] = [word for word in words if not word.startswith("+test=")]
+all_tests = list(run_words)
 period_ns = float(design["clocks"][0]["period_ns"])
 
 work = os.path.join(ROOT, args.work)
@@ -43,7 +50,7 @@ file_list = os.path.join(work, "qp_latency.f")
 with open(file_list, "w") as handle:
     handle.write("\n".join(["+define+CABAC_CONTROLLER_PROBES", *sources,
                             *sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.sv"))), cells,
-                            os.path.join(ROOT, "tb/cabac_enc_tb.sv")]) + "\n")
+                            *[os.path.join(ROOT, path) for path in design["bench"]["files"]]]) + "\n")
 
 # RUNS
 plusargs = ["+period_ns=%g" % period_ns] + ([] if args.bound is None else ["+qp_controller_bound=%d" % args.bound])
@@ -51,7 +58,8 @@ rows = []
 failed = False
 for test in (args.tests or ",".join(all_tests)).split(","):
     log = os.path.join(work, test + ".log")
-    status = subprocess.run(["tools/simulate.sh", file_list, TOP, log, "+test=" + test, *plusargs], cwd=ROOT).returncode
+    status = subprocess.run(["tools/simulate.sh", file_list, TOP, log, "+test=" + test, *run_words.get(test, []),
+                             *plusargs], cwd=ROOT).returncode
     with open(log) as handle:
         text = handle.read()
     errors = re.findall(r"^ERROR.*$", text, re.M)
