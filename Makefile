@@ -385,16 +385,17 @@ gds-library:
 # METAL REVISION 1
 # The 850 MHz grade's metal-only ECO (eco.mk) on its routed base database, the patched copy's synthesis and the
 # revision's sign-off. Then every own check on the revision's database, the kept wiring of the changed nets, the
-# spare cells by domain, the mask-change report against the base GDS, and the hand-off views in a folder of
-# their own, each read back, with the LEF abstract held to the base's and the timing models compared arc by arc
-# with release 1.6's 850 MHz models (release 1.3's, which no later release changed). Log in REV1_DIR.
+# spare cells by domain, the mask-change report against the base GDS, the unpatched bench on the revision's
+# netlists, and the hand-off views in a folder of their own, each read back, with the LEF abstract held to the
+# base's and the timing models compared arc by arc with release 1.6's 850 MHz models (release 1.3's, which no
+# later release changed). Log in REV1_DIR.
 REV1_DIR = $(GRADE_BUILD.850mhz)/rev1
 REV1_OWN = OWN_NETLIST=$(ECO_SYNTH_DIR)/cabac_enc.v OWN_DESIGN=$(ECO_SRC)/design.json OWN_RESULTS=$(ECO_LAYOUT) \
     OWN_WORK=$(REV1_DIR)/verif OWN_LAYOUT_WORK=$(REV1_DIR)/layout_scripts ECO_TIMING_DB=$(ECO_LAYOUT)/6_final.def \
     ECO_TIMING_DIR=$(REV1_DIR)/eco_timing
 REV1_HANDOFF_DIR = $(REV1_DIR)/handoff
 
-.PHONY: signoff-rev1 signoff-rev1-run rev1-own rev1-checks rev1-seen eco-wiring eco-spares rev1-lef rev1-models
+.PHONY: signoff-rev1 signoff-rev1-run rev1-own rev1-handoff rev1-checks rev1-seen eco-wiring eco-spares rev1-lef rev1-models
 signoff-rev1:
 	mkdir -p $(REV1_DIR)
 	$(MAKE) --no-print-directory GRADE=850mhz signoff-rev1-run > $(REV1_DIR)/signoff.log 2>&1; status=$$?; \
@@ -404,13 +405,15 @@ signoff-rev1:
 signoff-rev1-run:
 	$(MAKE) --no-print-directory eco-layout eco-synth
 	signoff run signoff/cabac_enc_rev1.toml -j $(SIGNOFF_THREADS) --out $(REV1_DIR)/signoff $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) -k rev1-own || status=1; \
-	    $(MAKE) -k rev1-checks || status=1; \
-	    $(MAKE) -k -j $(OWN_THREADS) handoff HANDOFF_DB=$(ECO_LAYOUT) HANDOFF_DIR=$(REV1_HANDOFF_DIR) || status=1; \
+	    $(MAKE) -k -j 4 --output-sync=target SIGNOFF_THREADS=4 OWN_THREADS=2 rev1-own rev1-checks rev1-seen \
+	        rev1-handoff || status=1; \
 	    $(MAKE) -k rev1-lef rev1-models || status=1; exit $$status
 
 rev1-own:
 	$(MAKE) -k -j $(OWN_THREADS) signoff-own $(REV1_OWN)
+
+rev1-handoff:
+	$(MAKE) -k -j 4 handoff HANDOFF_DB=$(ECO_LAYOUT) HANDOFF_DIR=$(REV1_HANDOFF_DIR)
 
 rev1-checks: eco-wiring eco-spares mask-changes
 
@@ -434,9 +437,10 @@ rev1-seen:
 	$(MAKE) --no-print-directory eco-sources ECO_SRC=$(REV1_UNPATCHED)/src ECO_PATCHES=eco/rev1_id_rtl.patch
 	signoff run signoff/cabac_enc_rev1.toml --only gatesim -D source=$(REV1_UNPATCHED)/src \
 	    --out $(REV1_UNPATCHED)/signoff -j $(SIGNOFF_THREADS) > $(REV1_UNPATCHED)/signoff.log 2>&1; \
-	    grep -h "^[A-Z][A-Z]* *gatesim\|^SIGNOFF" $(REV1_UNPATCHED)/signoff.log
+	    grep -h "^[A-Z][A-Z]* *gatesim\|^SIGNOFF" $(REV1_UNPATCHED)/signoff.log | sed 's/^/unpatched bench: /'
 	python3 scripts/bench_misses.py $(REV1_UNPATCHED)/signoff/gatesim/final --expect "read of ID" --min-logs 12
 	python3 scripts/bench_misses.py $(REV1_UNPATCHED)/signoff/gatesim/synth --expect "read of ID" --min-logs 12
+	@echo "REV1 SEEN PASS: the unpatched bench fails on both netlists at its ID reads alone"
 
 # MASK CHANGES
 # The revision's GDS against the base's, layer by layer by XOR, with the area added and removed on each layer and
