@@ -476,6 +476,23 @@ rev1-models: $(HANDOFF_BASE_MODELS)
 	done; cat $(REV1_MODELS_TABLE); \
 	[ $$status = 0 ] && echo "REV1 MODELS PASS" || echo "REV1 MODELS FAIL"; exit $$status
 
+# PICTURES OF THE CHANGE
+# The same window of the base layout and of revision 1, with the changed nets highlighted and the layers from V4
+# up hidden, copied to doc/images.
+ECO_IMAGE_NETS = eco_rev1_local_n4_new u_axi_regs._0297_ u_axi_regs._0480_ spare46_low
+
+.PHONY: eco-pictures
+eco-pictures: doc/images/cabac_enc_rev1_base.png doc/images/cabac_enc_rev1_eco.png
+
+$(REV1_DIR)/%.png:
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(if $(filter %_base,$*),$(LAYOUT_RESULTS),$(ECO_LAYOUT))/6_final.def \
+	    IMAGE_FILE=$(abspath $@) IMAGE_NETS="$(ECO_IMAGE_NETS)" $(LAYOUT_MAKE) run OPENROAD_EXE=$(shell command -v openroad) \
+	    OPENROAD_ARGS=-gui RUN_SCRIPT=$(abspath flow/eco_image.tcl) RUN_LOG_NAME_STEM=eco_image_$*
+
+doc/images/cabac_enc_rev1_%.png: $(REV1_DIR)/cabac_enc_rev1_%.png flow/eco_image.tcl
+	convert $< -resize 640x -colors 64 $@
+
 # BASE LAYOUTS
 # The routed netlist, DEF and GDS of each base layout must equal release 1.6's (runs/release_1_6.sha256).
 .PHONY: base-unchanged release-sha256
