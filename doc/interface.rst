@@ -157,19 +157,19 @@ error. The start code prefix is not produced by the block.
 SE
 ~~
 
-======= =========== ==============================================================
-Bits    Field       Meaning
-======= =========== ==============================================================
+======= ============ ==============================================================
+Bits    Field        Meaning
+======= ============ ==============================================================
 59:57   binarization 0 FL, 1 TU, 2 EGk, 3 UEGk, 4 UEGk signed, 5 TERM, 6 TABLE
-56      bypass      FL and TU only: every bin is bypass coded
-55:46   ctx0        context of bin 0 (TABLE: base context)
-45:36   ctx1        base context of bins 1 and up
-35:34   shift       context step for bins 1 and up
-33:31   cap         largest context step for bins 1 and up
-30:27   k           Exp-Golomb order (EGk, UEGk); table number (TABLE)
-26:19   cmax        FL: number of bins (1..16); TU: cMax (1..255); UEGk: uCoff (1..255)
-15:0    value       symbol value; two's complement for UEGk signed
-======= =========== ==============================================================
+56      bypass       FL and TU only: every bin is bypass coded
+55:46   ctx0         context of bin 0 (TABLE: base context)
+45:36   ctx1         base context of bins 1 and up
+35:34   shift        context step for bins 1 and up
+33:31   cap          largest context step for bins 1 and up
+30:27   k            Exp-Golomb order (EGk, UEGk); table number (TABLE)
+26:19   cmax         FL: number of bins (1..16); TU: cMax (1..255); UEGk: uCoff (1..255)
+15:0    value        symbol value; two's complement for UEGk signed
+======= ============ ==============================================================
 
 A context-coded bin with index b (counted from 0 within the element) uses context
 ``ctx0`` for b = 0 and ``ctx1 + min(b >> shift, cap)`` for b >= 1. A context number is a
@@ -444,33 +444,33 @@ Byte addresses. "Core" registers are served by the core side: their reads and wr
 cross to ``core_clk``, and they answer SLVERR without effect while the core is in reset.
 Other registers live in the ``ctl_clk`` domain.
 
-=============== ======== ====== ============ ================================================
-Address         Name     Side   Reset        Function
-=============== ======== ====== ============ ================================================
-0x000           ID       ctl    0x4341_0000  RO; bits [3:0] hold NUM_ENGINES, bits [7:4]
-                                + 0x10 M + N the metal revision M
-0x004           POWER    core   0x0000_0003  switched domain: [0] isolation, [1] domain
-                                             reset, [2] clock on
-0x008           ENGINES  core   0x0000_0000  RO; engine e in bits [4e+3:4e]: [0] idle,
-                                             [1] initializing contexts, [2] in a slice,
-                                             [3] held by power control
-0x00C           IRQ      ctl    0x0000_0000  write 1 to clear; [3:0] buffer overflow of
-                                             stream 0..3, [8:4] record error of engine 0..4
-0x010           IRQ_EN   ctl    0x0000_0000  interrupt enables, same bits; ``irq`` is high
-                                             while any enabled IRQ bit is set
-0x014           RC_RESTART core --            WO; bit s restarts stream s (V = 0, X = 0, no
-                                             completed frame, expects row 0); reads 0
-0x020 + 0x20s   RC_TARGET ctl   0            [23:0] T of stream s
-0x024 + 0x20s   RC_BUFFER ctl   0            [23:0] B
-0x028 + 0x20s   RC_ROWS  ctl    34           [5:0] R, held to 2..34 from release 1.2
-0x02C + 0x20s   RC_QP    ctl    0x0033_0020  [5:0] qp_init, [13:8] qp_min, [21:16] qp_max
-0x030 + 0x20s   RC_REFRESH ctl  0            [23:0] F
-0x034 + 0x20s   RC_STATUS core  0            RO; [25:0] V of stream s
-0x800 - 0xFFF   STATS    core   --           RO; row statistics word w: bits [31:0] at
-                                             0x800 + 8w, bits [63:32] at 0x804 + 8w
-0x1000 - 0x17FF INIT     core   --           context init table word w: bits [31:0] at
-                                             0x1000 + 8w, bits [63:32] at 0x1004 + 8w
-=============== ======== ====== ============ ================================================
+=============== ========== ====== ============ ================================================
+Address         Name       Side   Reset        Function
+=============== ========== ====== ============ ================================================
+0x000           ID         ctl    0x4341_0000  RO; bits [3:0] hold NUM_ENGINES, bits [7:4]
+                                  + 0x10 M + N the metal revision M
+0x004           POWER      core   0x0000_0003  switched domain: [0] isolation, [1] domain
+                                               reset, [2] clock on
+0x008           ENGINES    core   0x0000_0000  RO; engine e in bits [4e+3:4e]: [0] idle,
+                                               [1] initializing contexts, [2] in a slice,
+                                               [3] held by power control
+0x00C           IRQ        ctl    0x0000_0000  write 1 to clear; [3:0] buffer overflow of
+                                               stream 0..3, [8:4] record error of engine 0..4
+0x010           IRQ_EN     ctl    0x0000_0000  interrupt enables, same bits; ``irq`` is high
+                                               while any enabled IRQ bit is set
+0x014           RC_RESTART core   --           WO; bit s restarts stream s (V = 0, X = 0, no
+                                               completed frame, expects row 0); reads 0
+0x020 + 0x20s   RC_TARGET  ctl    0            [23:0] T of stream s
+0x024 + 0x20s   RC_BUFFER  ctl    0            [23:0] B
+0x028 + 0x20s   RC_ROWS    ctl    34           [5:0] R, held to 2..34 from release 1.2
+0x02C + 0x20s   RC_QP      ctl    0x0033_0020  [5:0] qp_init, [13:8] qp_min, [21:16] qp_max
+0x030 + 0x20s   RC_REFRESH ctl    0            [23:0] F
+0x034 + 0x20s   RC_STATUS  core   0            RO; [25:0] V of stream s
+0x800 - 0xFFF   STATS      core   --           RO; row statistics word w: bits [31:0] at
+                                               0x800 + 8w, bits [63:32] at 0x804 + 8w
+0x1000 - 0x17FF INIT       core   --           context init table word w: bits [31:0] at
+                                               0x1000 + 8w, bits [63:32] at 0x1004 + 8w
+=============== ========== ====== ============ ================================================
 
 M is the layout's metal revision. It is 0 in every base-layer layout (the 850 MHz
 grade, the 1.0 GHz grade and the compact derivative), where ID reads 0x4341_0004, and 1
