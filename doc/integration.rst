@@ -489,6 +489,32 @@ SPEF files, LEF abstract and UPF are release 1.3's, and its four timing models e
 names of its constraints and timing models now carry the grade (``cabac_enc_850mhz_MODE.sdc``,
 ``cabac_enc_850mhz_MODE_CORNER.lib``), and a chip that takes the views again must use the new names.
 
+Metal revision 1
+----------------
+
+Release 1.7 makes revision 1 of the 850 MHz grade, chip 1's block. It is a metal-only ECO on the 850 MHz base
+layout (release 1.3's): one spare AO22 of the VDD domain is wired into the read path of ID, and ID bits [7:4]
+read the metal revision, 1. ID then reads 0x4341_0014. No other register, port or behaviour changes, and no
+cell, pin, bump or shape from V4 up moves. The base layouts (both grades and the compact derivative) are
+unchanged and keep revision 0, where ID reads 0x4341_0004.
+
+Chip 1 takes revision 1's views from ``build/rev1/handoff``, which ``make signoff`` writes and reads back like
+the base's. Against the base's views (``build/handoff``):
+
+- the GDS, both netlists and both SPEF files carry the new gate and wires. Only the masks V1, M2, V2, M3, V3
+  and M4 change (run record Release 1.7, Mask-change report). A chip that already holds the base layout's
+  masks from V4 up keeps them;
+- the LEF abstract and the UPF are the same files, byte for byte, so the chip floorplan, the top-level trial
+  and the power intent stand unchanged;
+- the four timing models move by at most 0.07 ps on any arc, within their 0.5 ps accuracy bound, so chip
+  timing closed on the base models holds. The ECO's path into the read data does not reach a port;
+- the SDC of every mode moves ``ctl_clk``'s mean arrival at FF by 0.01 ps, and its port delays with it.
+
+Software tells the revisions apart by ID bits [7:4] (ERLANGEN-CABAC interface, Registers). It should
+identify the block by bits [31:8] and [3:0] (0x4341_00 and NUM_ENGINES) and read bits [7:4] as the
+revision, so that a later revision is still recognised. Drivers that compared the whole word with
+0x4341_0004 must be changed before they meet revision 1.
+
 Speed grades
 ------------
 
