@@ -104,6 +104,7 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/edits.tcl $(LAYOUT_RESULTS)/6_final.odb
 	cp $(LAYOUT_RESULTS)/bumps.csv $(LAYOUT_RESULTS)/scan_*.csv $(ECO_LAYOUT)/
 	ECO_EDITS=$< ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_HOOK=$(abspath tools/eco_route_layers.tcl) $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl)
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(call LAYOUT_GDS_DATES,$(ECO_LAYOUT))
 	cp $(ECO_LAYOUT)/6_1_fill.sdc $(ECO_LAYOUT)/6_final.sdc
 
 # TIMING THROUGH THE CHANGE
