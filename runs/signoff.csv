@@ -59,3 +59,23 @@ cabac_enc_compact,setup_slack_ns,0.070438
 cabac_enc_compact,synth_cells,50922
 cabac_enc_compact,timed_endpoints,77838
 cabac_enc_compact,wire_length_um,317453
+cabac_enc_rev1,bench_bypass_share_pct,54.9
+cabac_enc_rev1,bench_cycles,32454
+cabac_enc_rev1,bench_engine_bins_per_cycle,1.62
+cabac_enc_rev1,bench_idle_end_ns,15844.2
+cabac_enc_rev1,bench_idle_start_ns,12904.2
+cabac_enc_rev1,bench_workload_end_ns,37406.8
+cabac_enc_rev1,bench_workload_start_ns,7903.31
+cabac_enc_rev1,cell_area_um2,9342.54
+cabac_enc_rev1,cell_power_mw,8.73947
+cabac_enc_rev1,core_area_um2,22606.8
+cabac_enc_rev1,die_area_um2,24336.1
+cabac_enc_rev1,excepted_endpoints,0
+cabac_enc_rev1,exceptions,7
+cabac_enc_rev1,hold_slack_ns,0.012104
+cabac_enc_rev1,period_ns,1.176
+cabac_enc_rev1,power_mw,23.9679
+cabac_enc_rev1,setup_slack_ns,0.054777
+cabac_enc_rev1,synth_cells,50909
+cabac_enc_rev1,timed_endpoints,77839
+cabac_enc_rev1,wire_length_um,329599
