@@ -510,6 +510,10 @@ the base's. Against the base's views (``build/handoff``):
   timing closed on the base models holds. The ECO's path into the read data does not reach a port;
 - the SDC of every mode moves ``ctl_clk``'s mean arrival at FF by 0.01 ps, and its port delays with it.
 
+The tables at the end hold for revision 1 as well. ``scripts/integration_tables.py``, run on revision 1's layout,
+sign-off run and ECO timing view of the release 1.7 run, wrote the same tables but for one figure: setup at SS
+in shift mode, 6,352.8 ps against the base's 6,352.9 ps.
+
 Software tells the revisions apart by ID bits [7:4] (ERLANGEN-CABAC interface, Registers). It should
 identify the block by bits [31:8] and [3:0] (0x4341_00 and NUM_ENGINES) and read bits [7:4] as the
 revision, so that a later revision is still recognised. Drivers that compared the whole word with
