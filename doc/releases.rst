@@ -19,10 +19,13 @@ Release  Commit       Layouts signed off                      Run time  Run reco
 1.4      ``67409b6``  850 MHz, 1.0 GHz                        47 min    Release 1.4
 1.5      ``5bb2cd0``  850 MHz, 1.0 GHz, compact derivative    55 min    Release 1.5
 1.6      ``892689c``  850 MHz, 1.0 GHz, compact derivative    73 min    Release 1.6
+1.7      ``87d1ca7``  850 MHz, 1.0 GHz, compact derivative,   119 min   Release 1.7: metal revision 1 of the
+                      850 MHz revision 1                                850 MHz grade
 =======  ===========  ======================================  ========  ===========================================
 
 Every run in the table ended with **SIGNOFF PASS** for each of its configurations in all three modes (func,
-func_sw_off, shift), with 28 checks passed, or 29 for release 1.2's ECO configuration (``cabac_enc_rc_rows``).
+func_sw_off, shift), with 28 checks passed, or 29 for the ECO configurations of release 1.2 (``cabac_enc_rc_rows``)
+and release 1.7 (``cabac_enc_rev1``).
 
 Release 1.0
 -----------
@@ -198,9 +201,10 @@ Clock trees, drop and lock
   setup and power and was not taken. Useful skew on the loops was not tried (run record Release 1.4).
 - The drop of the 1.0 GHz grade with SRAM power scaled to its clock is a bound (at most 1.11%), not a run,
   because the sign-off command takes SRAM powers only from the locked limits, which give them for 850 MHz.
-- The sign-off command's lock check pairs a configuration with the locked limits of its own name, so it does
+- The sign-off command's lock check pairs a configuration with the locked limits of its own name, so it did
   not hold ``signoff/cabac_enc_1ghz.toml`` to including ``signoff/cabac_enc.limits.toml``. That file includes
-  them, and ``signoff validate`` reads them through it.
+  them, and ``signoff validate`` reads them through it. Release 1.7 closes this: the 1.0 GHz grade has locked
+  limits of its own, which its configuration includes.
 
 Building release 1.4
 ~~~~~~~~~~~~~~~~~~~~
@@ -311,6 +315,54 @@ Not checked
   a block's configuration.
 - The library check does not compare GDS properties or text sizes, and reads Liberty names with a pattern
   match.
+
+Release 1.7
+-----------
+
+Release 1.7 makes revision 1 of the 850 MHz grade, chip 1's block, as a metal-only ECO on its routed base
+database (release 1.3's netlist and DEF). ID bits [7:4] hold the layout's metal revision: 1 on revision 1, where
+ID reads 0x4341_0014, and 0 on every base-layer layout (ERLANGEN-CABAC interface, Registers). The base layouts
+do not change. It also brings the interface and the model in line with the rate controller's level limit, and
+the locked limits of the 1.0 GHz grade and of revision 1.
+
+- The RTL and bench changes are patches in ``eco/`` on a copy, and ``rtl/``, ``model/`` and ``tb/`` stay as they
+  are. One spare AO22 of the VDD domain (cluster 46) ANDs the local read data's inverted bit 4 with a net that
+  is low on a local read of ID. Four nets change their pins.
+- The route keeps the unchanged part of every net that it reconnects. Each net that loses a pin keeps the
+  paths that still serve its other pins, each changed net gets its kept wiring back after the incremental
+  global route, and the router adds only the new branches, on M2 to M4. The tap points were also chosen so that
+  no reconnected net has a wire or via on V4 or above.
+- ``signoff/cabac_enc_rev1.toml`` holds ports, pins, pin order, outline, placement, base layers, clock tree and
+  every layer from V4 up to the base database, with no cell added, removed, resized or moved and at most four
+  nets rerouted.
+- ``make mask-changes`` compares the revision's GDS with the base's layer by layer: V1, M2, V2, M3, V3 and M4
+  change, by 0.6 um2 in all, and nothing else.
+- The LEF abstract and the UPF of revision 1 are the base's, byte for byte. Its timing models move by at most
+  0.07 ps on any arc against release 1.6's 850 MHz models.
+- The interface's Algorithm and the model now saturate V at 2^26 - 1 as the RTL does, and ``make
+  rc-level-unit`` (in CI) drives all four streams to the limit and past it against the model.
+- ``signoff/cabac_enc_1ghz.limits.toml`` and ``signoff/cabac_enc_rev1.limits.toml`` are copied from the lock.
+  The 1.0 GHz configuration includes its own, so the lock check now holds it to them.
+
+Release run
+~~~~~~~~~~~
+
+At ``87d1ca7``, ``make signoff`` gave **SIGNOFF PASS** for both grades, the derivative and revision 1
+(``cabac_enc_rev1``, 29 checks with the frozen check) with every goal met, every own check and hand-off read-back
+passing on all four layouts, the three base layouts' models with no arc moved, revision 1's within 0.07 ps of
+release 1.6's, its LEF abstract byte-identical to the base's, the unpatched bench failing on its netlists at the
+ID reads alone, both trials open only on the listed markers, the library check passing, and the base layouts'
+netlists, DEFs and GDS equal to release 1.6's by sha256. It ended with exit 0 after 119 minutes (run record
+Release 1.7). Revision 1's GDS carried its merge dates in that run, which a later commit sets to zero.
+
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock now holds two more limits files, so the sign-off command's lock check fails at every earlier release's
+commit. Copy both into the old checkout (``git show aaf5a5f:signoff/cabac_enc_1ghz.limits.toml >
+signoff/cabac_enc_1ghz.limits.toml``, and the same for ``cabac_enc_rev1.limits.toml``). At releases 1.4 to 1.6
+the lock check of the 1.0 GHz configuration still fails after that, because it includes the 850 MHz grade's
+limits in place of its own; point its include at ``signoff/cabac_enc_1ghz.limits.toml`` as ``aaf5a5f`` does.
 
 Hand-off views
 --------------

@@ -5,7 +5,9 @@ Layout runs, oldest first. Setup is at the slow corner and hold at the fast corn
 clocks until a tree exists. Overflow is from a global route. Area is the standard cells' (taps included),
 without the 3,464 um2 of SRAM. A dash means the figure was not taken or does not exist at that stage. For a
 top-level trial (stage top), DRC counts the router's markers; OpenROAD's are in the run record Top-level
-routing trials, and the mirrored column did not route (no access to 294 pins).
+routing trials, and the mirrored column did not route (no access to 294 pins). For a metal-only ECO (stage eco),
+DRC counts the router's markers after the ECO route, and the two revision 1 attempts differ only in how much of
+the reconnected nets' wiring they kept (run record Release 1.7).
 
 =======================================  =====  =====  =====  ========  ========  ===  ========
 Run                                      Stage  WNS    TNS    Hold WNS  Overflow  DRC  Area um2
@@ -69,4 +71,10 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``release_1_6``, 850 MHz grade           sign   +54.8  0      +12.1     --        0    9,343
 ``release_1_6``, 1.0 GHz grade           sign   +54.7  0      +11.7     --        0    9,287
 ``release_1_6``, compact derivative      sign   +70.4  0      +13.5     0         0    9,282
+``release_1_7``, rev. 1, cut wiring      eco    --     --     --        --        0    9,343
+``release_1_7``, rev. 1, kept after GRT  eco    --     --     --        --        0    9,343
+``release_1_7``, 850 MHz grade           sign   +54.8  0      +12.1     --        0    9,343
+``release_1_7``, 1.0 GHz grade           sign   +54.7  0      +11.7     --        0    9,287
+``release_1_7``, compact derivative      sign   +70.4  0      +13.5     0         0    9,282
+``release_1_7``, revision 1              sign   +54.8  0      +12.1     --        0    9,343
 =======================================  =====  =====  =====  ========  ========  ===  ========
