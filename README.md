@@ -103,7 +103,7 @@ with the RTL and the early sign-off of the placed DEF. For the 1 GHz grade it ch
 lock, design and bench checks (the bench at 1.0 ns) and synthesis and placement with the floorplan check, on six
 threads beside the mutant check. For the compact derivative it checks the design file, the pin table and the lock
 and design checks, and runs synthesis and placement in the slot with the floorplan check, on four threads beside
-those. It took 14 minutes in a clean clone with an empty HOME at commit `87d1ca7`, on a machine shared with other runs. The mutant check runs on two
+those. It took 14 minutes in a clean clone with an empty HOME at commit `7baa97f`. The mutant check runs on two
 threads of its own, in about seven minutes. At eight it once failed to start a bench run ('Text file busy', at
 commit `cb15a8c`), because the script of one run was written while another was being forked. Fewer runs side by
 side make that race rarer, and four more runs at eight threads on that commit passed.
