@@ -1,6 +1,13 @@
 // Four-engine CABAC slice encoder with row rate control and an AXI4-Lite register block.
+
+// The 128-record derivative's design file defines CABAC_SE_DEPTH as 128 and lists the 128-record FIFO
+// wrapper in place of the 64-record one.
+`ifndef CABAC_SE_DEPTH
+`define CABAC_SE_DEPTH 64
+`endif
 module cabac_enc #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = 4,
+  parameter int SE_DEPTH = `CABAC_SE_DEPTH   // records in each engine's record FIFO: 64 or 128
 ) (
   input  logic                      core_clk,
   input  logic                      ctl_clk,
@@ -260,7 +267,9 @@ module cabac_enc #(
       assign engine_bcast_data  = switched_bcast_data_q;
     end
 
-    slice_engine u_engine (
+    slice_engine #(
+      .SE_DEPTH (SE_DEPTH)
+    ) u_engine (
       .core_clk         (core_clk),
       .rst_n            (engine_rst_n),
       .gate_reset       (~engine_reset_n_q[e]),

@@ -1,5 +1,7 @@
-// Record FIFO: 64-entry register file and a two-entry read prefetch.
-module se_fifo (
+// Record FIFO: a register file of DEPTH records and a two-entry read prefetch.
+module se_fifo #(
+  parameter int DEPTH = 64   // 64 or 128; the wrapper in the design file's sources must match
+) (
   input  logic        write_clk,
   input  logic        read_clk,
   input  logic        rst_n,
@@ -19,21 +21,23 @@ module se_fifo (
   // WRITE SIDE
   // The skid buffer ahead of the FIFO already holds the port register, so records go straight into
   // the register file.
-  logic [6:0]  write_pointer;
-  logic [6:0]  read_pointer;
+  localparam int AW = $clog2(DEPTH);   // address bits; the pointers carry one more for the wrap
+
+  logic [AW:0] write_pointer;
+  logic [AW:0] read_pointer;
   logic        full;
   logic        write_now;
 
-  assign full = (write_pointer[5:0] == read_pointer[5:0]) && (write_pointer[6] != read_pointer[6]);
+  assign full = (write_pointer[AW-1:0] == read_pointer[AW-1:0]) && (write_pointer[AW] != read_pointer[AW]);
   assign write_now = in_valid && !full;
   assign in_ready = !full;
 
   always_ff @(posedge write_clk) begin
     if (!rst_n) begin
-      write_pointer <= 7'd0;
+      write_pointer <= '0;
     end
     else begin
-      write_pointer <= write_pointer + {6'd0, write_now};
+      write_pointer <= write_pointer + {{AW{1'b0}}, write_now};
     end
   end
 
@@ -58,13 +62,13 @@ module se_fifo (
 
   always_ff @(posedge read_clk) begin
     if (!rst_n) begin
-      read_pointer <= 7'd0;
+      read_pointer <= '0;
       in_flight <= 1'b0;
       count <= 2'd0;
       head <= 1'b0;
     end
     else begin
-      read_pointer <= read_pointer + {6'd0, issue};
+      read_pointer <= read_pointer + {{AW{1'b0}}, issue};
       in_flight <= issue;
       count <= count_next;
       head <= head ^ take;
@@ -81,14 +85,16 @@ module se_fifo (
   assign out_data = prefetch_data[head];
 
   // MEMORY
+  // DEPTH sets the pointer widths only. The wrapper is picked by the design file's list of sources (rtl/ for
+  // 64 records, rtl/se128/ for 128), so that no generate block renames the cells below it.
   sram_64x64 u_sram (
     .write_clk     (write_clk),
     .write_enable  (write_now),
-    .write_address (write_pointer[5:0]),
+    .write_address (write_pointer[AW-1:0]),
     .write_data    (in_data),
     .read_clk      (read_clk),
     .read_enable   (issue),
-    .read_address  (read_pointer[5:0]),
+    .read_address  (read_pointer[AW-1:0]),
     .read_data     (read_data)
   );
 
@@ -98,7 +104,7 @@ module se_fifo (
 
   // INVARIANTS
   no_same_address: assert property (@(posedge read_clk) disable iff (!rst_n)
-    !(issue && write_now && (read_pointer[5:0] == write_pointer[5:0])));
+    !(issue && write_now && (read_pointer[AW-1:0] == write_pointer[AW-1:0])));
   prefetch_never_overflows: assert property (@(posedge read_clk) disable iff (!rst_n)
     ({1'b0, count} + {1'b0, in_flight}) <= 3'd2);
 

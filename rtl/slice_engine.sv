@@ -1,7 +1,9 @@
 // One CABAC slice engine: record input, binarizer and back end behind a root clock gate.
 module slice_engine
   import cabac_pkg::*;
-(
+#(
+  parameter int SE_DEPTH = 64   // records in the record FIFO
+) (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        gate_reset,
@@ -60,7 +62,9 @@ module slice_engine
   logic        fifo_read_active;
   logic        fifo_empty;
 
-  se_fifo u_se_fifo (
+  se_fifo #(
+    .DEPTH (SE_DEPTH)
+  ) u_se_fifo (
     .write_clk   (core_clk),
     .read_clk    (gated_clk),
     .rst_n       (rst_n),

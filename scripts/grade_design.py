@@ -26,10 +26,16 @@ def main():
     parser = argparse.ArgumentParser(description="Write the design file of a speed grade or derivative: the base "
                                                  "design file with the grade's clock periods from "
                                                  "constraints/grade.tcl and, for a derivative, its own flow "
-                                                 "configuration, and nothing else changed.")
+                                                 "configuration, sources, defines and macros, and nothing else changed.")
     parser.add_argument("base", help="design file of the 850mhz grade")
     parser.add_argument("--grade", required=True, choices=grade.GRADES)
     parser.add_argument("--flow-config", help="flow configuration of a derivative, in place of the base file's")
+    parser.add_argument("--source", action="append", default=[], metavar="OLD=NEW",
+                        help="a derivative's RTL file NEW in place of the base file's OLD, at the same place in the "
+                             "list (the same module with other contents)")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define that the derivative's RTL reads")
+    parser.add_argument("--macros", nargs="+", help="the derivative's SRAM macros, in place of the base file's")
     output = parser.add_mutually_exclusive_group(required=True)
     output.add_argument("--out", help="write the grade's design file here")
     output.add_argument("--check", help="fail where this committed file differs from what would be written")
@@ -62,6 +68,28 @@ def main():
         if not os.path.isfile(args.flow_config):
             fail(f"no flow configuration {args.flow_config}")
         design["flow"]["config"] = args.flow_config
+
+    # DERIVATIVE SOURCES
+    # A replaced file must be in the base list and the new one must exist; every define is NAME=VALUE.
+    for pair in args.source:
+        old, _, new = pair.partition("=")
+        if not new or old not in design["files"]:
+            fail(f"--source {pair}: {old} is not a file of {args.base}" if new else f"--source {pair} is not OLD=NEW")
+        if not os.path.isfile(new):
+            fail(f"--source {pair}: no file {new}")
+        design["files"][design["files"].index(old)] = new
+    if args.define:
+        if design.get("defines"):
+            fail(f"{args.base} has defines already")
+        defines = {}
+        for pair in args.define:
+            name, _, value = pair.partition("=")
+            if not name.isidentifier() or not value:
+                fail(f"--define {pair} is not NAME=VALUE")
+            defines[name] = value
+        design["defines"] = defines
+    if args.macros:
+        design["macros"] = args.macros
     result = json.dumps(design, indent=2)
 
     if args.out:
@@ -70,7 +98,9 @@ def main():
         os.replace(args.out + ".tmp", args.out)
         print(f"grade_design: wrote {args.out}")
         return
-    what = args.grade + (f" with {args.flow_config}" if args.flow_config else "")
+    what = " ".join([args.grade] + ([f"with {args.flow_config}"] if args.flow_config else [])
+                    + [f"--source {pair}" for pair in args.source] + [f"--define {pair}" for pair in args.define]
+                    + ([f"--macros {' '.join(args.macros)}"] if args.macros else []))
     try:
         with open(args.check) as handle:
             committed = handle.read()
