@@ -16,6 +16,7 @@ LAYOUT_CONFIG := $(abspath $(FLOW_CONFIG))
 LAYOUT_SLEW_AIM.850mhz = 45
 LAYOUT_SLEW_AIM.1ghz = 55
 LAYOUT_SLEW_AIM.compact = 45
+LAYOUT_SLEW_AIM.se128 = 45
 LAYOUT_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew $(LAYOUT_SLEW_AIM.$(GRADE))
 
 # The netlist and SDC are staged by hand, and -o keeps the flow from running its own synthesis on them.

@@ -3,6 +3,8 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC ?= constraints/flow.sdc
 SYNTH_RTL ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])'))
 SYNTH_THREADS ?= 8
+# The design file's defines, as NAME=VALUE (the 128-record derivative sets CABAC_SE_DEPTH).
+SYNTH_DEFINES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(*("%s=%s" % item for item in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))'))
 
 synth: $(SYNTH_DIR)/cabac_enc.v $(SYNTH_DIR)/cell_counts.txt
 
@@ -14,7 +16,7 @@ synth: $(SYNTH_DIR)/cabac_enc.v $(SYNTH_DIR)/cell_counts.txt
 $(SYNTH_DIR)/cabac_enc.v: tools/synth.tcl tools/gate_scan_enable.py $(wildcard $(DESIGN_JSON)) $(SYNTH_RTL) $(wildcard constraints/*) $(SRAM_VIEWS)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(BUILD)/views $(SYNTH_THREADS) $(SYNTH_SDC) $(SYNTH_RTL) \
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(BUILD)/views $(SYNTH_THREADS) $(SYNTH_SDC) $(SYNTH_RTL) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "^Note: \[FLOW-04[06]\]\|^Warning\|^ERROR" $(SYNTH_DIR)/synth.log || true
 	! grep -h "SDC-002" $(SYNTH_DIR)/synth.log
@@ -38,7 +40,7 @@ comma := ,
 synth-eqcheck: $(SYNTH_DIR)/cabac_enc.v tools/synth_eqcheck.yaml
 	rm -rf $(SYNTH_EQ_DIR)
 	mkdir -p $(SYNTH_EQ_DIR)/in
-	gatesyn ref --top cabac_enc $(addprefix --lib ,$(SYNTH_LIBS)) -o $(SYNTH_EQ_DIR)/in/ref.v \
+	gatesyn ref --top cabac_enc $(addprefix -D,$(SYNTH_DEFINES)) $(addprefix --lib ,$(SYNTH_LIBS)) -o $(SYNTH_EQ_DIR)/in/ref.v \
 	    --findings $(SYNTH_EQ_DIR)/findings.txt $(SYNTH_RTL) > $(SYNTH_EQ_DIR)/ref.log 2>&1 || { tail -20 $(SYNTH_EQ_DIR)/ref.log; exit 1; }
 	cp $(SYNTH_DIR)/cabac_enc.v $(SYNTH_EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/hints $(SYNTH_EQ_DIR)/in/hints

@@ -47,7 +47,14 @@ set_clock_gating -cells $clock_gate_cell -min_bits 16 -max_bits $gate_bits
 # layout can find the switched engines by instance path.
 set_keep_hierarchy -all -across
 
-read_rtl -top cabac_enc {*}$rtl_files
+# The design file's defines come as NAME=VALUE in SYNTH_DEFINES.
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top cabac_enc {*}$define_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesis aims at a late derate 5% over sign-off's, which leaves room for

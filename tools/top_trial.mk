@@ -1,9 +1,10 @@
 # TOP-LEVEL ROUTING TRIALS
 # Four instances of a hand-off abstract in a 2 x 2 top whose ports laypnr places and routes: the 850 MHz grade
-# (TRIAL full) and the compact derivative in the second chip's slots (TRIAL compact). OpenROAD checks each
+# (TRIAL full), the compact derivative in the second chip's slots (TRIAL compact) and the 128-record derivative in
+# the full-size slots (TRIAL se128). OpenROAD checks each
 # routed DEF and draws it, and scripts/check_top_trial.py judges the whole. The abstracts and bump tables are by
 # default those that make handoff and the layouts write; TOP_ABSTRACT.<trial> and TOP_BUMPS.<trial> name others.
-TOP_TRIALS = full compact
+TOP_TRIALS = full compact se128
 TOP_THREADS = 4
 TOP_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 TOP_BUMPS_FILE = layout/results/asap7/cabac_enc/base/bumps.csv
@@ -21,6 +22,13 @@ TOP_WORK.compact := $(abspath $(GRADE_BUILD.850mhz)/top_trial_compact)
 TOP_NAME.compact = cabac_quad_compact
 TOP_FLOORPLAN.compact = flow/top_trial_compact.tcl
 TOP_SLOT.compact = --slot-size 172.000 122.000
+
+TOP_ABSTRACT.se128 ?= $(GRADE_BUILD.se128)/handoff/cabac_enc_se128.lef
+TOP_BUMPS.se128 ?= $(GRADE_BUILD.se128)/$(TOP_BUMPS_FILE)
+TOP_WORK.se128 := $(abspath $(GRADE_BUILD.850mhz)/top_trial_se128)
+TOP_NAME.se128 = cabac_quad_se128
+TOP_FLOORPLAN.se128 = flow/top_trial_se128.tcl
+TOP_SLOT.se128 =
 
 TOP_ENV = TOP_THREADS=$(TOP_THREADS) TOP_PLATFORM=$(FLOW_HOME)/platforms/asap7 TOP_TECH_LEF=$(TOP_TECH_LEF) \
     TOP_CELL_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
