@@ -9,28 +9,36 @@ all: place
 # constraints take their periods. The 850 MHz grade builds in build/ as releases 1.0 to 1.3 did. GRADE=compact
 # builds the compact derivative, cabac_enc_compact: the 850 MHz grade's netlist and clocks in the outline of a
 # 172 x 122 um slot. Its database keeps the RTL's name, cabac_enc, and only its hand-off views are renamed.
+# GRADE=se128 builds cabac_enc_se128, the 850 MHz grade with 128-record FIFOs, from its own design file, in the
+# full-size outline, and renames its hand-off views in the same way.
 GRADE ?= 850mhz
 GRADE_BUILD.850mhz = build
 GRADE_BUILD.1ghz = build/1ghz
 GRADE_BUILD.compact = build/compact
+GRADE_BUILD.se128 = build/se128
 GRADE_DESIGN.850mhz = design.json
 GRADE_DESIGN.1ghz = design_1ghz.json
 GRADE_DESIGN.compact = design_compact.json
+GRADE_DESIGN.se128 = design_se128.json
 GRADE_SIGNOFF.850mhz = cabac_enc
 GRADE_SIGNOFF.1ghz = cabac_enc_1ghz
 GRADE_SIGNOFF.compact = cabac_enc_compact
+GRADE_SIGNOFF.se128 = cabac_enc_se128
 GRADE_CLOCKS.850mhz = 850mhz
 GRADE_CLOCKS.1ghz = 1ghz
 GRADE_CLOCKS.compact = 850mhz
+GRADE_CLOCKS.se128 = 850mhz
 GRADE_FLOW_CONFIG.850mhz = flow/config.mk
 GRADE_FLOW_CONFIG.1ghz = flow/config.mk
 GRADE_FLOW_CONFIG.compact = flow/config_compact.mk
+GRADE_FLOW_CONFIG.se128 = flow/config_se128.mk
 GRADE_CELL.850mhz = cabac_enc
 GRADE_CELL.1ghz = cabac_enc
 GRADE_CELL.compact = cabac_enc_compact
+GRADE_CELL.se128 = cabac_enc_se128
 
 ifeq ($(GRADE_BUILD.$(GRADE)),)
-$(error GRADE is '$(GRADE)', and must be 850mhz, 1ghz or compact)
+$(error GRADE is '$(GRADE)', and must be 850mhz, 1ghz, compact or se128)
 endif
 BUILD = $(GRADE_BUILD.$(GRADE))
 DESIGN_JSON = $(GRADE_DESIGN.$(GRADE))
@@ -81,8 +89,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage
 CI_GRADE_CHECKS ?= lock,design,bench
 CI_THREADS ?= 8
 
-.PHONY: ci ci-function ci-model ci-layout ci-mutants ci-side ci-1ghz ci-compact ci-grade ci-grade-function
-ci: ci-model ci-function rc-rows-unit rc-level-unit ci-side ci-layout
+.PHONY: ci ci-function ci-model ci-layout ci-mutants ci-side ci-1ghz ci-compact ci-se128 ci-grade ci-grade-function
+ci: ci-model ci-function rc-rows-unit rc-level-unit se-capacity se-capacity-seen ci-side ci-layout
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py tests/test_handoff_name.py \
@@ -99,7 +107,7 @@ ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants -j 2
 
 ci-side:
-	$(MAKE) --no-print-directory --output-sync=target -k -j 3 ci-mutants ci-1ghz ci-compact
+	$(MAKE) --no-print-directory --output-sync=target -k -j 4 ci-mutants ci-1ghz ci-compact ci-se128
 
 ci-1ghz: design-json-check
 	$(MAKE) --no-print-directory -j 1 GRADE=1ghz CI_THREADS=6 SYNTH_THREADS=6 LAYOUT_THREADS=6 ci-grade
@@ -110,6 +118,12 @@ ci-compact: design-json-check pins-compact-check
 	$(MAKE) --no-print-directory -j 1 GRADE=compact CI_GRADE_CHECKS=lock,design CI_THREADS=4 SYNTH_THREADS=4 \
 	    LAYOUT_THREADS=4 ci-grade
 
+# The 128-record derivative gets its design file and lock checked, the design check on its sources, and
+# synthesis and placement held to the floorplan targets. The bench runs on it in sign-off.
+ci-se128: design-json-check
+	$(MAKE) --no-print-directory -j 1 GRADE=se128 CI_GRADE_CHECKS=lock,design CI_THREADS=3 SYNTH_THREADS=3 \
+	    LAYOUT_THREADS=3 ci-grade
+
 ci-grade: ci-grade-function synth layout-place layout-check
 
 ci-grade-function:
@@ -118,22 +132,27 @@ ci-grade-function:
 ci-layout: synth layout-place layout-check upf-layout-placed layout-equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_WORK)/cabac_enc_placed.def --out $(CI_DIR)/early -j $(CI_THREADS)
 
-# DESIGN FILES OF THE 1 GHZ GRADE AND THE COMPACT DERIVATIVE
-# design_1ghz.json and design_compact.json are written by scripts/grade_design.py from design.json, with the
-# grade's clocks or the derivative's flow configuration, and the check fails where a committed file
+# DESIGN FILES OF THE 1 GHZ GRADE AND THE DERIVATIVES
+# design_1ghz.json, design_compact.json and design_se128.json are written by scripts/grade_design.py from
+# design.json, with the grade's clocks or the derivative's flow configuration, sources, define and macros, and the check fails where a committed file
 # (GRADE_DESIGN_FILE, COMPACT_DESIGN_FILE) differs from what the generator writes.
 GRADE_DESIGN_FILE ?= design_1ghz.json
 COMPACT_DESIGN_FILE ?= design_compact.json
 COMPACT_DESIGN_ARGS = design.json --grade 850mhz --flow-config flow/config_compact.mk
+SE128_DESIGN_FILE ?= design_se128.json
+SE128_DESIGN_ARGS = design.json --grade 850mhz --flow-config flow/config_se128.mk \
+    --source rtl/sram_64x64.sv=rtl/se128/sram_64x64.sv --define CABAC_SE_DEPTH=128 --macros fakeregfile_128x64 fakeram_256x64
 
 .PHONY: design-json design-json-check
 design-json:
 	python3 scripts/grade_design.py design.json --grade 1ghz --out design_1ghz.json
 	python3 scripts/grade_design.py $(COMPACT_DESIGN_ARGS) --out design_compact.json
+	python3 scripts/grade_design.py $(SE128_DESIGN_ARGS) --out design_se128.json
 
 design-json-check:
 	python3 scripts/grade_design.py design.json --grade 1ghz --check $(GRADE_DESIGN_FILE)
 	python3 scripts/grade_design.py $(COMPACT_DESIGN_ARGS) --check $(COMPACT_DESIGN_FILE)
+	python3 scripts/grade_design.py $(SE128_DESIGN_ARGS) --check $(SE128_DESIGN_FILE)
 
 # PIN TABLE OF THE COMPACT DERIVATIVE
 # The full-size block's pins moved to the derivative's edges. The windows are those of flow/io_pins.tcl on the
@@ -279,8 +298,8 @@ clock-tree-stats: $(SRAM_VIEWS) power-ratio
 # leaves out a trial's, the library's or the revision's layout fails. Each run records its figures in
 # runs/signoff.csv under its configuration's name. A grade that fails leaves the others to finish, and make signoff then fails. Failures
 # here are the next work.
-GRADES ?= 850mhz 1ghz compact
-TOP_TRIAL_GRADES = full:850mhz compact:compact
+GRADES ?= 850mhz 1ghz compact se128
+TOP_TRIAL_GRADES = full:850mhz compact:compact se128:se128
 SIGNOFF_ARGS ?= --record
 SIGNOFF_THREADS ?= 8
 OWN_THREADS ?= 4
@@ -301,7 +320,8 @@ signoff:
 	if [ $$# -gt 0 ]; then \
 	    $(MAKE) --no-print-directory -k -j $$# $$threads $$(printf 'signoff-grade-%s ' "$$@") || status=1; \
 	fi; \
-	for grade in $$ready; do $(MAKE) --no-print-directory GRADE=$$grade handoff-compare || status=1; done; \
+	for grade in $$ready; do case $$grade in se128) ;; *) \
+	    $(MAKE) --no-print-directory GRADE=$$grade handoff-compare || status=1;; esac; done; \
 	for pair in $(TOP_TRIAL_GRADES); do trial=$${pair%:*}; grade=$${pair#*:}; \
 	    case " $$ready " in *" $$grade "*) \
 	        $(MAKE) --no-print-directory -k TOP_TRIALS=$$trial top-trial top-trial-faults || status=1;; \
@@ -493,11 +513,22 @@ $(REV1_DIR)/%.png:
 doc/images/cabac_enc_rev1_%.png: $(REV1_DIR)/cabac_enc_rev1_%.png flow/eco_image.tcl
 	convert $< -resize 640x -colors 64 $@
 
-# BASE LAYOUTS
-# The routed netlist, DEF and GDS of each base layout must equal release 1.6's (runs/release_1_6.sha256).
-.PHONY: base-unchanged release-sha256
+# BASE LAYOUTS AND REVISION 1
+# The routed netlist, DEF and GDS of each base layout must equal release 1.6's (runs/release_1_6.sha256), and
+# with the 850 MHz grade revision 1's must equal those of its build at release 1.7's sources with the GDS dates
+# zeroed (runs/rev1_1_7.sha256). The 128-record derivative has no earlier release and is not held.
+BASE_HELD_GRADES = $(filter 850mhz 1ghz compact,$(GRADES))
+
+.PHONY: base-unchanged release-sha256 rev1-sha256
 base-unchanged:
-	grep -h $(foreach grade,$(GRADES),-e " $(GRADE_BUILD.$(grade))/layout/") runs/release_1_6.sha256 | sha256sum -c -
+	@test -n "$(BASE_HELD_GRADES)" || { echo "base-unchanged: no base layout in GRADES"; exit 1; }
+	grep -h $(foreach grade,$(BASE_HELD_GRADES),-e " $(GRADE_BUILD.$(grade))/layout/") runs/release_1_6.sha256 \
+	    $(if $(filter 850mhz,$(GRADES)),runs/rev1_1_7.sha256) | sha256sum -c -
+
+rev1-sha256:
+	{ echo "# Generated by make rev1-sha256 from a build of revision 1 at commit 2683f77 (release 1.7's sources, with the"; \
+	  echo "# GDS date records zeroed after the ECO's merge)"; \
+	  sha256sum $(addprefix $(ECO_LAYOUT:$(abspath $(BUILD))/%=$(BUILD)/%)/6_final.,v def gds); } > runs/rev1_1_7.sha256
 
 release-sha256:
 	{ echo "# Generated by make release-sha256 from the release 1.6 build of each base layout"; \

@@ -1,7 +1,9 @@
 # METAL-ONLY ECO
 # The edits that scripts/eco_patch.py wrote reconnect spare cells and register pins on the routed database.
-# No cell is added, removed, moved or resized. Every net whose pins changed loses its wires and is routed
-# again; the rest keep theirs.
+# No cell is added, removed, moved or resized. A net whose pins changed keeps the part of its wiring that
+# still leads to a kept pin (the kept wiring that scripts/eco_gates.py writes, with the paths that led only to
+# removed pins cut back), written in place of its own before and again after the incremental global route, and
+# only its new connections are routed. Every other net keeps its wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set block [ord::get_db_block]

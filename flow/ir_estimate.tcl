@@ -24,12 +24,20 @@ set activity $::env(IR_ACTIVITY)
 set_power_activity -global -activity $activity
 set sram_power {fakeregfile_128x64 1.6e-3 fakeregfile_64x64 1.2e-3 fakeram_256x64 2.0e-3}
 set macro_total 0.0
+set macro_rails [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $sram_power $master]} {
         set power [dict get $sram_power $master]
         set_pdnsim_inst_power -inst [$inst getName] -power $power
         set macro_total [expr {$macro_total + $power}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
+                set rail [[$iterm getNet] getName]
+                set before [expr {[dict exists $macro_rails $rail] ? [dict get $macro_rails $rail] : 0.0}]
+                dict set macro_rails $rail [expr {$before + $power}]
+            }
+        }
     }
 }
 # Before the tree, each clock gate drives all of its registers and would draw their clock net's switching
@@ -103,6 +111,7 @@ foreach net {VDD VDD_SW VSS} {
 set handle [open $report_file w]
 puts $handle [format "Cells %.2f mW at activity %s, SRAMs %.2f mW, supply %.2f V, limit %.1f%% of the supply" \
     [expr {1e3 * $cell_total}] $activity [expr {1e3 * $macro_total}] $supply $limit_pct]
+puts $handle "SRAMs by rail:[join [lmap {net power} $macro_rails {format { %s %.2f mW} $net [expr {1e3 * $power}]}] ,]"
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]

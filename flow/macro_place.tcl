@@ -7,7 +7,9 @@ set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
 # MACROS BY ROLE
-# FIFO and context RAMs are told apart by master and engine index, the two 256x64 RAMs by their owner.
+# Macros are told apart by instance path, since the 128-record derivative's FIFO and context RAMs share a
+# master. FIFO_MACRO names the FIFO's master.
+set fifo_master [expr {[info exists ::env(FIFO_MACRO)] ? $::env(FIFO_MACRO) : "fakeregfile_64x64"}]
 set macros [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -17,12 +19,16 @@ foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     set engine ""
     regexp {^g_engine\[(\d+)\]\.u_engine\.} $name -> engine
-    switch -glob -- "$master $name" {
-        "fakeregfile_64x64 *" { set role fifo$engine }
-        "fakeregfile_128x64 *" { set role ctx$engine }
-        "fakeram_256x64 u_rate_ctrl.*" { set role row }
-        "fakeram_256x64 u_init_table.*" { set role init }
-        default { error "macro $name ($master) has no place in the floorplan" }
+    if {$engine ne "" && $master eq $fifo_master && [string match "*.u_engine.u_se_fifo.*" $name]} {
+        set role fifo$engine
+    } elseif {$engine ne "" && $master eq "fakeregfile_128x64" && [string match "*.u_engine.u_backend.u_ctx_store.*" $name]} {
+        set role ctx$engine
+    } elseif {$master eq "fakeram_256x64" && [string match "u_rate_ctrl.*" $name]} {
+        set role row
+    } elseif {$master eq "fakeram_256x64" && [string match "u_init_table.*" $name]} {
+        set role init
+    } else {
+        error "macro $name ($master) has no place in the floorplan"
     }
     if {[dict exists $macros $role]} {
         error "two macros for $role: [[dict get $macros $role] getName] and $name"

@@ -222,13 +222,14 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def role_of(name, master):
+def role_of(name, master, fifo_master):
+    """A macro's place in the plan, by instance path; the derivative's FIFO and context RAMs share a master."""
     path = plain(name)
     engine = re.match(r"g_engine\[(\d+)\]\.u_engine\.", path)
-    if master == "fakeregfile_64x64" and engine:
-        return f"fifo{engine.group(1)}"
-    if master == "fakeregfile_128x64" and engine:
-        return f"ctx{engine.group(1)}"
+    if engine and ".u_engine.u_se_fifo." in path:
+        return f"fifo{engine.group(1)}" if master == fifo_master else None
+    if engine and ".u_engine.u_backend.u_ctx_store." in path:
+        return f"ctx{engine.group(1)}" if master == "fakeregfile_128x64" else None
     if master == "fakeram_256x64" and path.startswith("u_rate_ctrl."):
         return "row"
     if master == "fakeram_256x64" and path.startswith("u_init_table."):
@@ -263,6 +264,7 @@ def main():
         if band[0] > band[1]:
             raise ValueError(f"UTILIZATION_BAND = {settings['UTILIZATION_BAND']} is not low then high")
         spare_least = spare_minimums(settings)
+        fifo_master = settings.get("FIFO_MACRO", "fakeregfile_64x64")
         starting = read_outline(args.floorplan_log) if args.floorplan_log else None
         lefs = sorted(Path(args.lef_dir).glob("asap7sc7p5t_28_*_1x_*.lef")) + [
             Path(args.lef_dir) / f"{macro}.lef" for macro in ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64")]
@@ -360,7 +362,7 @@ def main():
             if x is None:
                 result.check(False, f"macro {plain(name)} is not placed")
                 continue
-            role = role_of(name, master)
+            role = role_of(name, master, fifo_master)
             result.check(role is not None and role not in macros, f"macro {plain(name)} has no place in the plan")
             if role:
                 macros[role] = name
@@ -405,6 +407,8 @@ def main():
                     gap = box[0] - previous_box[2]
                     if index > 0:
                         result.check(-0.0005 < gap < site_width, f"{role} does not stand back to back with its pair")
+                        result.check(abs(box[1] - previous_box[1]) < 0.0005 and abs(box[3] - previous_box[3]) < 0.0005,
+                                     f"{role} at y {box[1]:.3f} to {box[3]:.3f} um is not level with its pair")
                     else:
                         needed = FACING_CHANNEL if previous_orient == "MY" and orient == "R0" else PIN_CHANNEL
                         result.check(gap >= needed - 0.0005, f"channel west of {role} is {gap:.2f} um, under {needed}")
@@ -422,6 +426,23 @@ def main():
                              f"{role} has no pin-access channel in front of its pins")
         if previous and core[2] - previous[0][2] < PIN_CHANNEL:
             result.check(False, f"the {edge} macros leave under 5 um to the east core edge")
+
+    # LEVEL ROWS
+    # Where the FIFO RAMs have the context RAMs' master, each FIFO stands level with its engine's context RAM.
+    level_pairs = 0
+    if fifo_master == "fakeregfile_128x64":
+        for engine in range(4):
+            fifo, ctx = f"fifo{engine}", f"ctx{engine}"
+            if fifo in macros and ctx in macros:
+                fifo_box, ctx_box = box_of(macros[fifo]), box_of(macros[ctx])
+                level_pairs += 1
+                result.check(abs(fifo_box[1] - ctx_box[1]) < 0.0005 and abs(fifo_box[3] - ctx_box[3]) < 0.0005,
+                             f"{fifo} at y {fifo_box[1] - core[1]:.3f} to {fifo_box[3] - core[1]:.3f} um is not level "
+                             f"with {ctx} at y {ctx_box[1] - core[1]:.3f} to {ctx_box[3] - core[1]:.3f} um")
+    for role in sorted(macros):
+        box = box_of(macros[role])
+        print(f"check_floorplan: {role:6s} {components[macros[role]][0]:20s} x {box[0] - core[0]:8.3f} to "
+              f"{box[2] - core[0]:8.3f} um, y {box[1] - core[1]:8.3f} to {box[3] - core[1]:8.3f} um in the core")
 
     intruders = []
     for name, (master, x, y, orient) in components.items():
@@ -494,7 +515,8 @@ def main():
 
     spare_area = sum(sizes[masters[name]][0] * sizes[masters[name]][1] for name in spare_names)
     print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.2f} x {core_height:.2f} um, "
-          f"{scan_flops} scan flops, {len(macros)} macros, {len(pins)} pins")
+          f"{scan_flops} scan flops, {len(macros)} macros, {len(pins)} pins, FIFO master {fifo_master}, "
+          f"{level_pairs} FIFO and context pairs held level")
     figures = [f"starting {starting:.1f}%" if starting is not None else "starting not read (no --floorplan-log)",
                f"placed {utilization:.1f}% (band {band[0]}..{band[1]}%)",
                f"routed {routed:.1f}% without fillers and decaps" if routed is not None else "routed not read (no --routed)"]

@@ -1,0 +1,9 @@
+# 128-RECORD DERIVATIVE
+# cabac_enc_se128: the 850 MHz grade with a 128x64 register file under each engine's record FIFO. Outline,
+# pins, bumps, region and every setting are the full-size block's; only the macros' roles and sizes differ.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# FLOORPLAN
+# The FIFO and context macros share a master, so the placement script and the floorplan check tell them apart
+# by instance path. F0 to F3 stand 33.6 um high, level with C0 to C3.
+export FIFO_MACRO = fakeregfile_128x64
