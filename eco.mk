@@ -62,6 +62,25 @@ rc-level-unit:
 	    grep "^NOTE\|^RC LEVEL" $(RC_LEVEL_WORK)/rc_level.log; \
 	    grep -q "^RC LEVEL PASS" $(RC_LEVEL_WORK)/rc_level.log && exit $$status || exit 1
 
+# RECORD CAPACITY
+# Engine 0 of the 64-record and the 128-record build is filled with bs_ready low until se_ready stays low, three
+# times, and both output streams are compared with the model. The derivative must take exactly 64 records more
+# in every fill. se-capacity-seen runs the check with the derivative's full flag patched back to 64 entries and
+# succeeds only if the check fails on that difference alone.
+SE_CAPACITY_WORK ?= $(BUILD)/se_capacity
+
+.PHONY: se-capacity se-capacity-seen
+se-capacity:
+	python3 scripts/se_capacity.py --work $(SE_CAPACITY_WORK)
+
+se-capacity-seen:
+	rm -rf $(SE_CAPACITY_WORK)/full64
+	mkdir -p $(SE_CAPACITY_WORK)/full64
+	cp -r rtl $(SE_CAPACITY_WORK)/full64/
+	patch -p1 -s -F0 -d $(SE_CAPACITY_WORK)/full64 < tests/se_capacity_full64.patch
+	python3 scripts/se_capacity.py --work $(SE_CAPACITY_WORK)/seen --se128-root $(SE_CAPACITY_WORK)/full64 \
+	    --expect-fail difference
+
 # SYNTHESIS OF THE PATCHED COPY
 # The sign-off configuration of the ECO proves the layout against this netlist. The copy keeps the dates of
 # files whose content is unchanged, so the netlist is made again only when the patches change.
