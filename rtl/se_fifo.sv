@@ -87,7 +87,9 @@ module se_fifo #(
   // MEMORY
   // DEPTH sets the pointer widths only. The wrapper is picked by the design file's list of sources (rtl/ for
   // 64 records, rtl/se128/ for 128), so that no generate block renames the cells below it.
-  sram_64x64 u_sram (
+  sram_64x64 #(
+    .WORDS (DEPTH)
+  ) u_sram (
     .write_clk     (write_clk),
     .write_enable  (write_now),
     .write_address (write_pointer[AW-1:0]),

@@ -1,5 +1,7 @@
 // Wrapper of the 64x64 two-port register file of the record FIFO.
-module sram_64x64 (
+module sram_64x64 #(
+  parameter int WORDS = 64   // records that the FIFO expects; must be this wrapper's
+) (
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
@@ -21,5 +23,8 @@ module sram_64x64 (
     .wmask_in  ({64{1'b1}}),
     .rdata_out (read_data)
   );
+
+  // A build that reads this wrapper at the other depth stops here, rather than running as a 64-record FIFO.
+  depth_matches_wrapper: assert property (@(posedge write_clk) WORDS == 64);
 
 endmodule
