@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-from power_sim import ROOT, prepare, rtl_files, simulate
+from power_sim import ROOT, prepare, rtl_defines, rtl_files, simulate
 
 parser = argparse.ArgumentParser(description="Netlist simulation with VDD_SW off: no unknown past the clamps, "
                                              "engines 0 and 1 coding, engines 2 and 3 after power-up.")
@@ -34,7 +34,7 @@ if kind == "netlist":
         layout = None
 
 work = os.path.join(args.work, kind)
-design = prepare(kind, sources, work, layout)
+design = prepare(kind, sources, work, layout, rtl_defines(args.design) if kind == "rtl" else ())
 passed, line, details = simulate(design, "tests/power_off_tb.sv", "power_off_tb", work, kind,
                                  ["+case=" + args.case], "POWER OFF PASS")
 print(line)

@@ -26,16 +26,23 @@ def rtl_files(design):
     return files
 
 
-def prepare(kind, sources, work, layout=None):
+def rtl_defines(design):
+    """The design file's defines as file-list lines (the 128-record derivative defines CABAC_SE_DEPTH)."""
+    with open(os.path.join(ROOT, design)) as handle:
+        defines = json.load(handle).get("defines") or {}
+    return ["+define+%s=%s" % item for item in defines.items()]
+
+
+def prepare(kind, sources, work, layout=None, defines=()):
     """Write the cell models and the power domain include of one design view into work; a placed netlist
-    takes its switched cells from its DEF (layout)."""
+    takes its switched cells from its DEF (layout). RTL is read with the design file's defines."""
     os.makedirs(os.path.join(ROOT, work), exist_ok=True)
     cells = os.path.join(work, "cells.v")
     run_step([sys.executable, "scripts/cell_models.py", *sources, "--out", cells])
     include = ["--out", os.path.join(work, "power_domain.svh"), "--upf", UPF]
     if kind == "rtl":
         run_step([sys.executable, "scripts/power_domain.py", "--rtl-module", "rtl/slice_engine.sv", *include])
-        design = list(sources)
+        design = list(defines) + list(sources)
     else:
         run_step([sys.executable, "scripts/power_domain.py", "--netlist", sources[0], "--models", cells,
                   *MACRO_MODELS, *include, *(["--def", layout] if layout else [])])

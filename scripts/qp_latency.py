@@ -48,7 +48,8 @@ if subprocess.run([sys.executable, "scripts/cell_models.py", *sources, "--out", 
     sys.exit("qp_latency: no cell models for the RTL")
 file_list = os.path.join(work, "qp_latency.f")
 with open(file_list, "w") as handle:
-    handle.write("\n".join(["+define+CABAC_CONTROLLER_PROBES", *sources,
+    handle.write("\n".join(["+define+CABAC_CONTROLLER_PROBES",
+                            *["+define+%s=%s" % item for item in (design.get("defines") or {}).items()], *sources,
                             *sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.sv"))), cells,
                             *[os.path.join(ROOT, path) for path in design["bench"]["files"]]]) + "\n")
 

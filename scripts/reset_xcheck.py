@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-from power_sim import ROOT, prepare, rtl_files, simulate
+from power_sim import ROOT, prepare, rtl_defines, rtl_files, simulate
 
 parser = argparse.ArgumentParser(description="Four-state check that no control output is unknown after reset, "
                                              "with VDD_SW on and off, on the RTL and the netlist.")
@@ -22,7 +22,7 @@ if not args.rtl_only:
 results = []
 for kind, sources in views:
     work = os.path.join(args.work, kind)
-    design = prepare(kind, sources, work)
+    design = prepare(kind, sources, work, defines=rtl_defines(args.design) if kind == "rtl" else ())
     for domain in ("on", "off"):
         results.append(simulate(design, "tests/reset_xcheck_tb.sv", "reset_xcheck_tb", work,
                                 "%s_vdd_sw_%s" % (kind, domain), ["+domain=" + domain], "RESET XCHECK PASS"))
