@@ -94,7 +94,7 @@ ci: ci-model ci-function rc-rows-unit rc-level-unit se-capacity se-capacity-seen
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py tests/test_handoff_name.py \
-	    tests/test_gds_library.py tests/test_gds_dates.py tests/test_gds_masks.py
+	    tests/test_handoff_lef_same.py tests/test_gds_library.py tests/test_gds_dates.py tests/test_gds_masks.py
 
 ci-function:
 	signoff lock
@@ -288,16 +288,18 @@ clock-tree-stats: $(SRAM_VIEWS) power-ratio
 	    --views $(OWN_VIEWS) --design $(OWN_DESIGN) --activity $(CLOCK_ACTIVITY) --work $(OWN_LAYOUT_WORK)/clock_tree_stats
 
 # SIGN-OFF
-# From a clean checkout to the GDS and its sign-off in every mode, for each grade of GRADES, the compact
-# derivative included. The layouts run one
-# after the other, eight threads each. Then each grade's sign-off run, every own check on the same database and
-# the hand-off views, each read back, run with the grades side by side (log in the grade's build folder). Last
-# the timing models are compared arc by arc, both top-level trials run on the abstracts just written, with
-# their faults test, the library of both blocks is checked, and revision 1 of the 850 MHz grade is made on its
-# base layout and signed off. Last, each base layout is held to release 1.6's files. A subset of GRADES that
-# leaves out a trial's, the library's or the revision's layout fails. Each run records its figures in
-# runs/signoff.csv under its configuration's name. A grade that fails leaves the others to finish, and make signoff then fails. Failures
-# here are the next work.
+# From a clean checkout to the GDS and its sign-off in every mode, for each grade of GRADES: both speed grades,
+# the compact derivative and the 128-record derivative. The layouts run one after the other, eight threads
+# each. Then each grade's sign-off run, every own check on the same database and the hand-off views, each read
+# back, run with up to three grades side by side (log in the grade's build folder). Then the timing models are
+# compared arc by arc with the release that last changed each layout (the 128-record derivative has none), the
+# three top-level trials run on the abstracts just written, with their faults test, every hand-off folder's
+# cell names are read, the 128-record derivative's abstract is held to the 850 MHz grade's, the library of the
+# three blocks is checked, and revision 1 of the 850 MHz grade is made on its base layout and signed off. Last,
+# each base layout is held to release 1.6's files and revision 1 to its release 1.7 build. A subset of GRADES
+# that leaves out a trial's, the library's or the revision's layout fails. Each run records its figures in
+# runs/signoff.csv under its configuration's name. A grade that fails leaves the others to finish, and make
+# signoff then fails.
 GRADES ?= 850mhz 1ghz compact se128
 TOP_TRIAL_GRADES = full:850mhz compact:compact se128:se128
 SIGNOFF_ARGS ?= --record
@@ -305,6 +307,9 @@ SIGNOFF_THREADS ?= 8
 OWN_THREADS ?= 4
 SIDE_SIGNOFF_THREADS ?= 5
 SIDE_OWN_THREADS ?= 2
+# At most three grades' sign-off runs side by side: one run at eight threads peaked at 19 GB, and three at five
+# threads each fitted the machine's 47 GB in release 1.7's run. A fourth starts when one of them ends.
+SIDE_JOBS ?= 3
 SIGNOFF_SUMMARY = ^SIGNOFF \|^PASS \|^FAIL \|^ERROR\|^[A-Z][A-Z -]* \(PASS\|FAIL\)\|\*\*\*
 
 .PHONY: signoff signoff-grade signoff-own handoff-compare
@@ -317,8 +322,8 @@ signoff:
 	set -- $$ready; \
 	if [ $$# -gt 1 ]; then threads="SIGNOFF_THREADS=$(SIDE_SIGNOFF_THREADS) OWN_THREADS=$(SIDE_OWN_THREADS)"; \
 	else threads="SIGNOFF_THREADS=$(SIGNOFF_THREADS) OWN_THREADS=$(OWN_THREADS)"; fi; \
-	if [ $$# -gt 0 ]; then \
-	    $(MAKE) --no-print-directory -k -j $$# $$threads $$(printf 'signoff-grade-%s ' "$$@") || status=1; \
+	if [ $$# -gt 0 ]; then jobs=$$(( $$# < $(SIDE_JOBS) ? $$# : $(SIDE_JOBS) )); \
+	    $(MAKE) --no-print-directory -k -j $$jobs $$threads $$(printf 'signoff-grade-%s ' "$$@") || status=1; \
 	fi; \
 	for grade in $$ready; do case $$grade in se128) ;; *) \
 	    $(MAKE) --no-print-directory GRADE=$$grade handoff-compare || status=1;; esac; done; \
@@ -327,10 +332,14 @@ signoff:
 	        $(MAKE) --no-print-directory -k TOP_TRIALS=$$trial top-trial top-trial-faults || status=1;; \
 	    *) echo "signoff: no top-level trial $$trial without the $$grade layout"; status=1;; esac; \
 	done; \
-	case " $$ready " in *" 850mhz "*) case " $$ready " in *" compact "*) \
-	    $(MAKE) --no-print-directory gds-library || status=1;; \
-	*) echo "signoff: no library check without the compact layout"; status=1;; esac;; \
-	*) echo "signoff: no library check without the 850mhz layout"; status=1;; esac; \
+	for grade in $$ready; do $(MAKE) --no-print-directory GRADE=$$grade handoff-names || status=1; done; \
+	case " $$ready " in *" 850mhz "*) case " $$ready " in *" se128 "*) \
+	    $(MAKE) --no-print-directory handoff-lef-same || status=1;; \
+	*) echo "signoff: no abstract comparison without the se128 layout"; status=1;; esac;; \
+	*) echo "signoff: no abstract comparison without the 850mhz layout"; status=1;; esac; \
+	missing=""; for grade in $(LIBRARY_GRADES); do case " $$ready " in *" $$grade "*) ;; *) missing="$$missing $$grade";; esac; done; \
+	if [ -z "$$missing" ]; then $(MAKE) --no-print-directory gds-library || status=1; \
+	else echo "signoff: no library check without the layouts of$$missing"; status=1; fi; \
 	case " $$ready " in *" 850mhz "*) $(MAKE) --no-print-directory signoff-rev1 || status=1;; \
 	*) echo "signoff: no revision 1 without the 850mhz layout"; status=1;; esac; \
 	$(MAKE) --no-print-directory base-unchanged GRADES="$$ready" || status=1; \
@@ -384,23 +393,40 @@ release-models:
 	    xz -9 -c $(HANDOFF_DIR)/lib/$(HANDOFF_STEM)_$$stem.lib > tools/release_$(HANDOFF_RELEASE)/lib/$(HANDOFF_STEM)_$$stem.lib.xz; \
 	done
 
-# LIBRARY OF BOTH BLOCKS
-# The 850 MHz grade's and the compact derivative's views as one chip library: distinct top cells, LEF macros
-# and Liberty names, and every GDS cell that both hold equal layer by layer. The SRAM macros are placed in both
-# but drawn in neither, since the chip takes them from the memory library.
+# LIBRARY OF THE BLOCKS
+# The 850 MHz grade's, the compact derivative's and the 128-record derivative's views as one chip library:
+# distinct top cells, LEF macros and Liberty names, and every GDS cell that two or more hold equal layer by
+# layer. The SRAM macros are placed in every block but drawn in none, since the chip takes them from the memory
+# library.
+LIBRARY_GRADES ?= 850mhz compact se128
 LIBRARY_EXTERNAL = $(SRAM_MACROS)
 LIBRARY_DIR = $(GRADE_BUILD.850mhz)/library
 LIBRARY_VIEWS.850mhz = $(GRADE_BUILD.850mhz)/handoff/cabac_enc
 LIBRARY_VIEWS.compact = $(GRADE_BUILD.compact)/handoff/cabac_enc_compact
+LIBRARY_VIEWS.se128 = $(GRADE_BUILD.se128)/handoff/cabac_enc_se128
 
 .PHONY: gds-library
 gds-library:
 	mkdir -p $(LIBRARY_DIR)
-	python3 scripts/gds_library.py --gds $(LIBRARY_VIEWS.850mhz).gds $(LIBRARY_VIEWS.compact).gds \
-	    --lef $(LIBRARY_VIEWS.850mhz).lef $(LIBRARY_VIEWS.compact).lef \
-	    --liberty $(GRADE_BUILD.850mhz)/handoff/lib/*.lib --liberty $(GRADE_BUILD.compact)/handoff/lib/*.lib \
+	python3 scripts/gds_library.py --gds $(foreach grade,$(LIBRARY_GRADES),$(LIBRARY_VIEWS.$(grade)).gds) \
+	    --lef $(foreach grade,$(LIBRARY_GRADES),$(LIBRARY_VIEWS.$(grade)).lef) \
+	    $(foreach grade,$(LIBRARY_GRADES),--liberty $(GRADE_BUILD.$(grade))/handoff/lib/*.lib) \
 	    --external $(LIBRARY_EXTERNAL) --out $(LIBRARY_DIR)/cabac_enc_library.gds
 	python3 scripts/gds_dates.py fix $(LIBRARY_DIR)/cabac_enc_library.gds
+
+# CELL NAMES AND THE 128-RECORD DERIVATIVE'S ABSTRACT
+# Every view of a grade's hand-off folder names its cell HANDOFF_NAME, and a renamed one keeps no cabac_enc.
+# The 128-record derivative keeps the 850 MHz grade's outline and pins, so its abstract must equal the 850 MHz
+# grade's but for the obstructions over the taller FIFO macros.
+HANDOFF_LEF_BASE = $(GRADE_BUILD.850mhz)/handoff/cabac_enc.lef
+
+.PHONY: handoff-names handoff-lef-same
+handoff-names:
+	python3 scripts/handoff_name.py check $(HANDOFF_DIR) --name $(HANDOFF_NAME)
+
+handoff-lef-same:
+	python3 scripts/handoff_lef_same.py --base $(HANDOFF_LEF_BASE) \
+	    --derived $(GRADE_BUILD.se128)/handoff/$(GRADE_CELL.se128).lef --name $(GRADE_CELL.se128)
 
 # METAL REVISION 1
 # The 850 MHz grade's metal-only ECO (eco.mk) on its routed base database, the patched copy's synthesis and the

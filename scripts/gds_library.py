@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import re
+import string
 import sys
 import time
 from pathlib import Path
@@ -19,8 +21,29 @@ def read_text(path):
         raise ReadError(f"{path}: {error.strerror}")
 
 
+LABELS = string.ascii_uppercase
+
+
 def names(items):
     return " ".join(sorted(items)) or "none"
+
+
+def listed(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def which(labels, total, noun):
+    return f"both {noun}" if len(labels) == total == 2 else f"{noun} {listed(labels)}"
+
+
+def holders_of(labels, sets):
+    """Each name in two or more of the sets, with the labels of the sets that hold it."""
+    holders = {}
+    for label, found in zip(labels, sets):
+        for name in found:
+            holders.setdefault(name, []).append(label)
+    return sorted((name, held) for name, held in holders.items() if len(held) > 1)
 
 
 # GDS
@@ -81,9 +104,10 @@ def cell_differences(cell_a, layers_a, cell_b, layers_b):
 
 def check_gds(paths, out, external, faults):
     start = time.monotonic()
+    labels = LABELS[:len(paths)]
     layouts = [read_gds(path) for path in paths]
     tops = []
-    for label, path, layout in zip("AB", paths, layouts):
+    for label, path, layout in zip(labels, paths, layouts):
         top_cells = [cell.name for cell in layout.top_cells()]
         undefined = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
         print(f"GDS: {label} {path}: {len(list(layout.each_cell()))} cells ({len(undefined)} referenced but not "
@@ -91,69 +115,81 @@ def check_gds(paths, out, external, faults):
         if len(top_cells) != 1:
             faults.append(f"{path} has {len(top_cells)} top cells ({names(top_cells)}), expected one")
         tops.append(top_cells[0] if len(top_cells) == 1 else None)
-    if tops[0] and tops[0] == tops[1]:
-        faults.append(f"both files have the top cell {tops[0]}")
+    for top, holders in holders_of(labels, [{top} - {None} for top in tops]):
+        faults.append(f"{which(holders, len(paths), 'files')} have the top cell {top}")
 
-    layout_a, layout_b = layouts
-    if abs(layout_a.dbu - layout_b.dbu) > 1e-12:
-        faults.append(f"database units differ: {layout_a.dbu:g} um in A, {layout_b.dbu:g} um in B, "
-                      "so no geometry was compared and no library merged")
+    if max(layout.dbu for layout in layouts) - min(layout.dbu for layout in layouts) > 1e-12:
+        units = ", ".join(f"{layout.dbu:g} um in {label}" for label, layout in zip(labels, layouts))
+        faults.append(f"database units differ: {units}, so no geometry was compared and no library merged")
         return tops
 
     # UNDEFINED CELLS
     # A cell that a file references but does not define (a macro without layout) is allowed only where
-    # --external names it, and then neither file may define it.
-    cells_a = {cell.name for cell in layout_a.each_cell()}
-    cells_b = {cell.name for cell in layout_b.each_cell()}
-    defined_a = {cell.name for cell in layout_a.each_cell() if not cell.is_ghost_cell()}
-    defined_b = {cell.name for cell in layout_b.each_cell() if not cell.is_ghost_cell()}
-    undefined = (cells_a - defined_a) | (cells_b - defined_b)
+    # --external names it, and then no file may define it.
+    cells = [{cell.name for cell in layout.each_cell()} for layout in layouts]
+    defined = [{cell.name for cell in layout.each_cell() if not cell.is_ghost_cell()} for layout in layouts]
+    defined_anywhere = set().union(*defined)
+    undefined = set().union(*(held - own for held, own in zip(cells, defined)))
+    nowhere = "neither file" if len(paths) == 2 else "no file"
     for name in sorted(undefined):
-        if name in defined_a | defined_b:
-            owner, other = ("A", "B") if name in defined_a else ("B", "A")
-            faults.append(f"cell {name} is defined in {owner} only, {other} references it without defining it")
+        if name in defined_anywhere:
+            owners = [label for label, own in zip(labels, defined) if name in own]
+            others = [label for label, held, own in zip(labels, cells, defined) if name in held - own]
+            faults.append(f"cell {name} is defined in {owners[0] + ' only' if len(owners) == 1 else listed(owners)}, "
+                          f"{listed(others)} reference{'s' if len(others) == 1 else ''} it without defining it")
         elif name not in external:
-            faults.append(f"cell {name} is referenced but defined in neither file")
+            faults.append(f"cell {name} is referenced but defined in {nowhere}")
     for name in sorted(set(external) - undefined):
-        state = "defined in a file" if name in defined_a | defined_b else "referenced by neither file"
+        state = "defined in a file" if name in defined_anywhere else f"referenced by {nowhere}"
         faults.append(f"external cell {name} is {state}")
-    neither = undefined - defined_a - defined_b
-    if neither:
-        print(f"GDS: referenced but defined in neither file, so not compared: {names(neither)}")
+    unowned = undefined - defined_anywhere
+    if unowned:
+        print(f"GDS: referenced but defined in {nowhere}, so not compared: {names(unowned)}")
 
     # COMMON CELLS
-    common = sorted(defined_a & defined_b)
-    layers_a, layers_b = layer_indexes(layout_a), layer_indexes(layout_b)
+    # Each file's copy is compared with the copy of the first file that defines the cell.
+    layers = [layer_indexes(layout) for layout in layouts]
+    common = holders_of(range(len(paths)), defined)
     equal = 0
-    for name in common:
-        differences = cell_differences(layout_a.cell(name), layers_a, layout_b.cell(name), layers_b)
-        if differences:
-            faults.append(f"cell {name} differs between A and B: {' '.join(differences)}")
-        else:
-            equal += 1
-    print(f"GDS: {len(defined_a)} cells defined in A, {len(defined_b)} in B, {len(common)} in both ({equal} equal), "
-          f"{len(defined_a - cells_b)} in A only, {len(defined_b - cells_a)} in B only")
+    for name, holders in common:
+        first = holders[0]
+        differences = [(index, cell_differences(layouts[first].cell(name), layers[first],
+                                                layouts[index].cell(name), layers[index])) for index in holders[1:]]
+        for index, found in differences:
+            if found:
+                faults.append(f"cell {name} differs between {labels[first]} and {labels[index]}: {' '.join(found)}")
+        equal += not any(found for _, found in differences)
+    counts = [f"{len(own)} cells defined in {labels[0]}" if index == 0 else f"{len(own)} in {labels[index]}"
+              for index, own in enumerate(defined)]
+    counts.append(f"{len(common)} in {'both' if len(paths) == 2 else 'two or more'} ({equal} equal)")
+    for index, own in enumerate(defined):
+        elsewhere = set().union(*(held for other, held in enumerate(cells) if other != index))
+        counts.append(f"{len(own - elsewhere)} in {labels[index]} only")
+    print(f"GDS: {', '.join(counts)}")
 
     # MERGED LIBRARY
-    # B is read over A, and a cell that A already holds keeps A's copy, which was found equal above.
+    # Each file is read over the ones before it, and a cell that the library already holds keeps the first
+    # file's copy, which was found equal above.
     merged = read_gds(paths[0])
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
-    read_gds(paths[1], merged, options)
+    for path in paths[1:]:
+        read_gds(path, merged, options)
     merged_tops = sorted(cell.name for cell in merged.top_cells())
     print(f"GDS: merged library has {len(list(merged.each_cell()))} cells, top cells {names(merged_tops)}")
-    if None in tops or tops[0] == tops[1]:
+    if None in tops or len(set(tops)) != len(tops):
         print("GDS: merged library not checked, the files' top cells are in doubt")
     else:
-        # With exactly the two block tops as its top cells, every other cell of the library is reachable from
-        # one of them, so none is orphaned.
+        # With exactly the blocks' tops as its top cells, every other cell of the library is reachable from
+        # one of them, so none is orphaned. Below each top lie only cells of its own file.
         if merged_tops != sorted(tops):
             faults.append(f"merged library has top cells {names(merged_tops)}, expected {names(tops)}")
-        for own, other in ((cells_a - cells_b, tops[1]), (cells_b - cells_a, tops[0])):
-            reach = {merged.cell(index).name for index in merged.cell(other).called_cells()}
-            crossing = sorted(own & reach)
+        others = "one file" if len(paths) == 2 else "other files"
+        for top, held in zip(tops, cells):
+            reach = {merged.cell(index).name for index in merged.cell(top).called_cells()}
+            crossing = sorted(reach - held)
             if crossing:
-                faults.append(f"cells of one file only are reachable from {other} in the merged library: "
+                faults.append(f"cells of {others} only are reachable from {top} in the merged library: "
                               f"{' '.join(crossing[:10])}")
 
     if out:
@@ -212,9 +248,10 @@ def read_lef(path):
 
 
 def check_lef(paths, tops, faults):
+    labels = LABELS[:len(paths)]
     files = [read_lef(path) for path in paths]
     macros = []
-    for label, path, top, found in zip("AB", paths, tops, files):
+    for label, path, top, found in zip(labels, paths, tops, files):
         for name, macro in found.items():
             print(f"LEF: {label} {path}: MACRO {name}, sites {names(macro['sites'])}, "
                   f"PIN and OBS layers {names(macro['layers'])}")
@@ -225,19 +262,21 @@ def check_lef(paths, tops, faults):
         if top and name != top:
             faults.append(f"{path}: MACRO {name} differs from the GDS top cell {top}")
         macros.append((name, macro))
-    if len(macros) != 2:
+    if len(macros) != len(paths):
         return
 
-    (name_a, macro_a), (name_b, macro_b) = macros
-    if name_a == name_b:
-        faults.append(f"both LEF files have the MACRO {name_a}")
-    if not macro_a["sites"] and not macro_b["sites"]:
-        print("LEF: neither macro names a SITE, no sites compared")
-    elif macro_a["sites"] != macro_b["sites"]:
-        faults.append(f"sites differ: {names(macro_a['sites'])} in {name_a}, {names(macro_b['sites'])} in {name_b}")
-    if macro_a["layers"] != macro_b["layers"]:
-        faults.append(f"PIN and OBS layers differ: {names(macro_a['layers'] - macro_b['layers'])} in {name_a} only, "
-                      f"{names(macro_b['layers'] - macro_a['layers'])} in {name_b} only")
+    for name, holders in holders_of(labels, [{name} for name, _ in macros]):
+        faults.append(f"{which(holders, len(paths), 'LEF files')} have the MACRO {name}")
+    (name_a, macro_a), others = macros[0], macros[1:]
+    if not any(macro["sites"] for _, macro in macros):
+        print(f"LEF: {'neither macro names' if len(paths) == 2 else 'no macro names'} a SITE, no sites compared")
+    for name_b, macro_b in others:
+        if macro_a["sites"] != macro_b["sites"]:
+            faults.append(f"sites differ: {names(macro_a['sites'])} in {name_a}, {names(macro_b['sites'])} in "
+                          f"{name_b}")
+        if macro_a["layers"] != macro_b["layers"]:
+            faults.append(f"PIN and OBS layers differ: {names(macro_a['layers'] - macro_b['layers'])} in {name_a} "
+                          f"only, {names(macro_b['layers'] - macro_a['layers'])} in {name_b} only")
 
 
 # LIBERTY
@@ -254,9 +293,10 @@ def read_liberty(path):
 
 
 def check_liberty(sets, tops, faults):
+    labels = LABELS[:len(sets)]
     libraries = {}
     block_cells = []
-    for label, paths, top in zip("AB", sets, tops):
+    for label, paths, top in zip(labels, sets, tops):
         cells = set()
         for path in paths:
             library, found = read_liberty(path)
@@ -270,26 +310,32 @@ def check_liberty(sets, tops, faults):
     for library, paths in sorted(libraries.items()):
         if len(paths) > 1:
             faults.append(f"library {library} is named by {' '.join(paths)}")
-    shared = block_cells[0] & block_cells[1]
-    if shared:
-        faults.append(f"cells in the Liberty files of both A and B: {names(shared)}")
-    print(f"LIBERTY: {sum(len(paths) for paths in sets)} files, {len(libraries)} library names, "
-          f"cells {names(block_cells[0])} in A and {names(block_cells[1])} in B")
+    for first, second in itertools.combinations(range(len(sets)), 2):
+        shared = block_cells[first] & block_cells[second]
+        if shared:
+            faults.append(f"cells in the Liberty files of both {labels[first]} and {labels[second]}: {names(shared)}")
+    cells = listed([f"{names(found)} in {label}" for label, found in zip(labels, block_cells)])
+    print(f"LIBERTY: {sum(len(paths) for paths in sets)} files, {len(libraries)} library names, cells {cells}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check that two hardened blocks can share one chip library, "
-                                                 "and merge their GDS.")
-    parser.add_argument("--gds", nargs=2, required=True, metavar=("A", "B"))
-    parser.add_argument("--lef", nargs=2, required=True, metavar=("A", "B"))
+    parser = argparse.ArgumentParser(description="Check that two or more hardened blocks can share one chip "
+                                                 "library, and merge their GDS.")
+    parser.add_argument("--gds", nargs="+", required=True, metavar="GDS", help="one file for each block")
+    parser.add_argument("--lef", nargs="+", required=True, metavar="LEF",
+                        help="one file for each block, in the order of --gds")
     parser.add_argument("--liberty", nargs="+", action="append", required=True, metavar="LIB",
-                        help="the Liberty files of one block, given once for A and once for B")
+                        help="the Liberty files of one block, given once for each block in the order of --gds")
     parser.add_argument("--out", help="merged GDS, written only when the GDS checks pass")
     parser.add_argument("--external", nargs="+", default=[], metavar="CELL",
-                        help="cells that both files may reference without defining them")
+                        help="cells that the files may reference without defining them")
     args = parser.parse_args()
-    if len(args.liberty) != 2:
-        parser.error("--liberty must be given twice, once for each block")
+    if not 2 <= len(args.gds) <= len(LABELS):
+        parser.error(f"--gds must name from 2 to {len(LABELS)} blocks")
+    if len(args.lef) != len(args.gds):
+        parser.error("--lef must name one file for each block")
+    if len(args.liberty) != len(args.gds):
+        parser.error("--liberty must be given once for each block")
 
     faults = []
     try:

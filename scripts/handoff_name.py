@@ -4,6 +4,7 @@ import re
 import shutil
 import struct
 import sys
+from pathlib import Path
 
 # Lines that carry the cell name, the name in the first group. The first pattern of a kind names the cell
 # and must match once. A strict pattern must carry that name wherever it matches, the others only
@@ -184,7 +185,102 @@ def compare(kind, source_path, view_path, name):
     return old.decode(), renamed, faults
 
 
+# FOLDER CHECK
+def check_text(kind, path, name, original):
+    """Cell name of a text view and its faults: every site must carry name, and none the original name."""
+    with open(path, "rb") as handle:
+        lines = handle.read().split(b"\n")
+    found = cell_name(kind, lines, path).decode(errors="replace")
+    faults = [] if found == name else [f"{path} names the cell {found}, expected {name}"]
+    others = SITES[kind][1:]
+    carried = [0] * len(others)
+    for number, line in enumerate(lines, 1):
+        for index, (pattern, strict) in enumerate(others):
+            match = pattern.match(line)
+            if not match:
+                continue
+            named = match.group(1).decode(errors="replace")
+            if named == name:
+                carried[index] += 1
+            elif strict or named == original:
+                faults.append(f"{path} line {number} names {named}: {line.decode(errors='replace').strip()[:80]}")
+    for (pattern, _), count in zip(others, carried):
+        if not count:
+            keyword = re.search(rb"[A-Z]+", pattern.pattern).group().decode()
+            faults.append(f"{path}: no {keyword} line names {name}")
+    return found, faults
+
+
+def check_gds(path, name, original):
+    """Top cell of a GDS and its faults. The original name is compared without case, because some LVS and
+    merge tools fold it."""
+    with open(path, "rb") as handle:
+        records = gds_names(handle.read(), path)
+    top, defined = gds_top(records, path)
+    top = top.decode(errors="replace")
+    faults = [] if top == name else [f"{path} has the top cell {top}, expected {name}"]
+    if original != name:
+        named = sorted({record[3].decode(errors="replace") for record in records
+                        if record[3].decode(errors="replace").lower() == original.lower()})
+        for found in named:
+            state = "holds" if found.encode() in defined else "references"
+            faults.append(f"{path} {state} a structure {found}, the database's name")
+    return top, len(defined), faults
+
+
+def check_folder(folder, name, original):
+    folder = Path(folder)
+    views = [("netlist", "verilog", folder / f"{name}.v"), ("supply netlist", "verilog", folder / f"{name}_supply.v"),
+             ("LEF", "lef", folder / f"{name}.lef")]
+    libraries = sorted((folder / "lib").glob("*.lib"))
+    views += [("Liberty", "liberty", path) for path in libraries]
+    faults = []
+    if not libraries:
+        faults.append(f"{folder / 'lib'} holds no Liberty file")
+    for label, kind, path in views + [("GDS", "gds", folder / f"{name}.gds")]:
+        if not path.is_file():
+            faults.append(f"{label} {path} is missing")
+            continue
+        try:
+            if kind == "gds":
+                found, count, view_faults = check_gds(path, name, original)
+                print(f"NAMES: {label} {path}: top cell {found} of {count} structures")
+            else:
+                found, view_faults = check_text(kind, path, name, original)
+                print(f"NAMES: {label} {path}: {found}")
+        except ViewError as error:
+            view_faults = [str(error)]
+        faults += view_faults
+    return len(libraries), faults
+
+
+def check_main(arguments):
+    parser = argparse.ArgumentParser(prog="handoff_name.py check",
+                                     description="Check that every view of a hand-off folder carries one cell "
+                                                 "name: the netlists' module, the LEF's macro, each Liberty "
+                                                 "file's cell and the GDS's top cell.")
+    parser.add_argument("folder")
+    parser.add_argument("--name", required=True, help="cell name of the views, which also names their files")
+    parser.add_argument("--original", default="cabac_enc",
+                        help="the database's cell name, which a renamed view must not keep")
+    args = parser.parse_args(arguments)
+
+    libraries, faults = check_folder(args.folder, args.name, args.original)
+    for fault in faults[:40]:
+        print(f"NAMES FAULT: {fault}")
+    if len(faults) > 40:
+        print(f"NAMES FAULT: and {len(faults) - 40} more")
+    if faults:
+        print(f"HANDOFF NAMES FAIL {args.name} ({len(faults)} faults)")
+        sys.exit(1)
+    print(f"HANDOFF NAMES PASS {args.name}: netlist, supply netlist, LEF, {libraries} Liberty files, GDS")
+
+
 def main():
+    if sys.argv[1:2] == ["check"]:
+        check_main(sys.argv[2:])
+        return
+
     parser = argparse.ArgumentParser(description="Copy a hand-off view from what the tools wrote under the "
                                                  "database's name, with the cell renamed and nothing else changed.")
     parser.add_argument("kind", choices=KINDS)

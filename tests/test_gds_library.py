@@ -266,3 +266,175 @@ def test_one_liberty_set_is_a_usage_error(folder, monkeypatch, capsys):
     command = arguments(folder)
     code, _ = run(monkeypatch, capsys, command[:command.index("--liberty", command.index("--liberty") + 1)])
     assert code == 2
+
+
+# THREE BLOCKS
+THIRD = ("blk_wide", "wide_core")
+
+
+@pytest.fixture
+def three(folder):
+    top, own = THIRD
+    block_gds(folder / f"{top}.gds", top, own)
+    block_lef(folder / f"{top}.lef", top)
+    for corner in ("slow", "fast"):
+        block_liberty(folder / f"{top}_{corner}.lib", f"{top}_{corner}", top)
+    return folder
+
+
+def three_arguments(folder, **views):
+    paths = {"gds_c": folder / "blk_wide.gds", "lef_c": folder / "blk_wide.lef",
+             "liberty_c": [folder / "blk_wide_slow.lib", folder / "blk_wide_fast.lib"], "extra": []}
+    paths.update(views)
+    return ["--gds", folder / "blk_fast.gds", folder / "blk_small.gds", paths["gds_c"],
+            "--lef", folder / "blk_fast.lef", folder / "blk_small.lef", paths["lef_c"],
+            "--liberty", folder / "blk_fast_slow.lib", folder / "blk_fast_fast.lib",
+            "--liberty", folder / "blk_small_slow.lib", folder / "blk_small_fast.lib",
+            "--liberty", *paths["liberty_c"], *paths["extra"]]
+
+
+def changed_c(folder, change, top=THIRD[0], own=THIRD[1], dbu=0.001):
+    path = folder / "changed_c.gds"
+    block_gds(path, top, own, change=change, dbu=dbu)
+    return path
+
+
+def test_good_three_pass_and_merge(three):
+    merged = three / "merged.gds"
+    command = three_arguments(three, extra=["--out", merged])
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/gds_library.py"), *map(str, command)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.splitlines()[-1] == "LIBRARY PASS"
+    assert ("6 cells defined in A, 6 in B, 6 in C, 4 in two or more (4 equal), 2 in A only, 2 in B only, "
+            "2 in C only") in result.stdout
+    assert "no macro names a SITE" in result.stdout
+    assert "cells blk_fast in A, blk_small in B and blk_wide in C" in result.stdout
+    layout = db.Layout()
+    layout.read(str(merged))
+    assert sorted(cell.name for cell in layout.top_cells()) == ["blk_fast", "blk_small", "blk_wide"]
+    assert len(list(layout.each_cell())) == 10
+
+
+@pytest.mark.parametrize("top, faults", [
+    ("blk_fast", ["files A and C have the top cell blk_fast",
+                  "MACRO blk_wide differs from the GDS top cell blk_fast"]),
+    ("blk_small", ["files B and C have the top cell blk_small"]),
+])
+def test_two_of_three_with_one_top_name_fail(three, monkeypatch, capsys, top, faults):
+    code, out = run(monkeypatch, capsys, three_arguments(three, gds_c=changed_c(three, None, top=top)))
+    assert code == 1
+    assert all(fault in out for fault in faults)
+    assert "merged library not checked" in out
+    assert out.splitlines()[-1] == "LIBRARY FAIL"
+
+
+def test_common_cell_changed_in_the_third_fails(three, monkeypatch, capsys):
+    def shift(layout):
+        layout.cell("INVx1").shapes(layout.layer(1, 0)).transform(db.Trans(10, 0))
+
+    code, out = run(monkeypatch, capsys, three_arguments(three, gds_c=changed_c(three, shift)))
+    assert code == 1
+    assert "LIBRARY FAULT: cell INVx1 differs between A and C: 1/0" in out
+    assert "between A and B" not in out
+    assert "4 in two or more (3 equal)" in out
+
+
+def test_cell_of_the_second_and_third_only_compared(three, monkeypatch, capsys):
+    def tap(width):
+        def change(layout):
+            cell = layout.create_cell("TAPx1")
+            cell.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, width, 100))
+            layout.top_cells()[0].insert(db.CellInstArray(cell.cell_index(), db.Trans(5000, 0)))
+        return change
+
+    gds_b = three / "tap_b.gds"
+    block_gds(gds_b, *BLOCKS[1], change=tap(50))
+    command = three_arguments(three, gds_c=changed_c(three, tap(50)))
+    command[command.index("--gds") + 2] = gds_b
+    code, out = run(monkeypatch, capsys, command)
+    assert code == 0, out
+    assert "5 in two or more (5 equal)" in out
+
+    command[command.index("--gds") + 3] = changed_c(three, tap(60))
+    code, out = run(monkeypatch, capsys, command)
+    assert code == 1
+    assert "LIBRARY FAULT: cell TAPx1 differs between B and C: 1/0" in out
+
+
+def test_cell_undefined_in_one_of_three_fails(three, monkeypatch, capsys):
+    code, out = run(monkeypatch, capsys, three_arguments(three, gds_c=changed_c(three, undefine)))
+    assert code == 1
+    assert "cell NAND2x1 is defined in A and B, C references it without defining it" in out
+
+
+def test_external_cells_of_three(three, monkeypatch, capsys):
+    for top, own in BLOCKS + (THIRD,):
+        block_gds(three / f"{top}.gds", top, own, change=undefine)
+    code, out = run(monkeypatch, capsys, three_arguments(three))
+    assert code == 1
+    assert "cell NAND2x1 is referenced but defined in no file" in out
+
+    code, out = run(monkeypatch, capsys, three_arguments(three, extra=["--external", "NAND2x1"]))
+    assert code == 0, out
+    assert "defined in no file, so not compared: NAND2x1" in out
+
+
+def test_third_block_nesting_another_top_fails(three, monkeypatch, capsys):
+    def nest(layout):
+        inner = layout.create_cell(BLOCKS[0][0])
+        inner.shapes(layout.layer(5, 0)).insert(db.Box(0, 0, 10, 10))
+        layout.cell(THIRD[1]).insert(db.CellInstArray(inner.cell_index(), db.Trans(0, 0)))
+
+    code, out = run(monkeypatch, capsys, three_arguments(three, gds_c=changed_c(three, nest)))
+    assert code == 1
+    assert "cell blk_fast differs between A and C" in out
+    assert "merged library has top cells blk_small blk_wide, expected blk_fast blk_small blk_wide" in out
+    assert "cells of other files only are reachable from blk_wide in the merged library: fast_core" in out
+
+
+def test_third_database_unit_fails(three, monkeypatch, capsys):
+    code, out = run(monkeypatch, capsys, three_arguments(three, gds_c=changed_c(three, None, dbu=0.005)))
+    assert code == 1
+    assert "database units differ: 0.001 um in A, 0.001 um in B, 0.005 um in C" in out
+
+
+def test_lef_and_liberty_names_shared_by_two_of_three_fail(three, monkeypatch, capsys):
+    lef = three / "same.lef"
+    block_lef(lef, BLOCKS[1][0], layers=("M1", "M2", "M4"))
+    liberty = three / "same_cell.lib"
+    block_liberty(liberty, "blk_wide_typ", BLOCKS[0][0])
+    code, out = run(monkeypatch, capsys, three_arguments(three, lef_c=lef,
+                                                         liberty_c=[three / "blk_wide_slow.lib", liberty]))
+    assert code == 1
+    assert "LEF files B and C have the MACRO blk_small" in out
+    assert "PIN and OBS layers differ: M3 in blk_fast only, M4 in blk_small only" in out
+    assert "cells in the Liberty files of both A and C: blk_fast" in out
+    assert "of both A and B" not in out
+
+
+def usage_error(command):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/gds_library.py"), *map(str, command)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stderr
+
+
+@pytest.mark.parametrize("drop, error", [
+    ("--lef", "--lef must name one file for each block"),
+    ("--liberty", "--liberty must be given once for each block"),
+])
+def test_three_blocks_with_a_view_short_is_a_usage_error(three, drop, error):
+    command = three_arguments(three)
+    if drop == "--lef":
+        del command[command.index("--lef") + 3]
+    else:
+        last = len(command) - 1 - command[::-1].index("--liberty")
+        del command[last:]
+    code, errors = usage_error(command)
+    assert code == 2 and error in errors
+
+
+def test_one_block_is_a_usage_error(folder):
+    code, errors = usage_error(["--gds", folder / "blk_fast.gds", "--lef", folder / "blk_fast.lef",
+                                "--liberty", folder / "blk_fast_slow.lib"])
+    assert code == 2 and "--gds must name from 2 to 26 blocks" in errors

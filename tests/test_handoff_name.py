@@ -3,6 +3,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+import klayout.db as db
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -166,3 +167,139 @@ def test_liberty_diff_fails_on_cells_of_other_names(tmp_path):
     assert liberty_diff(tmp_path, ("lib_a", "cabac_enc", "1.0"), ("lib_b", NAME, "1.0")).returncode == 1
     assert liberty_diff(tmp_path, ("lib_a", "cabac_enc", "1.0"), ("lib_b", "cabac_enc", "1.0"),
                         "--cells", "cabac_enc", NAME).returncode == 1
+
+
+# FOLDER CHECK
+LIBERTY = """/* Timing model of the routed cabac_enc in mode func */
+library (%s_func_%s) {
+  cell ("%s") {
+    area : 1;
+  }
+}
+"""
+
+
+def write_gds(path, top, children=("leaf",)):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    block = layout.create_cell(top)
+    for index, child in enumerate(children):
+        cell = layout.create_cell(child)
+        cell.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 100, 100))
+        block.insert(db.CellInstArray(cell.cell_index(), db.Trans(200 * index, 0)))
+    layout.write(str(path))
+
+
+def write_handoff(folder, name):
+    (folder / "lib").mkdir(parents=True)
+    for suffix in (".v", "_supply.v"):
+        (folder / f"{name}{suffix}").write_text(TEXTS["verilog"][0].replace("cabac_enc", name))
+    (folder / f"{name}.lef").write_text(TEXTS["lef"][0].replace("cabac_enc", name))
+    for corner in ("slow", "fast"):
+        (folder / "lib" / f"{name}_func_{corner}.lib").write_text(LIBERTY % (name, corner, name))
+    write_gds(folder / f"{name}.gds", name)
+    return folder
+
+
+def check(folder, name=NAME):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/handoff_name.py"), "check", str(folder),
+                             "--name", name], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.fixture
+def handoff(tmp_path):
+    return write_handoff(tmp_path / "handoff", NAME)
+
+
+def test_check_passes_on_renamed_views(handoff):
+    code, out = check(handoff)
+    assert code == 0, out
+    assert out.splitlines()[-1] == f"HANDOFF NAMES PASS {NAME}: netlist, supply netlist, LEF, 2 Liberty files, GDS"
+
+
+def test_check_passes_on_the_database_name(tmp_path):
+    code, out = check(write_handoff(tmp_path / "handoff", "cabac_enc"), "cabac_enc")
+    assert code == 0, out
+    assert out.splitlines()[-1] == "HANDOFF NAMES PASS cabac_enc: netlist, supply netlist, LEF, 2 Liberty files, GDS"
+
+
+def test_check_against_another_name_fails(handoff):
+    code, out = check(handoff, "cabac_enc_se128")
+    assert code == 1
+    assert out.count("is missing") == 4
+    assert out.count(f"names the cell {NAME}, expected cabac_enc_se128") == 2
+
+
+@pytest.mark.parametrize("view, old, new, fault", [
+    ("lib/cabac_enc_compact_func_fast.lib", f'cell ("{NAME}")', 'cell ("cabac_enc")',
+     "func_fast.lib names the cell cabac_enc, expected cabac_enc_compact"),
+    ("lib/cabac_enc_compact_func_slow.lib", '    area : 1;\n', '    area : 1;\n  }\n  cell (spare) {\n',
+     "func_slow.lib: 2 lines name the cell, expected one"),
+    (f"{NAME}.v", f"module {NAME} ", "module cabac_enc ", f"{NAME}.v names the cell cabac_enc"),
+    (f"{NAME}_supply.v", f"module {NAME} ", "module cabac_enc ", f"{NAME}_supply.v names the cell cabac_enc"),
+    (f"{NAME}.lef", f"MACRO {NAME}\n", "MACRO cabac_enc\n", f"{NAME}.lef names the cell cabac_enc"),
+    (f"{NAME}.lef", f"FOREIGN {NAME} ", "FOREIGN cabac_enc ", "line 7 names cabac_enc: FOREIGN cabac_enc 0 0 ;"),
+    (f"{NAME}.lef", f"END {NAME}\n", "END cabac_enc\n", "line 11 names cabac_enc: END cabac_enc"),
+    (f"{NAME}.lef", f"END {NAME}\n", "END blk\n", f"{NAME}.lef: no END line names {NAME}"),
+])
+def test_check_text_view_with_another_name_fails(handoff, view, old, new, fault):
+    path = handoff / view
+    text = path.read_text()
+    assert old in text
+    path.write_text(text.replace(old, new))
+    code, out = check(handoff)
+    assert code == 1
+    assert fault in out
+    assert out.splitlines()[-1].startswith(f"HANDOFF NAMES FAIL {NAME} (")
+
+
+@pytest.mark.parametrize("top, children, faults", [
+    ("cabac_enc", ("leaf",), ["has the top cell cabac_enc, expected cabac_enc_compact",
+                              "holds a structure cabac_enc, the database's name"]),
+    (NAME, ("leaf", "cabac_enc"), ["holds a structure cabac_enc, the database's name"]),
+    (NAME, ("CABAC_ENC",), ["holds a structure CABAC_ENC, the database's name"]),
+])
+def test_check_gds_with_the_database_name_fails(handoff, top, children, faults):
+    write_gds(handoff / f"{NAME}.gds", top, children)
+    code, out = check(handoff)
+    assert code == 1
+    assert all(fault in out for fault in faults)
+
+
+def test_check_gds_with_two_tops_fails(handoff):
+    layout = db.Layout()
+    layout.read(str(handoff / f"{NAME}.gds"))
+    layout.create_cell("spare").shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 10, 10))
+    layout.write(str(handoff / f"{NAME}.gds"))
+    code, out = check(handoff)
+    assert code == 1
+    assert "top cells" in out and "spare" in out
+
+
+def test_check_cut_gds_fails(handoff):
+    path = handoff / f"{NAME}.gds"
+    path.write_bytes(path.read_bytes()[:-4])
+    code, out = check(handoff)
+    assert code == 1
+    assert "no ENDLIB record at its end" in out
+
+
+@pytest.mark.parametrize("view, fault", [
+    (f"{NAME}_supply.v", "supply netlist"),
+    (f"{NAME}.gds", "GDS"),
+    (f"{NAME}.lef", "LEF"),
+])
+def test_check_missing_view_fails(handoff, view, fault):
+    (handoff / view).unlink()
+    code, out = check(handoff)
+    assert code == 1
+    assert f"NAMES FAULT: {fault} {handoff / view} is missing" in out
+
+
+def test_check_without_liberty_fails(handoff):
+    for path in (handoff / "lib").iterdir():
+        path.unlink()
+    code, out = check(handoff)
+    assert code == 1
+    assert "holds no Liberty file" in out
