@@ -214,3 +214,31 @@ run that breaks them. A row that nothing in the sign-off run would catch says so
        the run passes on the testbench's checks and is stopped by the RTL assertions
        ``a_reply_once`` and ``a_no_stray_response``, which a gate-level run does not have, so that
        case is covered on the RTL only.
+   * - DR-19
+     - A depth parameter that picks the FIFO's SRAM wrapper needs a conditional generate
+       block, which adds a level to every name below it even at the default of 64. Every
+       cell and net under the wrapper is then renamed in both grades, the compact derivative
+       and revision 1, and their layouts no longer rebuild to the released files. Overriding
+       a parameter also keeps the top's name, so two different cells named ``cabac_enc``
+       would reach a chip library.
+     - high
+     - ``SE_DEPTH`` sets the pointer widths only. The wrapper is chosen by the design file's
+       list of sources, with the same module, instance and port names, and the derivative's
+       hand-off views carry the cell name ``cabac_enc_se128``.
+     - ``make base-unchanged`` in ``make signoff``: the three base layouts' routed netlist,
+       DEF and GDS against release 1.6's sha256 and revision 1's against its build at release
+       1.7's sources. ``make GRADE=se128 handoff-names`` reads the cell name in the
+       derivative's netlists, LEF, Liberty models and GDS, and ``make gds-library`` checks the
+       three blocks' views as one library.
+   * - DR-20
+     - The north FIFO macros were placed by figures in the frame of a 161 x 115 um sketch
+       (F0 and F1 at y = 81.4 to 115.0 um), while the frozen core is 127.17 um high. A
+       script or table built from them leaves F0 and F1 12.17 um below the north edge and out
+       of line with C0 and C1.
+     - medium
+     - Positions are given in the frozen core: F0 and F1 at y = 93.57 to 127.17 um, F3 and
+       F2 at y = 0 to 33.6 um. The placement script puts every macro flush with its edge by
+       its own height.
+     - ``make GRADE=se128 layout-check`` (in CI and sign-off): every macro flush with its
+       edge, each pair level, each FIFO level with its engine's context RAM, the 5 um and
+       15 um channels, the 5 um keep-out at the domain boundary, pin sides and scan chains.

@@ -63,6 +63,30 @@ transfer, and valid never waits for ready. Inputs and outputs are registered at 
 block's edge. ``bs_ready`` is the one input that acts in the cycle it is seen, so a
 word is never sent twice or dropped under back-pressure.
 
+Records taken under back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When an engine's ``bs_ready`` stays low, the engine keeps taking records until its output
+buffer is full and the records behind it fill its input path. The input path holds
+SE_DEPTH + 4 records: two in the skid buffer behind the port register, SE_DEPTH in the SE
+FIFO and two in the read prefetch. ``se_ready`` is registered and falls while the skid
+buffer still has two free entries, so no record offered while it is high is lost.
+
+=========================== ============== ==================
+Item                        ``cabac_enc``  ``cabac_enc_se128``
+=========================== ============== ==================
+SE_DEPTH                    64             128
+records in the input path   68             132
+=========================== ============== ==================
+
+The binarizer and the back end take records too, until the bits that they have coded fill
+the output FIFO and buffer. How many depends on the bits that the records produce (83 to
+204 records in the capacity test), and is the same at both depths for the same records. For
+the same records, the 128-record derivative therefore takes exactly 64
+records more than ``cabac_enc`` before ``se_ready`` falls. The capacity test stalls engine 0
+three times and reads 151, 272 and 249 records at 64 and 215, 336 and 313 at 128. No
+register or status field shows the depth.
+
 Control clock domain
 ~~~~~~~~~~~~~~~~~~~~
 

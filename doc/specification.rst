@@ -62,8 +62,8 @@ Slice engine
 
 The engine is a seven-stage pipeline:
 
-#. The FIFO: port register, skid buffer, the 64-entry SE FIFO and a two-entry prefetch,
-   so one record a cycle leaves it.
+#. The FIFO: port register, skid buffer, the SE FIFO (64 records, or 128 in the 128-record
+   derivative) and a two-entry prefetch, so one record a cycle leaves it.
 #. The binarizer turns a record into bin groups, one a cycle. A group is at most one
    context-coded or terminate bin followed by up to four bypass bins of the same record.
    Bypass bins are packed across the element boundaries inside a record (sign runs, the
@@ -338,6 +338,54 @@ y (um)   x 11.0   x 61.0   x 111.0  x 161.0
 The spare grid is 20 um, so that the always-on band keeps four rows of clusters and the block 48
 clusters, as on the full-size die. The routed hold repair aims at 15 ps in place of 12 ps, because
 its reading of one scan-in port path came out 2 to 3 ps above sign-off's at FF.
+
+128-record derivative
+---------------------
+
+Where the stream packer is shared between pipelines, ``bs_ready`` can stay low for longer than an
+engine's buffering covers, and mode decision must keep running for 64 more records per engine. The
+derivative ``cabac_enc_se128`` is the 850 MHz grade with one change: each engine's SE FIFO holds 128
+records on a ``fakeregfile_128x64``, the context store's macro, in place of 64 records on a
+``fakeregfile_64x64``. Ports, function at the ports, clocks, modes, resets, power domains, outline,
+pins, bumps and every timing budget are the 850 MHz grade's, so a chip can take either block in the
+same slot. Its views carry the cell name ``cabac_enc_se128``.
+
+One RTL serves every layout. ``cabac_enc`` has a parameter ``SE_DEPTH`` (64 or 128), which takes its
+default from the define ``CABAC_SE_DEPTH`` (64 where it is not defined) and sets only the FIFO's pointer
+widths. The FIFO's register file sits in a wrapper module, ``sram_64x64``, of which there are two files
+with the same module, instance and port names: one on the 64x64 macro and one (``rtl/se128/``) on the
+128x64 macro. The derivative's design file lists the second, defines ``CABAC_SE_DEPTH`` as 128 and names
+its two SRAM masters. A generate block choosing the wrapper would add a level to every name below it
+even at 64, so the base layouts would no longer rebuild to their released files. No register reports
+the depth, and ``ID`` stays 0x4341_0004.
+
+================================ ================ ================
+Item                             850 MHz          128-record
+================================ ================ ================
+records per SE FIFO              64               128
+FIFO pointers (address + wrap)   6 + 1 bits       7 + 1 bits
+FIFO macro                       64x64,           128x64,
+                                 8.36 x 28.0 um   8.36 x 33.6 um
+macro area                       3,464 um2        3,652 um2
+starting utilization             52.9%            53.7%
+SRAM power at 1x                 15.2 mW          16.8 mW
+on VDD / on VDD_SW               9.6 / 5.6 mW     10.4 / 6.4 mW
+================================ ================ ================
+
+The macro area grows by 4 x 8.36 x 5.6 = 187 um2, and over the frozen core of 177.768 x 127.170 um
+(22,607 um2) the starting utilization rises from 52.9% to 53.7%. The SRAM power is 8 x 1.6 + 2 x 2.0
+mW: the FIFOs of engines 0 and 1 add 0.8 mW to VDD and those of engines 2 and 3 add 0.8 mW to VDD_SW.
+The two macros' timing views differ only in address width and area, and the read data still enters the
+prefetch registers, so the FIFO's paths keep their structure.
+
+The floorplan is the full-size one. F0 to F3 grow from 28.0 to 33.6 um, the height of C0 to C3, and
+stay flush with their core edge. In the core (y from its south edge), F0 and F1 span y = 93.57 to
+127.17 um, level with C0 and C1, and F3 and F2 span y = 0 to 33.6 um, level with C3 and C2. The VDD_SW
+region need not grow, because its tallest macro plus the 5 um keep-out is 38.6 um, below its 48.38 um.
+The placement script and the floorplan check tell the FIFO and context macros apart by instance path,
+since they now share a master. The derivative keeps the 850 MHz grade's own goals: setup at least
++40 ps and hold at least +10 ps in every mode, standard-cell power at most 9.39 mW, cell area at most
+9,600 um2 with the spare cells, and idle power at most 12% of full load.
 
 IR drop budget
 --------------
