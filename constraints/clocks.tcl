@@ -14,8 +14,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views exist at the typical corner only, so they get twice the cells' derate.
+# The SRAM views exist at the typical corner only, so they get twice the cells' derate. The 128-record
+# derivative carries no 64x64 macro and its timing loads no view of it, so a master without a view is skipped
+# (an empty list would set the derate on every cell).
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+    set sram_views [get_lib_cells -quiet */$macro]
+    if {[llength $sram_views] == 0} {
+        continue
+    }
+    set_timing_derate -early 0.90 -cell_delay $sram_views
+    set_timing_derate -late 1.10 -cell_delay $sram_views
 }

@@ -26,9 +26,5 @@ module = "fakeregfile_128x64"
 reason = "behavioural macro model; its collision check uses simulation time"
 
 [[mutants.keep]]
-module = "fakeregfile_64x64"
-reason = "behavioural macro model; its collision check uses simulation time"
-
-[[mutants.keep]]
 module = "fakeram_256x64"
 reason = "behavioural macro model, not design logic"

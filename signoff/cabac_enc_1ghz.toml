@@ -41,6 +41,12 @@ name = "fakeregfile_64x64"
 lib = { typical = "build/1ghz/views/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# The 64x64 model finds a same-address read and write by simulation time, which the mutant flow's reading of the
+# RTL drops, so it is simulated as written (the other models' entries are in the common file).
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "behavioural macro model; its collision check uses simulation time"
+
 [[macro]]
 name = "fakeram_256x64"
 lib = { typical = "build/1ghz/views/fakeram_256x64.lib" }
