@@ -29,6 +29,8 @@ TOP_WORK.se128 := $(abspath $(GRADE_BUILD.850mhz)/top_trial_se128)
 TOP_NAME.se128 = cabac_quad_se128
 TOP_FLOORPLAN.se128 = flow/top_trial_se128.tcl
 TOP_SLOT.se128 =
+# The SRAMs that the block places and the merge leaves undrawn; the derivative has no 64x64.
+TOP_EXTERNAL.se128 = fakeregfile_128x64 fakeram_256x64
 
 TOP_ENV = TOP_THREADS=$(TOP_THREADS) TOP_PLATFORM=$(FLOW_HOME)/platforms/asap7 TOP_TECH_LEF=$(TOP_TECH_LEF) \
     TOP_CELL_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -85,7 +87,7 @@ $(TOP_WORK.$(1))/$(TOP_NAME.$(1))_routed.png: $(TOP_WORK.$(1))/$(TOP_NAME.$(1))_
 $(TOP_WORK.$(1))/$(TOP_NAME.$(1)).gds: $(TOP_WORK.$(1))/$(TOP_NAME.$(1))_routed.def scripts/top_gds.py scripts/gds_dates.py
 	python3 scripts/top_gds.py $$< --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --lef $(TOP_TECH_LEF) $(abspath $(TOP_ABSTRACT.$(1))) --gds $(abspath $(basename $(TOP_ABSTRACT.$(1))).gds) \
-	    --external $(SRAM_MACROS) --out $(TOP_WORK.$(1))/merge.gds > $(TOP_WORK.$(1))/gds.log 2>&1; status=$$$$?; \
+	    --external $(or $(TOP_EXTERNAL.$(1)),$(SRAM_MACROS)) --out $(TOP_WORK.$(1))/merge.gds > $(TOP_WORK.$(1))/gds.log 2>&1; status=$$$$?; \
 	    grep "^TOP GDS" $(TOP_WORK.$(1))/gds.log; test $$$$status -eq 0
 	python3 scripts/gds_dates.py fix $(TOP_WORK.$(1))/merge.gds
 	mv $(TOP_WORK.$(1))/merge.gds $$@
