@@ -203,6 +203,9 @@ doc/images/%_routed.png: $(GRADE_BUILD.850mhz)/top_trial/%_routed.png
 doc/images/cabac_quad_compact_routed.png: $(GRADE_BUILD.850mhz)/top_trial_compact/cabac_quad_compact_routed.png
 	cp $< $@
 
+doc/images/cabac_quad_se128_routed.png: $(GRADE_BUILD.850mhz)/top_trial_se128/cabac_quad_se128_routed.png
+	cp $< $@
+
 # OWN CHECKS
 # Unknowns after reset, the UPF read into OpenROAD, the power-off netlist simulation and the layout
 # held to the UPF. OWN_NETLIST, OWN_DESIGN and OWN_RESULTS point the checks at another synthesized netlist,

@@ -7,3 +7,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The FIFO and context macros share a master, so the placement script and the floorplan check tell them apart
 # by instance path. F0 to F3 stand 33.6 um high, level with C0 to C3.
 export FIFO_MACRO = fakeregfile_128x64
+
+# PORT BUFFERS
+# Input port buffers stand within 40 um of their pins before detailed placement (flow/port_buffers.tcl), so
+# that no port net grows long enough to make the hand-off models' hold over 25 ps pessimistic. The base layouts
+# keep their placement.
+export PORT_BUFFER_REACH = 40
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_se128.tcl
