@@ -1,10 +1,8 @@
 # INPUT PORT BUFFERS NEAR THEIR PINS
-# Timing-driven placement pulls an input's port buffer towards its loads, which left the port nets of the
-# upper complexity bits up to 95 um long in the 128-record derivative. The hand-off models lump a port net into
-# the pin, so the hold of such a pin reads pessimistic by the driver's delay into the rest of the net (25.5 ps
-# on cx_data[30], over the 25 ps that the model check allows). A buffer farther than PORT_BUFFER_REACH from its
-# pin is moved back along the line to the pin, to that distance, and detailed placement then legalizes it.
-# The buffer drives the rest of the wire, which the models hold inside the block.
+# Timing-driven placement pulls a port buffer towards its loads. The hand-off models lump the port net into the
+# pin, so a long one makes the pin's hold pessimistic by the driver's delay into the rest of the net (25.5 ps on
+# cx_data[30] in the 128-record derivative, over the 25 ps allowed). A buffer farther than PORT_BUFFER_REACH
+# (um) from its pin moves back towards it to that distance, and detailed placement legalizes it.
 set reach_um $::env(PORT_BUFFER_REACH)
 set reach [ord::microns_to_dbu $reach_um]
 set block [ord::get_db_block]
