@@ -14,3 +14,9 @@ export FIFO_MACRO = fakeregfile_128x64
 # keep their placement.
 export PORT_BUFFER_REACH = 40
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_se128.tcl
+
+# ROUTED HOLD REPAIR
+# The repair on routed wires reads the fast corner from the one extraction that the clock balance makes, and
+# left the worst hold at 10.9 ps at FF in sign-off where it aimed at 12 ps. The derivative repairs to 15 ps, as
+# the compact derivative does.
+export ROUTED_HOLD_MARGIN = 15

@@ -141,13 +141,34 @@ farthest input port buffer        95.2 um             41.8 um
 port buffers over 40 um           8                   6 (up to 1.8 um)
 model hold, worst pessimistic     25.49 ps            17.92 ps
 model late, worst optimistic      0.27 ps             0.41 ps
-setup at SS, hold at FF           +64.1, +12.4 ps     +64.1, +12.4 ps
 ================================  ==================  ===================
 
 ``flow/port_buffers.tcl``, in the derivative's flow only (``PORT_BUFFER_REACH = 40``), moves a port buffer
 farther than 40 um from its pin back towards it to that distance before detailed placement. It moved eight,
 and legalization left six of them up to 1.8 um beyond. The buffer then drives the rest of the wire, which the
-models keep inside the block. Every model check passed on that layout, and its worst setup and hold paths did
-not change. The base layouts keep their placement and their release 1.6 files.
+models keep inside the block. Every model check passed on that layout. The base layouts keep their placement
+and their release 1.6 files.
+
+Routed hold
+-----------
+
+The moved buffers changed the placement from there on, and the layout came out at +57.2 ps of setup and +10.9
+ps of hold at FF in sign-off's timing (``--only sdc,mutants,goals,slack``, and ``make layout-eco-timing``
+read the same), within the goals but under the 12 ps that the routed hold repair aims at. That repair reads the
+fast corner from the one extraction that the clock balance makes, as the compact derivative's record found, so
+the derivative repairs to 15 ps as the compact derivative does (``ROUTED_HOLD_MARGIN = 15``):
+
+================================  ===================  ===================
+Figure                            routed margin 12 ps  routed margin 15 ps
+================================  ===================  ===================
+setup at SS, func                 +57.2 ps             +57.2 ps
+hold at FF, func and shift        +10.9 ps             +13.3 ps
+hold at FF, func_sw_off           +12.0 ps             +13.3 ps
+hold endpoints below 15 ps, func  767                  568
+================================  ===================  ===================
+
+A timing view taken in the layout folder just after the port buffers moved read +64.1 and +12.4 ps, the first
+layout's figures, on a DEF with the new layout's sha256. Taken again in an empty folder it read sign-off's
+figures. The cause was not found, so the figures here come from sign-off or from views in empty folders.
 
 Release 1.8's run signs the derivative off (run record Release 1.8).
