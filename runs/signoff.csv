@@ -79,3 +79,23 @@ cabac_enc_rev1,setup_slack_ns,0.054777
 cabac_enc_rev1,synth_cells,50909
 cabac_enc_rev1,timed_endpoints,77839
 cabac_enc_rev1,wire_length_um,329599
+cabac_enc_se128,bench_bypass_share_pct,54.9
+cabac_enc_se128,bench_cycles,32454
+cabac_enc_se128,bench_engine_bins_per_cycle,1.62
+cabac_enc_se128,bench_idle_end_ns,15844.2
+cabac_enc_se128,bench_idle_start_ns,12904.2
+cabac_enc_se128,bench_workload_end_ns,37406.8
+cabac_enc_se128,bench_workload_start_ns,7903.31
+cabac_enc_se128,cell_area_um2,9316.77
+cabac_enc_se128,cell_power_mw,8.62924
+cabac_enc_se128,core_area_um2,22606.8
+cabac_enc_se128,die_area_um2,24336.1
+cabac_enc_se128,excepted_endpoints,0
+cabac_enc_se128,exceptions,7
+cabac_enc_se128,hold_slack_ns,0.013324
+cabac_enc_se128,period_ns,1.176
+cabac_enc_se128,power_mw,25.4564
+cabac_enc_se128,setup_slack_ns,0.057213
+cabac_enc_se128,synth_cells,50847
+cabac_enc_se128,timed_endpoints,77911
+cabac_enc_se128,wire_length_um,327240
