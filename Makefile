@@ -186,6 +186,7 @@ compact-bumps: $(GRADE_BUILD.compact)/layout/power_sources.toml
 README_PICTURE.850mhz = doc/images/cabac_enc_routed.png
 README_PICTURE.1ghz = doc/images/cabac_enc_1ghz_routed.png
 README_PICTURE.compact = doc/images/cabac_enc_compact_routed.png
+README_PICTURE.se128 = doc/images/cabac_enc_se128_routed.png
 
 .PHONY: readme-picture
 readme-picture: $(README_PICTURE.$(GRADE))
