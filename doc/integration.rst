@@ -414,7 +414,9 @@ In the full-size top the right column is mirrored as well, so that every west ed
 release 1.6 run all 2448 instance pins of the 2430 nets of each top were reached from outside the outlines and
 routed on M2 to M7 without global-route overflow, with no wire over an obstruction and no marker of the router:
 85,838 um of wire on a die of 402.120 x 356.040 um, and 97,507 um on 391.958 x 305.860 um. The run record
-Top-level routing trials derives the dies and channels.
+Top-level routing trials derives the dies and channels. The 128-record derivative's abstract in the full-size
+top, ``cabac_quad_se128``, routed in the release 1.8 run to the full-size top's DEF with the cell name changed,
+since its pins are the 850 MHz grade's.
 
 .. image:: images/cabac_quad_routed.png
    :alt: The four instances with their pins routed to the die edges, the east pins through the middle channel
@@ -432,8 +434,8 @@ A chip that mirrors the block must allow for the following:
 
 The trials show routability and pin access only. They have no timing at the top, no power grid and no
 supply connection to the bumps, and no antenna check (neither the kit nor the abstracts have the data). Their
-merged GDS was not run through the sign-off deck. OpenROAD's DRC check of the routed tops reports 3 and 4
-markers that the router's own check does not. They come from the windows that OpenROAD's check cuts the die
+merged GDS was not run through the sign-off deck. OpenROAD's DRC check of the routed tops reports 3 markers in
+the full-size and 128-record tops and 4 in the compact one, which the router's own check does not. They come from the windows that OpenROAD's check cuts the die
 into, not from the wires (the same DEF gives 0 to 8 markers as the windows move), and stand as open items.
 
 Changes between releases
@@ -645,7 +647,7 @@ drop at 1x, VDD, VDD_SW, VSS                        0.72, 0.80,      0.90, 1.02,
 What differs for a chip:
 
 - The cell name in every view is ``cabac_enc_compact``, and the chip instantiates it under that name. Both
-  blocks can share one library (One library for both blocks, below).
+  blocks can share one library (One library for the three blocks, below).
 - The outline, the pin positions and the bump positions above, and with them the chip's floorplan, bump map
   and package routing for the slot.
 - Every view that follows from the layout: GDS, LEF, both netlists, both SPEF files, the constraints (whose
@@ -653,20 +655,72 @@ What differs for a chip:
 - The scan order within each chain, which the layout decides. Test patterns are generated for the derivative
   on its own netlist.
 
-One library for both blocks
----------------------------
+128-record derivative
+---------------------
 
-The 850 MHz grade and the compact derivative can go into one chip library. ``make gds-library`` merges their
-GDS files and checks the result, and ``make signoff`` runs it on the views that it writes:
+``cabac_enc_se128`` is the 850 MHz block with 128 records in each engine's SE FIFO, for a chip whose stream
+packer can hold ``bs_ready`` low for longer than 64 records of buffering cover. Its function at the ports,
+registers, ports, clocks, port budgets, resets, UPF, scan ports, outline, pins and bumps are the 850 MHz grade's,
+so everything above holds for it, and chip 1 can take it in the same slots. Its views are in
+``build/se128/handoff`` under its own name.
 
-- The two top cells, LEF macros and Liberty cells are ``cabac_enc`` and ``cabac_enc_compact``, and every Liberty
-  library has a name of its own (the grade or derivative, mode and corner).
-- Every cell that both GDS files hold (the kit's standard cells and the via cells) has the same geometry, layer
-  by layer, and every other cell belongs to one top only. The via cells that only one layout uses carry
+What differs for a chip:
+
+- Each engine takes exactly 64 records more before ``se_ready`` falls while its ``bs_ready`` is held low
+  (ERLANGEN-CABAC interface, Records taken under back-pressure). No register shows the depth, and ID reads
+  0x4341_0004 in both blocks, so software that must tell them apart needs the chip's own record of which block
+  it carries.
+- The cell name in every view is ``cabac_enc_se128``, and the chip instantiates it under that name. The three
+  blocks can share one library (below).
+- The LEF abstract has the 850 MHz grade's size, pins and pin layers, checked shape by shape by ``make
+  handoff-lef-same``. Only its obstructions differ, over the taller FIFO macros, so the chip's floorplan, bump
+  map, package routing and top-level wiring stand. The top-level trial routed four of them in the full-size top
+  to the same DEF as the 850 MHz grade's, cell name aside.
+- Every view that follows from the layout must be taken from the derivative: GDS, LEF, both netlists, both SPEF
+  files, the constraints and the timing models. The scan order within each chain differs, so test patterns are
+  generated on its own netlist.
+- The SRAM power is 16.8 mW at 1x (10.4 mW on VDD, 6.4 mW on VDD_SW), 1.6 mW more than the 850 MHz grade's, and
+  the chip's supply budget should take it.
+
+The derivative's clock trees, drop and models are its own (release 1.8 run at commit ``a4db0ea``). Its
+tables, written by the same script from that run, are committed beside the 850 MHz grade's:
+
+==================================================  ===============  ===============
+figure                                              850 MHz          128-record
+==================================================  ===============  ===============
+mean ``core_clk`` arrival at SS, FF                 276.4, 162.4 ps  277.6, 161.6 ps
+``ctl_clk`` against ``core_clk`` at SS, FF          13.1, 8.3 ps     1.7, 0.4 ps
+                                                    earlier          later
+``ctl_clk`` pin later than ``core_clk``, at most    74.5 ps          61.3 ps
+``ctl_clk`` pin earlier than ``core_clk``, at most  30.6 ps          35.7 ps
+Liberty against flat timing, worst                  0.07 ps          0.41 ps
+optimistic, pessimistic                             22.4 ps          17.9 ps
+drop at 1x, VDD, VDD_SW, VSS                        0.72, 0.80,      0.73, 0.83,
+                                                    0.91%            0.93%
+==================================================  ===============  ===============
+
+The skew that the chip may leave between the two clock pins stays above release 1.1's 37.0 ps later and 17.5 ps
+earlier in both blocks, so one clock plan serves either block in the slot. The derivative's input port
+buffers stand within about 40 um of their pins, where the 850 MHz grade's complexity inputs reach up to 74 um
+into the block before their buffer; the models account for both.
+
+One library for the three blocks
+--------------------------------
+
+The 850 MHz grade, the compact derivative and the 128-record derivative can go into one chip library. ``make
+gds-library`` merges their GDS files and checks the result, and ``make signoff`` runs it on the views that it
+writes:
+
+- The three top cells, LEF macros and Liberty cells are ``cabac_enc``, ``cabac_enc_compact`` and
+  ``cabac_enc_se128``, and every Liberty library has a name of its own (the grade or derivative, mode and
+  corner).
+- Every cell that two or more GDS files hold (the kit's standard cells and the via cells) has the same geometry,
+  layer by layer, and every other cell belongs to one top only. The via cells that only one layout uses carry
   names that only it uses.
-- The SRAM macros ``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeregfile_64x64`` are placed in both blocks
-  and drawn in neither. The chip takes their layout from its memory library, once for both blocks.
-- Both LEF macros use the layers M1 to M9 and name no site.
+- The SRAM macros ``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeregfile_64x64`` are placed in the blocks
+  and drawn in none (the 128-record derivative places no 64x64). The chip takes their layout from its memory
+  library, once for all blocks.
+- Every LEF macro uses the layers M1 to M9 and names no site.
 
 The GDS files are written with every date record set to zero, so two builds of one release give the same
 files byte for byte and can be compared by their sha256. In the release 1.6 run the merged library held 221

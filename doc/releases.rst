@@ -21,11 +21,14 @@ Release  Commit       Layouts signed off                      Run time  Run reco
 1.6      ``892689c``  850 MHz, 1.0 GHz, compact derivative    73 min    Release 1.6
 1.7      ``87d1ca7``  850 MHz, 1.0 GHz, compact derivative,   119 min   Release 1.7: metal revision 1 of the
                       850 MHz revision 1                                850 MHz grade
+1.8      ``a4db0ea``  850 MHz, 1.0 GHz, compact derivative,   131 min   Release 1.8: derivative with 128-record
+                      128-record derivative, 850 MHz                    SE buffers
+                      revision 1
 =======  ===========  ======================================  ========  ===========================================
 
 Every run in the table ended with **SIGNOFF PASS** for each of its configurations in all three modes (func,
 func_sw_off, shift), with 28 checks passed, or 29 for the ECO configurations of release 1.2 (``cabac_enc_rc_rows``)
-and release 1.7 (``cabac_enc_rev1``).
+and releases 1.7 and 1.8 (``cabac_enc_rev1``).
 
 Release 1.0
 -----------
@@ -145,7 +148,7 @@ the block of releases 1.0 to 1.3 and builds where they did. The 1 GHz grade's fl
 - the tree aims at a 55 ps slew
 
 Each grade has its own value of ``GRADE``, design file, sign-off configuration and build folder. The compact
-derivative of release 1.5 is built as a third value:
+derivative of release 1.5 and the 128-record derivative of release 1.8 are built as further values:
 
 ===================  ======================  ==========  ==========  ========================  ===================================  ==================
 Grade                ``GRADE``               core_clk    ctl_clk     Design file               Sign-off configuration               Build folder
@@ -153,6 +156,7 @@ Grade                ``GRADE``               core_clk    ctl_clk     Design file
 850 MHz              ``850mhz`` (default)    1,176 ps    2,352 ps    ``design.json``           ``signoff/cabac_enc.toml``           ``build/``
 1 GHz                ``1ghz``                1,000 ps    2,000 ps    ``design_1ghz.json``      ``signoff/cabac_enc_1ghz.toml``      ``build/1ghz/``
 compact derivative   ``compact``             1,176 ps    2,352 ps    ``design_compact.json``   ``signoff/cabac_enc_compact.toml``   ``build/compact/``
+128-record           ``se128``               1,176 ps    2,352 ps    ``design_se128.json``     ``signoff/cabac_enc_se128.toml``     ``build/se128/``
 ===================  ======================  ==========  ==========  ========================  ===================================  ==================
 
 ``make TARGET GRADE=1ghz`` runs any target for the 1 GHz grade, and a value that is not in the table stops
@@ -364,6 +368,336 @@ signoff/cabac_enc_1ghz.limits.toml``, and the same for ``cabac_enc_rev1.limits.t
 the lock check of the 1.0 GHz configuration still fails after that, because it includes the 850 MHz grade's
 limits in place of its own; point its include at ``signoff/cabac_enc_1ghz.limits.toml`` as ``aaf5a5f`` does.
 
+Release 1.8
+-----------
+
+Release 1.8 adds ``cabac_enc_se128``, the 850 MHz block with a 128-record SE FIFO in each engine on a
+``fakeregfile_128x64``, for a chip whose stream packer can hold ``bs_ready`` low for longer than an engine's
+buffering covers (specification, 128-record derivative). Ports, function at the ports, clocks, modes, outline,
+pins, bumps and timing budgets are the 850 MHz grade's, so chip 1 can take either block in its slots. The other
+layouts and revision 1 do not change.
+
+- ``SE_DEPTH`` (64 or 128, from the define ``CABAC_SE_DEPTH``) sets the FIFO's pointer widths, and the wrapper is
+  chosen by the design file's list of sources. At the default every netlist is byte-identical to release 1.7's.
+  Each wrapper asserts the depth that it was built for, so a simulation that forgets the define fails.
+- ``design_se128.json`` is written by ``scripts/grade_design.py`` (``--source``, ``--define``, ``--macros``) and
+  checked in CI with the others. The synthesis script and the own RTL simulations read its define.
+- The placement script and the floorplan check tell the FIFO and context macros apart by instance path. F0 to F3
+  stand 33.6 um high, level with C0 to C3, and the check holds each FIFO level with its engine's context RAM.
+- The derivative's flow keeps its input port buffers within 40 um of their pins and repairs routed hold to 15 ps
+  (run record 128-record derivative: measure first). Both settings are its own.
+- The constraints derate only SRAM masters that the timing has a view of, and the 64x64 model's mutant keep
+  entry moved to the configurations that carry the macro.
+- ``make se-capacity`` (CI) stalls engine 0 at both depths: the derivative takes exactly 64 records more in
+  each of three fills and both streams match the model. ``make se-capacity-seen`` (CI) runs it on a copy whose
+  full flag stays at 64 entries, which it must fail on that difference.
+- Hand-off: ``make handoff-names`` reads the cell name in every view, ``make handoff-lef-same`` holds the
+  derivative's LEF to the 850 MHz grade's (only obstructions may differ), ``make gds-library`` covers the three
+  blocks, and the top-level trial runs with the derivative's abstract.
+- ``make base-unchanged`` also holds revision 1's routed netlist, DEF and GDS to its build at release 1.7's
+  sources with the GDS dates zeroed (``runs/rev1_1_7.sha256``).
+
+Figures of the 128-record derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's figures from the release run, beside the 850 MHz grade's (README, Targets and results, has the
+rest). Both keep the 850 MHz grade's goals.
+
+==========================================  ====================  ====================
+Figure                                      850 MHz               128-record
+==========================================  ====================  ====================
+setup at SS: func and func_sw_off, shift    +54.8 ps, +6.35 ns    +57.2 ps, +6.52 ns
+hold at FF, at SS (every mode)              +12.1 ps, +31.2 ps    +13.3 ps, +31.5 ps
+routed hold repair aim                      12 ps                 15 ps
+synthesized cells, placed cells             50,922, 61,141        50,847, 60,618
+hold buffers                                5,455                 5,929
+cell area (goal at most 9,600 um2)          9,342.5 um2           9,316.8 um2
+cell power in sign-off (at most 9.39 mW)    8.74 mW               8.63 mW
+SRAM power in sign-off                      15.23 mW              16.83 mW
+idle to full load at TT (at most 12%)       8.39%                 8.16%
+drop at 1x: VDD, VDD_SW, VSS                0.72, 0.80, 0.91%     0.73, 0.83, 0.93%
+flop skew in sign-off                       38.8 ps               42.9 ps
+mean clock arrival at SS: core, ctl         276.4, 263.3 ps       277.6, 279.3 ps
+clock pins: ``ctl_clk`` later, earlier      74.5, 30.6 ps         61.3, 35.7 ps
+models: optimistic, pessimistic             0.07, 22.4 ps         0.41, 17.9 ps
+coverage: lines, branches                   98.1, 97.3%           98.1, 97.3%
+mutants killed: all, control                29 of 30, 19 of 20    29 of 30, 19 of 20
+==========================================  ====================  ====================
+
+The two surviving mutants are those of the 850 MHz grade (``rtl/log2q.sv`` line 15 and ``rtl/ctx_init.sv``
+line 195, run record Bench, coverage and mutants). The derivative's ``ctl_clk`` tree arrives 1.7 ps after
+``core_clk`` at SS where the 850 MHz grade's arrives 13.1 ps before it, which moves the skew that the paths
+between the clocks leave to the chip (integration notes, 128-record derivative).
+
+Release run
+~~~~~~~~~~~
+
+At ``a4db0ea``, ``make signoff`` gave **SIGNOFF PASS** for both grades, both derivatives and revision 1 with
+every goal met, every own check and hand-off read-back passing on all five layouts, the three base layouts'
+models with no arc moved, revision 1's within 0.07 ps of release 1.6's, the three trials open only on the listed
+OpenROAD markers with their faults tests passing, every hand-off folder carrying its own cell name, the
+derivative's LEF equal to the 850 MHz grade's but for its obstructions, the library check passing on the three
+blocks, and the three base layouts and revision 1 equal to their released files by sha256. It ended with exit 0
+after 131 minutes (run record Release 1.8).
+
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock now holds ``signoff/cabac_enc_se128.limits.toml``, so the sign-off command's lock check fails at every
+earlier release's commit. Copy it into the old checkout (``git show 6777996:signoff/cabac_enc_se128.limits.toml >
+signoff/cabac_enc_se128.limits.toml``) as for release 1.7's files.
+
+Figures by layout
+-----------------
+
+The table below is release 1.7's, with every figure that the README leaves out: corners and modes, release
+1.1's figure where release 1.3 changed it, and revision 1's. Release 1.8's run rebuilt the 850 MHz grade, the
+1.0 GHz grade, the compact derivative and revision 1 to the same files, so their figures stand for release 1.8
+too. The 128-record derivative's are above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 14 14 14 12
+
+   * - Target
+     - Specification
+     - 850 MHz
+     - 850 MHz rev. 1
+     - 1.0 GHz
+     - Compact
+     - Run
+   * - Clock period of ``core_clk``
+     - 1176 ps; 1.0 GHz grade 1000 ps; compact 1176 ps
+     - 1.176 ns
+     - 1.176 ns
+     - 1.000 ns
+     - 1.176 ns
+     - sign-off, sdc and goals
+   * - Setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty
+     - +40 ps kept at 850 MHz and in the compact derivative, +25 ps at 1.0 GHz, func and func_sw_off
+     - +54.8 ps, shift +6.35 ns (1.1: +73.5 ps)
+     - +54.8 ps, shift +6.35 ns
+     - +54.7 ps, shift +6.49 ns
+     - +70.4 ps, shift +6.42 ns
+     - sign-off, slack
+   * - Hold at SS and FF, 8 ps uncertainty
+     - at least +10 ps, for a chip's flat timing
+     - +12.1 ps at FF, +31.2 ps at SS, every mode (1.1: +12.2 and +28.6 ps)
+     - +12.1 ps at FF, +31.2 ps at SS, every mode
+     - +11.7 ps at FF, +29.4 ps at SS, every mode
+     - +13.5 ps at FF, +26.7 ps at SS, every mode
+     - sign-off, slack
+   * - Hold endpoints at FF, func
+     - recorded
+     - 0 below 10 ps, 718 below 15 ps, 8,829 below 20 ps (1.1: 0, 296, 6,743)
+     - 0, 718, 8,829
+     - 0, 608, 8,964
+     - 0, 565, 8,817
+     - ``make layout-eco-timing``
+   * - Engine throughput, residual-heavy stream
+     - at least 1.5 bins per cycle
+     - 1.62 (lowest engine), bypass share 54.9%
+     - 1.62 (the patched bench)
+     - the same (one RTL)
+     - the same (one RTL)
+     - sign-off bench, ``test=workload``
+   * - Row QP latency, from the bit count at the rate controller
+     - at most 12 core cycles
+     - 8 cycles (four simultaneous row ends); 19 cycles from ROW_END at the ports, bound 28
+     - 8 cycles (the patched copy)
+     - 8 cycles
+     - 8 cycles
+     - ``make qp-latency``, run ``row_ends``
+   * - Engine count
+     - 3 to 5, nearest 49,000 cells
+     - 4
+     - 4
+     - 4
+     - 4
+     - run record First synthesis of the full RTL
+   * - Cells
+     - 49,000 planned, 98,000 limit
+     - 50,922 synthesized; 61,141 placed, 720 spare cells among them (1.1: 67,180)
+     - 50,909 synthesized from the patched RTL; the base's 61,141 placed cells, 718 of them still spare
+     - 51,772 synthesized; 60,560 placed
+     - 50,922 synthesized (the 850 MHz netlist); 60,460 placed
+     - sign-off, size and placement; ``make layout-check``
+   * - Hold buffers
+     - release 1.3: no more than release 1.0's 6,421
+     - 5,455 (1.1: 12,262), by kind in the run record Release 1.3
+     - the base's 5,455
+     - 5,001, by kind in the run record Release 1.4
+     - 5,490, by kind in the run record Release 1.5
+     - ``make hold-kinds``
+   * - Spare cells
+     - 1 to 2% of the cells, in both domains
+     - 48 clusters (16 VDD_SW, 32 VDD) of 15 cells, 720 cells (1.2%), 81 um2 (0.36% of the core); every cell within 22.9 um of a cluster of its domain (limit 24)
+     - 2 used (an AO22 and the tie cell of a VDD cluster), 718 left: 478 in VDD, 240 in VDD_SW
+     - the same clusters and cells
+     - 48 clusters (16 VDD_SW, 32 VDD), 720 cells (1.2%), 81 um2 (0.41% of the core); every cell within 21.3 um of a cluster of its domain
+     - ``make layout-check``, ``make upf-layout``
+   * - SLVT share
+     - at most 28% of cells
+     - 0.9% of the routed netlist's cells (1.1: 3.3%), 7.7% at synthesis
+     - 0.9% routed
+     - 6.3% routed, 10.4% at synthesis
+     - 1.2% routed, 7.7% at synthesis
+     - ``make slvt-share``, ``make synth``
+   * - Cell area
+     - release 1.3 and compact: at most 9,600 um2; 1.0 GHz grade: at most 10,300 um2; spares included
+     - 9,342.5 um2 (1.1: 10,008 um2)
+     - 9,342.5 um2
+     - 9,287.2 um2
+     - 9,281.9 um2
+     - sign-off, goals
+   * - Starting utilization
+     - 53%; compact about 62%, routed about 66%
+     - 52.9% at floorplan with the frozen outline, 54.7% placed, 57.1% routed (1.1: 60.1%)
+     - the base's
+     - 57% routed
+     - 60.7% at floorplan, 62.7% placed, 65.2% routed
+     - floorplan log, ``make layout-check``, sign-off placement
+   * - Outline and pins (frozen)
+     - about 1.4:1, die 24,335 to 24,337 um2; compact: die at most 172.000 x 122.000 um (20,984 um2)
+     - core 177.768 x 127.170 um, die 182.088 x 133.650 um (24,336 um2); every signal pin as in releases 1.0 to 1.2
+     - the base's, held by sign-off's frozen check
+     - the same outline and pins (``flow/pins.csv``)
+     - core 167.670 x 117.450 um, die 171.990 x 121.770 um (20,943 um2); every signal pin on its edge in its order (``flow/pins_compact.csv``)
+     - sign-off, placement and goals; ``make layout-check``
+   * - Static IR drop at 1x (3% at 1.25x), fed at the bump pads
+     - at most 2.4% on each rail
+     - VDD 0.72%, VDD_SW 0.80%, VSS 0.91%
+     - VDD 0.72%, VDD_SW 0.80%, VSS 0.91%
+     - VDD 0.88%, VDD_SW 0.82%, VSS 0.95%; with SRAM power scaled to 1.0 GHz at most 1.03, 0.97 and 1.11% (estimate)
+     - VDD 0.90%, VDD_SW 1.02%, VSS 0.89%, at its own bumps
+     - sign-off, ir; run record Release 1.4
+   * - SRAM power in the drop analysis
+     - 15.2 mW
+     - 15.23 mW
+     - 15.23 mW
+     - 15.24 mW
+     - 15.23 mW
+     - sign-off, ``macro_power_mw``
+   * - Standard-cell power under the workload
+     - release 1.3 and compact: at most 9.39 mW in sign-off, at most 11.64 mW at TT; 1.0 GHz grade: at most 10.8 mW in sign-off
+     - 8.74 mW (1.1: 9.88 mW); 11.01 mW at TT (1.1: 12.25 mW)
+     - 8.74 mW; 11.01 mW at TT
+     - 10.09 mW; 12.71 mW at TT
+     - 8.59 mW; 10.83 mW at TT
+     - sign-off, goals; ``make power-ratio``
+   * - Idle standard-cell power
+     - at most 15% of full load; at most 12% in both grades, and release 1.3: at most 1.40 mW
+     - 8.39% (0.92 mW idle, 11.01 mW workload; 1.1: 14.53%, 1.78 mW)
+     - 8.39%
+     - 8.23% (1.05 mW idle, 12.71 mW workload)
+     - 7.82% (0.85 mW idle, 10.83 mW workload)
+     - ``make power-ratio`` on the routed netlist
+   * - Power-off netlist simulation
+     - no unknown past the clamps, all engines bit-exact
+     - passes on the synthesized and on the routed netlist
+     - passes on both
+     - passes on both
+     - passes on both
+     - ``make power-off-sim``, ``make power-off-sim-routed``
+   * - Layout held to the UPF
+     - every cell in its domain
+     - pass, placed and routed, domains read from the layout
+     - pass, placed and routed
+     - pass, placed and routed
+     - pass, placed and routed
+     - ``make upf-layout-placed``, ``make upf-layout``
+   * - Clock skew, flops
+     - bounded
+     - 38.8 ps (sign-off; 1.1: 35.0); 39.9 ps slow, 20.1 ps fast
+     - 38.8 ps (sign-off); 39.9 ps slow, 20.1 ps fast
+     - 50.6 ps (sign-off); 52.7 ps slow, 30.5 ps fast
+     - 28.3 ps (sign-off); 27.9 ps slow, 22.0 ps fast
+     - sign-off clocks, ``make clock-report``
+   * - Clock trees balanced against each other
+     - equal arrival
+     - ``ctl_clk`` 13.1 ps before ``core_clk`` at SS (mean 263.3 and 276.4 ps), 8.3 ps at FF (1.1: 1.6 and 4.7 ps)
+     - ``ctl_clk`` 13.1 ps before ``core_clk`` at SS, 8.3 ps at FF
+     - ``ctl_clk`` 1.0 ps before ``core_clk`` at SS (mean 255.4 and 256.4 ps), 6.0 ps at FF
+     - ``ctl_clk`` 12.3 ps before ``core_clk`` at SS (mean 275.6 and 287.9 ps), 4.2 ps at FF
+     - ``make clock-report``
+   * - Skew allowed between the clock pins
+     - given to integration, at least release 1.1's 37.0 ps later and 17.5 ps earlier
+     - ``ctl_clk`` up to 74.5 ps later or 30.6 ps earlier than ``core_clk``
+     - up to 74.5 ps later or 30.6 ps earlier
+     - up to 65.3 ps later or 33.1 ps earlier
+     - up to 64.2 ps later or 20.6 ps earlier
+     - ``make clock-pin-skew``
+   * - Liberty models against flat timing
+     - at most 0.5 ps optimistic, 25 ps pessimistic
+     - 0.07 ps optimistic, 22.4 ps pessimistic (1.1 and 1.2: 0.23 and 16.1 ps)
+     - 0.07 ps optimistic, 22.4 ps pessimistic; every arc within 0.07 ps of release 1.6's 850 MHz models
+     - 0.01 ps optimistic, 19.5 ps pessimistic
+     - 0.14 ps optimistic, 16.7 ps pessimistic
+     - ``make handoff``
+   * - Scan
+     - 16 chains, at most 800 flops, within domains
+     - 16 chains, 12,247 flops, all shift correctly
+     - 16 chains, 12,247 flops, all shift correctly
+     - the same
+     - the same
+     - ``make scan-shift``
+   * - Line and branch coverage
+     - at least 90%
+     - 98.1% lines, 97.3% branches
+     - 98.1% lines, 97.3% branches (the patched copy)
+     - the same
+     - the same
+     - sign-off coverage
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - sign-off mutants, run record Bench, coverage and mutants
+   * - DRC, LVS, routing
+     - clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+     - sign-off drc, lvs, routing
+   * - Top-level routing trial, 2 x 2
+     - every pin routed, 0 markers
+     - routed, no overflow, router 0 markers; OpenROAD's check 3, open
+     - the 850 MHz trial (the same LEF abstract, byte for byte)
+     - the 850 MHz trial (the same LEF abstract, byte for byte)
+     - routed in 172 x 122 um slots, bumps on the 50 um grid, router 0 markers; OpenROAD's check 4, open
+     - ``make top-trial``
+   * - GDS
+     - byte-identical between two builds, one library for both blocks
+     - sha256 equal in two builds
+     - the release run's GDS carried its merge dates; with the ECO stage now setting them to zero, a second build equals it with its dates set to zero (run record Release 1.7)
+     - sha256 equal in two builds
+     - sha256 equal in two builds; shares the library with the 850 MHz grade
+     - ``make gds-library``, run record Release 1.6
+   * - ID register
+     - bits [7:4] hold the layout's metal revision
+     - reads 0x4341_0004
+     - reads 0x4341_0014; the unpatched bench fails on its netlists at its ID reads alone
+     - reads 0x4341_0004
+     - reads 0x4341_0004
+     - sign-off bench and gatesim, ``make rev1-seen``
+   * - Metal-only change
+     - no cell added, removed, resized or moved; nothing from V4 up changed; no more nets rerouted than the patch changes (4)
+     - --
+     - 0 cells added, removed, resized or moved; ports, pins, pin order, outline, placement, base layers, clock tree and V4 to V9 unchanged; 4 nets rerouted, each keeping every path that still serves it
+     - --
+     - --
+     - sign-off frozen and goals, ``make eco-wiring``
+   * - Masks that change
+     - reported by XOR against the base GDS
+     - --
+     - V1, M2, V2, M3, V3 and M4, 0.58 um2 added or removed in all; no other layer
+     - --
+     - --
+     - ``make mask-changes``
+
 Hand-off views
 --------------
 
@@ -420,13 +754,15 @@ Models of                   Compared with                 Table
 compact derivative          release 1.5's                 ``build/compact/handoff/compare_1_5.txt``
 ==========================  ============================  ==============================================
 
-The reference models are kept compressed in ``tools/release_1_3``, ``tools/release_1_4`` and
+The 128-record derivative has no earlier release, so its models are not compared; its read-back checks them
+against its own flat timing as for every layout. The reference models are kept compressed in ``tools/release_1_3``, ``tools/release_1_4`` and
 ``tools/release_1_5``, and ``make release-models`` writes them from a finished hand-off. Until release 1.5 the
 1.0 GHz grade's and the derivative's models were compared with the 850 MHz grade's, where every arc may move,
 and the 1.0 GHz grade's were compared with release 1.4's by hand.
 
 The compact derivative hands off its views in ``build/compact/handoff`` under its own name,
-``cabac_enc_compact``, in place of ``cabac_enc``. The name is in every file name (``cabac_enc_compact.gds``,
+``cabac_enc_compact``, in place of ``cabac_enc``, and the 128-record derivative in ``build/se128/handoff`` as
+``cabac_enc_se128``. The name is in every file name (``cabac_enc_compact.gds``,
 ``sdc/cabac_enc_compact_func.sdc``, ``lib/cabac_enc_compact_func_slow.lib`` and so on) and in every cell name
 (GDS top cell, LEF macro and its FOREIGN, the module of both netlists, the SPEF design, current_design, the
 Liberty cell and library). A chip library that holds both blocks therefore cannot pair one's abstract with the

@@ -7,7 +7,8 @@ without the 3,464 um2 of SRAM. A dash means the figure was not taken or does not
 top-level trial (stage top), DRC counts the router's markers; OpenROAD's are in the run record Top-level
 routing trials, and the mirrored column did not route (no access to 294 pins). For a metal-only ECO (stage eco),
 DRC counts the router's markers after the ECO route, and the two revision 1 attempts differ only in how much of
-the reconnected nets' wiring they kept (run record Release 1.7).
+the reconnected nets' wiring they kept (run record Release 1.7). The 128-record derivative's area counts its own
+cells over 3,652 um2 of SRAM.
 
 =======================================  =====  =====  =====  ========  ========  ===  ========
 Run                                      Stage  WNS    TNS    Hold WNS  Overflow  DRC  Area um2
@@ -77,4 +78,12 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``release_1_7``, 1.0 GHz grade           sign   +54.7  0      +11.7     --        0    9,287
 ``release_1_7``, compact derivative      sign   +70.4  0      +13.5     0         0    9,282
 ``release_1_7``, revision 1              sign   +54.8  0      +12.1     --        0    9,343
+``se128_measure``, first layout          sign   +64.1  0      +12.4     0         0    9,263
+``se128_measure``, port buffers 40 um    sign   +57.2  0      +10.9     0         --   --
+``se128_measure``, routed hold 15 ps     final  +57.2  0      +13.3     0         --   --
+``release_1_8``, 850 MHz grade           sign   +54.8  0      +12.1     --        0    9,343
+``release_1_8``, 1.0 GHz grade           sign   +54.7  0      +11.7     --        0    9,287
+``release_1_8``, compact derivative      sign   +70.4  0      +13.5     0         0    9,282
+``release_1_8``, 128-record derivative   sign   +57.2  0      +13.3     0         0    9,317
+``release_1_8``, revision 1              sign   +54.8  0      +12.1     --        0    9,343
 =======================================  =====  =====  =====  ========  ========  ===  ========
