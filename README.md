@@ -102,7 +102,7 @@ testbenches, the last also on a copy whose full flag stays at 64 entries, which 
 placement, the floorplan and UPF checks, equivalence and the early sign-off of the 850 MHz grade. The 1.0 GHz
 grade, the compact and the 128-record derivative each get their design file, lock and design checks (the 1.0
 GHz grade also its bench) and synthesis and placement with the floorplan check, side by side. It took
-10 minutes in a clean clone with an empty HOME at commit `b7aceee`.
+12 minutes in a clean clone with an empty HOME at commit `475b3bb`.
 
 `GRADE` picks the layout for any target: `850mhz` (default, `build/`), `1ghz`, `compact` or `se128`
 (`build/GRADE/`), each with its own design file and sign-off configuration.
