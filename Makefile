@@ -90,7 +90,7 @@ CI_GRADE_CHECKS ?= lock,design,bench
 CI_THREADS ?= 8
 
 .PHONY: ci ci-function ci-model ci-layout ci-mutants ci-side ci-1ghz ci-compact ci-se128 ci-grade ci-grade-function
-ci: ci-model ci-function rc-rows-unit rc-level-unit se-capacity se-capacity-seen ci-side ci-layout
+ci: ci-model ci-function rc-rows-unit rc-level-unit port-rules se-capacity se-capacity-seen ci-side ci-layout
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_handoff_pins.py tests/test_handoff_name.py \

@@ -148,3 +148,15 @@ $(ECO_PATH_DIR)/%.csv: flow/eco_path_timing.tcl flow/eco_view.tcl $(LAYOUT_WORK)
 	    > $(@:.csv=.log) 2>&1 || { tail -20 $(@:.csv=.log); exit 1; }
 	mv $(@:.csv=.tmp.csv) $@
 	rm -f $(@:.csv=.tmp.spef)
+
+# PORT RULES
+# Three runs of one port-level testbench: complexities of one stream never hold up another (cx_streams),
+# qp_valid is low from the first core_clk edge inside core_rst_n (qp_reset), and a ROW_END before an engine's
+# first slice since its reset is a record error (row_end_first). PORT_RULES_ROOT names the checkout whose RTL
+# is simulated, so the same testbench and plans can be run on the sources before and after a change.
+PORT_RULES_WORK ?= $(BUILD)/port_rules
+PORT_RULES_ROOT ?= .
+
+.PHONY: port-rules
+port-rules:
+	python3 scripts/port_rules.py --work $(PORT_RULES_WORK) --root $(PORT_RULES_ROOT)

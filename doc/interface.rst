@@ -26,7 +26,8 @@ Port           Period   Notes
 
 Each reset must be held for at least two ``core_clk`` cycles and must cover a rising
 ``ctl_clk`` edge. While a domain is in reset no port of that domain accepts a transfer:
-``se_ready``, ``cx_ready`` and ``bs_valid`` are low during ``core_rst_n``, and
+``se_ready``, ``cx_ready``, ``bs_valid`` and ``qp_valid`` are low from the first
+``core_clk`` edge that samples ``core_rst_n`` low until the reset ends, and
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low during ``ctl_rst_n``.
 
 Ports
@@ -300,7 +301,9 @@ Record order
 A slice is SLICE_START, RAW records, then CTU_START, SE, LEVELS and TERM records with
 ROW_END at row boundaries, then SLICE_END. A record other than SLICE_START outside a
 slice is a record error. ROW_END may also come after SLICE_END, since a row can span
-slices of one engine.
+slices of one engine, and it then reports to the stream of that engine's last slice.
+Before an engine's first SLICE_START since its reset (core reset or the switched
+domain's reset) a ROW_END is a record error like any other.
 
 Coding
 ------
@@ -345,6 +348,11 @@ qp_data         3:0     QP offset for refresh-column CTUs of the row, two's comp
 =============== ======= ================================================================
 
 Mode decision sends a row's complexity before the row starts, and in the order of rows.
+A stream may have at most four complexities taken on ``cx_*`` whose QPs have not yet
+left on ``qp_*``. While every stream keeps within that bound, ``cx_ready`` is high in
+every cycle outside reset, and no stream's complexities or QPs wait on another stream's
+rows. A fifth complexity of a stream is held at the port with ``cx_ready`` low for
+every stream until the stream's oldest complexity has had its QP issued.
 The controller produces the QP of row r of a stream once it has both the complexity of
 row r and the row bit count of the stream's previous row. The first row after a stream
 restart needs only its complexity. The QP of a row is on ``qp_*`` at most 12

@@ -171,7 +171,7 @@ class SliceEngine:
 
     def _row_end(self, word):
         if self.stream is None:
-            raise UndefinedInput("ROW_END before any slice")
+            raise RecordError("ROW_END before the first slice")
         self.events.append(("row", self.stream, field(word, 59, 54), self.row_bits, self.refresh_bits))
         self.row_bits = 0
         self.refresh_bits = 0

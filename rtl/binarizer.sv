@@ -232,11 +232,13 @@ module binarizer
   // RECORD ERRORS
   logic kind_known;
   logic kind_allowed;
+  logic sliced;          // a slice has started since reset
   logic length_error;
   logic record_fails;
 
   assign kind_known = (kind >= KIND_SLICE_START) && (kind <= KIND_SLICE_END);
-  assign kind_allowed = in_slice || (kind == KIND_SLICE_START) || (kind == KIND_ROW_END);
+  // A ROW_END outside a slice reports to the stream of the engine's last slice, so it needs one since reset.
+  assign kind_allowed = in_slice || (kind == KIND_SLICE_START) || (kind == KIND_ROW_END && sliced);
 
   always_comb begin
     case (binarization)
@@ -404,6 +406,7 @@ module binarizer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_slice <= 1'b0;
+      sliced <= 1'b0;
       bins_seen <= 1'b0;
       rice_state <= 3'd0;
       record_error <= 1'b0;
@@ -414,6 +417,7 @@ module binarizer
         case (kind)
           KIND_SLICE_START: begin
             in_slice <= 1'b1;
+            sliced <= 1'b1;
             bins_seen <= 1'b0;
           end
           KIND_SLICE_END: begin

@@ -168,6 +168,7 @@ module cabac_enc #(
   logic              rate_clk;
   logic              rate_active;
   logic              rate_cx_ready;
+  logic              rate_qp_valid;
   logic [4*24-1:0]   set_target;
   logic [4*24-1:0]   set_buffer;
   logic [4*6-1:0]    set_rows;
@@ -199,7 +200,7 @@ module cabac_enc #(
     .cx_valid         (cx_valid),
     .cx_ready         (rate_cx_ready),
     .cx_data          (cx_data),
-    .qp_valid         (qp_valid),
+    .qp_valid         (rate_qp_valid),
     .qp_data          (qp_data),
     .row_valid        (row_valid),
     .row_stream       (row_stream),
@@ -224,6 +225,7 @@ module cabac_enc #(
   );
 
   assign cx_ready = rate_cx_ready & rate_reset_n_q;
+  assign qp_valid = rate_qp_valid & rate_reset_n_q;
 
   // SLICE ENGINES
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_engine

@@ -37,6 +37,10 @@ module rate_ctrl
 
   localparam int ORDER_DEPTH = 2 * NUM_ENGINES;
   localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
+  localparam int CX_DEPTH    = 4;
+  localparam int QUEUE_DEPTH = CX_DEPTH;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH + 1);
+  localparam int SLOT_BITS   = $clog2(QUEUE_DEPTH);
   localparam int WRITE_DEPTH = 2;
   localparam int WRITE_BITS  = 1;
   localparam logic [23:0] EXTRA_LIMIT = '1;
@@ -92,58 +96,60 @@ module rate_ctrl
   logic [23:0] row_buffer [STREAMS];
   logic [5:0]  row_rows [STREAMS];
 
-  // COMPLEXITY PORT AND SKID BUFFER
-  // A restart drops the complexities of its stream that are still queued here, so each entry
-  // carries a live bit and dead heads are popped without being taken.
+  // COMPLEXITY PORT AND STREAM QUEUES
+  // Each stream keeps up to CX_DEPTH complexities, its held one included, so that one stream sent
+  // ahead never blocks another. The port register drains into its stream's queue; it stays full,
+  // with cx_ready low, only when a stream sends beyond its share. A queue has CX_DEPTH entries
+  // because the held one is emptied a few cycles before the next is taken.
   logic        port_valid;
   logic [31:0] port_data;
-  logic [31:0] skid_data [2];
-  logic [1:0]  skid_live;
-  logic [1:0]  skid_count;
-  logic [1:0]  skid_count_next;
-  logic        skid_pop;
-  logic        skid_slot;
+  logic [1:0]  port_stream;
+  logic        port_drain;
+  logic        port_push;
   logic        port_take;
+  logic        port_valid_next;
+  logic [1:0]  port_stream_next;
   (* keep *) logic [31:0] offered_data;
-  logic [31:0] skid_data_next [2];
-  logic [1:0]  skid_live_next;
+  logic [7:0]  port_log;
 
-  logic        cx_present;
+  logic [5:0]  queue_row [STREAMS][QUEUE_DEPTH];
+  logic [7:0]  queue_log [STREAMS][QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_count [STREAMS];
+  logic [STREAMS-1:0] room;
+  logic [STREAMS-1:0] room_after;
+  logic [STREAMS-1:0] take_request;
+
+  logic        cx_take;
   logic [1:0]  cx_stream;
   logic [5:0]  cx_row;
-  logic        cx_take;
   logic [7:0]  cx_log;
 
   assign port_take = cx_valid & cx_ready;
-  assign cx_present = (skid_count != 2'd0) && skid_live[0];
-  assign skid_pop = (skid_count != 2'd0) && (!skid_live[0] || cx_take);
-  assign skid_slot = skid_count[0] & ~skid_pop;
-  assign skid_count_next = skid_count + {1'b0, port_valid} - {1'b0, skid_pop};
+  assign port_stream = port_data[31:30];
 
+  // Occupancy counts the held complexity, which is cleared only when its QP issues.
   always_comb begin
-    skid_data_next = skid_data;
-    skid_live_next[0] = skid_live[0] & ~restart[skid_data[0][31:30]];
-    skid_live_next[1] = skid_live[1] & ~restart[skid_data[1][31:30]];
-    if (skid_pop) begin
-      skid_data_next[0] = skid_data[1];
-      skid_live_next[0] = skid_live_next[1];
-    end
-    if (port_valid) begin
-      skid_data_next[skid_slot] = port_data;
-      skid_live_next[skid_slot] = ~restart[port_data[31:30]];
+    for (int s = 0; s < STREAMS; s++) begin
+      room[s] = ({1'b0, queue_count[s]} + {{QUEUE_BITS{1'b0}}, held_valid[s]}) < (QUEUE_BITS+1)'(CX_DEPTH);
+      room_after[s] = ({1'b0, queue_count[s]} + {{QUEUE_BITS{1'b0}}, held_valid[s]} +
+                       {{QUEUE_BITS{1'b0}}, port_push && port_stream == 2'(s)}) < (QUEUE_BITS+1)'(CX_DEPTH);
     end
   end
+
+  // A restart drops its stream's complexity in the port register along with its queue.
+  assign port_drain = port_valid && (restart[port_stream] || room[port_stream]);
+  assign port_push = port_valid && !restart[port_stream] && room[port_stream];
+  assign port_valid_next = port_take || (port_valid && !port_drain);
+  assign port_stream_next = port_take ? offered_data[31:30] : port_stream;
 
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      skid_count <= 2'd0;
       cx_ready   <= 1'b0;
     end
     else begin
-      port_valid <= port_take;
-      skid_count <= skid_count_next;
-      cx_ready   <= ({1'b0, skid_count_next} + {2'b00, port_take}) <= 3'd1;
+      port_valid <= port_valid_next;
+      cx_ready   <= !port_valid_next || room_after[port_stream_next];
     end
   end
 
@@ -154,24 +160,70 @@ module rate_ctrl
     if (port_take) begin
       port_data <= offered_data;
     end
-    skid_data <= skid_data_next;
-    skid_live <= skid_live_next;
   end
 
+  log2q u_cx_log (
+    .value  (port_data[23:0]),
+    .result (port_log)
+  );
+
   // COMPLEXITY ACCEPT
+  // One stream a cycle moves its oldest complexity into the held one, lowest stream first.
   logic [STREAMS-1:0] pipeline_stream;
 
-  assign cx_stream = skid_data[0][31:30];
-  assign cx_row = skid_data[0][29:24];
-
   // A row-0 complexity rewrites the frame settings, which the QP pipeline reads for its stream.
-  assign cx_take = cx_present && !held_valid[cx_stream] && !restart[cx_stream] &&
-                   !(cx_row == 6'd0 && pipeline_stream[cx_stream]);
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      take_request[s] = queue_count[s] != '0 && !held_valid[s] && !restart[s] &&
+                        !(queue_row[s][0] == 6'd0 && pipeline_stream[s]);
+    end
+  end
 
-  log2q u_cx_log (
-    .value  (skid_data[0][23:0]),
-    .result (cx_log)
-  );
+  always_comb begin
+    cx_stream = 2'd0;
+    for (int s = STREAMS - 1; s >= 0; s--) begin
+      if (take_request[s]) begin
+        cx_stream = 2'(s);
+      end
+    end
+  end
+
+  assign cx_take = take_request != '0;
+  assign cx_row = queue_row[cx_stream][0];
+  assign cx_log = queue_log[cx_stream][0];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!rst_n || restart[s]) begin
+        queue_count[s] <= '0;
+      end
+      else begin
+        queue_count[s] <= queue_count[s] + QUEUE_BITS'(port_push && port_stream == 2'(s)) -
+                          QUEUE_BITS'(cx_take && cx_stream == 2'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [SLOT_BITS-1:0] slot;
+      slot = SLOT_BITS'(queue_count[s] - QUEUE_BITS'(cx_take && cx_stream == 2'(s)));
+      if (cx_take && cx_stream == 2'(s)) begin
+        for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+          queue_row[s][i] <= queue_row[s][i + 1];
+          queue_log[s][i] <= queue_log[s][i + 1];
+        end
+      end
+      if (port_push && port_stream == 2'(s)) begin
+        queue_row[s][slot] <= port_data[29:24];
+        queue_log[s][slot] <= port_log;
+      end
+    end
+  end
+
+  queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+    !(port_push && queue_count[port_stream] == QUEUE_BITS'(QUEUE_DEPTH) &&
+      !(cx_take && cx_stream == port_stream)));
 
   // FRAME SETTINGS LOGS
   // The logs of T and F are taken the cycle after a row-0 complexity is accepted, well before
@@ -964,9 +1016,9 @@ module rate_ctrl
   end
 
   // CLOCK ENABLE
-  // A complexity that waits for its stream's held one needs no clock until a row end frees it.
+  // A queued complexity whose stream holds one needs no clock until that one issues.
   assign active = arrival || (restart != '0) || stats_read_valid ||
-                  (cx_present && !held_valid[cx_stream]) || (serve_select != '0) ||
+                  port_valid || (take_request != '0) || (serve_select != '0) ||
                   a_valid || b_valid || c_valid || qp_valid || (overflow_event != '0) ||
                   read_pending || read_issued || stats_read_done || (write_count != '0) ||
                   sram_ce || latch_valid || (fetch_request != '0) || fetch_issued || fetch_busy ||

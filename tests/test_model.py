@@ -203,13 +203,16 @@ def test_records_outside_a_slice():
     table = [0] * 256
     engine = SliceEngine(table)
     for word in (rec.ctu_start(0, 0), rec.se(rec.FL, 1, cmax=1), rec.raw(1, 1), rec.slice_end(),
-                 rec.levels([(1, 1)], 1)):
+                 rec.levels([(1, 1)], 1), rec.row_end(0)):
         engine.push(word)
-    assert len(engine.errors) == 5 and not engine.words
+    assert len(engine.errors) == 6 and not engine.words and not engine.events
     engine.push(rec.slice_start(0, 30, 2))
     engine.push(rec.slice_end())
     engine.push(rec.row_end(7))
-    assert len(engine.errors) == 5 and engine.events[-1][:3] == ("row", 2, 7)
+    assert len(engine.errors) == 6 and engine.events[-1][:3] == ("row", 2, 7)
+    engine.reset()
+    engine.push(rec.row_end(8))
+    assert len(engine.errors) == 7 and engine.events[-1][:3] == ("row", 2, 7)
 
 
 # KNOWN ANSWERS FROM THE STANDARDS
