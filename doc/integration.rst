@@ -140,12 +140,14 @@ and must cover a rising ``ctl_clk`` edge, with both clocks running.
        stream's settings until its next frame
 
 A core access (POWER, ENGINES, RC_RESTART, RC_STATUS, STATS, INIT) in flight at a core reset, or
-arriving during it, ends once with SLVERR and no effect.
+arriving during it, ends once with SLVERR and no effect. An access accepted at the reset's last
+``ctl_clk`` edge reaches the core after the reset, so it is performed and answered OKAY.
 
 At power-up, with VDD on and both clocks running, both resets are asserted together and released
 together, as the testbench does. Releasing ``core_rst_n`` first is harmless. Releasing ``ctl_rst_n``
 first is allowed, but core accesses answer SLVERR until ``core_rst_n`` is released. No core output
-is defined before the first ``core_clk`` edge inside the reset, and no AXI output before the first
+is defined before the first ``core_clk`` edge inside the reset, and from that edge ``se_ready``,
+``cx_ready``, ``bs_valid`` and ``qp_valid`` are low. No AXI output is defined before the first
 ``ctl_clk`` edge. Until the first ``core_clk`` edge the switched engines' clamps are not yet enabled
 either, because their enable comes from a register that the reset sets.
 

@@ -97,8 +97,10 @@ AXI4-Lite slave with a 13-bit byte address (8 KB) and 32-bit data: ``s_axi_awval
 ``s_axi_bresp``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``,
 ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``, and the
 level interrupt ``irq``. There is no ``prot`` input. The block accepts one access at a
-time. When a read and a write are both waiting, the one that was not served last goes
-first. ``s_axi_wstrb`` is ignored: every write writes all 32 bits. The two low address
+time. The next access is accepted once the response of the last one is presented on
+``s_axi_bvalid`` or ``s_axi_rvalid``, while that response may still wait for the master,
+and each channel answers in the order of acceptance. When a read and a write are both
+waiting, the one that was not served last goes first. ``s_axi_wstrb`` is ignored: every write writes all 32 bits. The two low address
 bits are ignored.
 
 Test
@@ -140,13 +142,12 @@ SLICE_START
 ======= =========== ==============================================================
 Bits    Field       Meaning
 ======= =========== ==============================================================
-59      codec       0 H.264, 1 HEVC (reported in status only)
+59      codec       0 H.264, 1 HEVC (not used by the block)
 58:53   slice_qp    SliceQP used by context initialization (52 to 63 count as 51)
 52:51   stream      rate-control stream of the slice (0..3)
 ======= =========== ==============================================================
 
-Every context of the engine (1,152 positions, of which 0..1023 are loaded) is
-initialized from the init table with this SliceQP, and the coder starts with
+Each of the engine's 1,024 contexts is initialized from the init table with this SliceQP, and the coder starts with
 low 0 and range 510. Records that follow wait until initialization is done.
 
 CTU_START
@@ -198,7 +199,8 @@ Bits    Field        Meaning
 
 A context-coded bin with index b (counted from 0 within the element) uses context
 ``ctx0`` for b = 0 and ``ctx1 + min(b >> shift, cap)`` for b >= 1. A context number is a
-position in the init table (0..1023). Each codec and init type in use gets its own range
+position in the init table (0..1023). A sum above 1023, here or as ``ctx0`` plus a TABLE
+offset, is taken modulo 1024. Each codec and init type in use gets its own range
 of positions, chosen by software, so one table image serves engines that code different
 codecs or init types at the same time.
 
@@ -267,7 +269,8 @@ Bits    Field       Meaning
 59      first       first LEVELS record of a sub-block: cRiceParam starts at 0
 58:57   count       number of levels (1..3)
 53:0    levels      level i in bits [18i+17:18i]: baseLevel in [18i+17:18i+16]
-                    (1..3), coeff_abs_level_remaining in [18i+15:18i]
+                    (1..3, 0 is not allowed), coeff_abs_level_remaining in
+                    [18i+15:18i]
 ======= =========== ==============================================================
 
 Levels are coded in order i = 0, 1, 2, every bin bypass coded. With Rice parameter k, a
@@ -293,7 +296,9 @@ slice carries ``bs_last`` = 1. The engine then reports the slice's extra bits to
 rate controller: eight times the number of bytes sent for the slice (emulation
 prevention bytes included) less the bits counted by the slice's bins as above. These
 bits (headers, flush, alignment and emulation prevention) use the channel, so the rate
-controller adds them to the stream's buffer.
+controller adds them to the stream's buffer. An engine's reports reach the rate controller
+in record order, also while ``bs_ready`` is low, so a ROW_END that follows a SLICE_END
+has the slice's extra bits in its buffer update.
 
 Record order
 ~~~~~~~~~~~~
@@ -303,7 +308,8 @@ ROW_END at row boundaries, then SLICE_END. A record other than SLICE_START outsi
 slice is a record error. ROW_END may also come after SLICE_END, since a row can span
 slices of one engine, and it then reports to the stream of that engine's last slice.
 Before an engine's first SLICE_START since its reset (core reset or the switched
-domain's reset) a ROW_END is a record error like any other.
+domain's reset) a ROW_END is a record error like any other. A SLICE_START inside an
+open slice is not allowed.
 
 Coding
 ------
@@ -359,14 +365,16 @@ restart needs only its complexity. The QP of a row is on ``qp_*`` at most 12
 ``core_clk`` cycles after the previous row's bit count reaches the controller, also
 when all engines report a row end in the same cycle. A ROW_END accepted on ``se_*``
 by an engine that has no other record reaches the controller within 16 cycles, so such
-a QP follows the ROW_END's acceptance within 28 cycles. Results for different streams
+a QP follows the ROW_END's acceptance within 28 cycles. When the complexity of row r is
+accepted after that bit count has reached the controller, the QP follows the
+complexity's acceptance on ``cx_*`` within 24 cycles. Results for different streams
 that are ready together leave in stream order, one per cycle.
 
 Settings
 ~~~~~~~~
 
 Each stream has the settings below (registers ``RC_*``). The controller latches them when
-it accepts the complexity of row 0, so a frame is coded with the settings that it started
+it takes the complexity of row 0 for its QP, after the QP of the stream's previous row, so a frame is coded with the settings that it started
 with: every row of a frame, its buffer update and its QP use the settings latched at
 that frame's row 0. A row count R of 1 is not supported.
 
@@ -438,8 +446,9 @@ statistics entry of (s, r') from the previous frame (b_p, f_p, qp_p, clog_p):
 #. The buffer term t is +8 for ``V >= B - (B >> 3)``, +4 for ``V >= (B >> 1) + (B >> 2)``,
    +2 for ``V >= (B >> 1) + (B >> 3)``, +1 for ``V >= B >> 1``, -2 for ``V < B >> 3``,
    -1 for ``V < B >> 2``, and 0 otherwise (first match in that order).
-#. ``QP = Clip3(qp_min, qp_max, base + t)``, which gives qp_min if qp_min exceeds
-   qp_max. The buffer term also applies to the first frame after a restart.
+#. ``QP = Clip3(qp_min, qp_max, base + t)``. If qp_min exceeds qp_max, this gives
+   qp_min for ``base + t < qp_min`` and qp_max otherwise. The buffer term also applies to
+   the first frame after a restart.
 #. The refresh offset is ``Clip3(-4, 7, (3 * (log2q(f_p) - log2q(F)) + 2) >>> 2)`` once
    a frame has completed, and 0 before.
 
@@ -487,11 +496,14 @@ Address         Name       Side   Reset        Function
                                                [1] initializing contexts, [2] in a slice,
                                                [3] held by power control
 0x00C           IRQ        ctl    0x0000_0000  write 1 to clear; [3:0] buffer overflow of
-                                               stream 0..3, [8:4] record error of engine 0..4
+                                               stream 0..3, [8:4] record error of engine 0..4;
+                                               the bit of an engine that the block lacks
+                                               stores nothing and reads 0
 0x010           IRQ_EN     ctl    0x0000_0000  interrupt enables, same bits; ``irq`` is high
                                                while any enabled IRQ bit is set
 0x014           RC_RESTART core   --           WO; bit s restarts stream s (V = 0, X = 0, no
-                                               completed frame, expects row 0); reads 0
+                                               completed frame, expects row 0, and drops
+                                               complexities taken without a QP); reads 0
 0x020 + 0x20s   RC_TARGET  ctl    0            [23:0] T of stream s
 0x024 + 0x20s   RC_BUFFER  ctl    0            [23:0] B
 0x028 + 0x20s   RC_ROWS    ctl    34           [5:0] R, held to 2..34 from release 1.2
@@ -503,6 +515,13 @@ Address         Name       Side   Reset        Function
 0x1000 - 0x17FF INIT       core   --           context init table word w: bits [31:0] at
                                                0x1000 + 8w, bits [63:32] at 0x1004 + 8w
 =============== ========== ====== ============ ================================================
+
+In ENGINES, an engine is idle when it holds no record, runs no context initialization
+and has no word waiting on ``bs_*``. Initializing runs from the binarizer's taking of
+SLICE_START until that slice's context initialization is done. In a slice runs from the binarizer's taking of SLICE_START
+to its taking of SLICE_END, so it can clear before the slice's last word is sent. Held by
+power control is set for engines 2 and up while isolation or the domain reset is on or
+the clock is off, and reads 0 for engines 0 and 1.
 
 M is the layout's metal revision. It is 0 in every base-layer layout (the 850 MHz
 grade, the 1.0 GHz grade and the compact derivative), where ID reads 0x4341_0004, and 1
@@ -533,6 +552,13 @@ Ordering and contention
   in this frame or the next (the order is free).
 - Row ends: bit counts that reach the controller in one cycle are taken in engine order,
   one a cycle; complexities and bit counts of one stream are taken in arrival order.
+- Restart: RC_RESTART acts after the reports of its stream that reached the controller
+  before it. A waiting row end keeps only its statistics write, and the stream's waiting
+  extra bits and complexities are dropped. For a report or complexity that arrives within
+  a few cycles of the restart the order is free, so software sends the restarted stream's
+  first complexity after the RC_RESTART write response.
+- IRQ: an event and a write-1-to-clear of the same bit in one ``ctl_clk`` cycle leave the
+  bit set.
 - Context SRAM: a bin whose context word is being written by an earlier bin uses the
   written value, whatever the distance between the two bins.
 
@@ -546,7 +572,9 @@ Resets of one domain
    controller treats every stream as restarted. Registers in the ``ctl_clk`` domain keep
    their values. A core access (POWER, ENGINES, RC_RESTART, RC_STATUS, STATS, INIT)
    that is in flight when the reset starts, or that arrives while it lasts, completes
-   once with SLVERR and no effect.
+   once with SLVERR and no effect. The control side passes an access to the core one
+   ``ctl_clk`` cycle after accepting it, so an access accepted at the reset's last
+   ``ctl_clk`` edge is performed after the reset and answered OKAY.
 
 ``ctl_rst_n`` alone
    Clears the AXI interface, the register file, IRQ and the held low half of an init
@@ -580,4 +608,7 @@ Power-up:
 #. Send the next SLICE_START; it reinitializes every context.
 
 While power control holds the domain, ENGINES shows bit [3] for its engines and their
-``se_ready`` and ``bs_valid`` are low.
+``se_ready`` and ``bs_valid`` are low. Power control takes any value written to
+POWER [2:0], not only those of the sequences above, and a read returns the bits last
+written. It holds the domain while isolation or the domain reset is on or the clock is
+off.

@@ -39,7 +39,8 @@ leaves on ``qp_*`` within 12 cycles.
    * - ``rate_ctrl``
      - ``core_clk``, root gate
      - VDD
-     - row statistics (``fakeram_256x64``), QP pipeline, virtual buffers
+     - complexity queues (four a stream), row statistics (``fakeram_256x64``), QP pipeline,
+       virtual buffers
    * - ``init_table``
      - ``core_clk``, root gate
      - VDD
