@@ -356,7 +356,7 @@ qp_data         3:0     QP offset for refresh-column CTUs of the row, two's comp
 Mode decision sends a row's complexity before the row starts, and in the order of rows.
 A stream may have at most four complexities taken on ``cx_*`` whose QPs have not yet
 left on ``qp_*``. While every stream keeps within that bound, ``cx_ready`` is high in
-every cycle outside reset, and no stream's complexities or QPs wait on another stream's
+every cycle from the second ``core_clk`` cycle after a core reset ends, and no stream's complexities or QPs wait on another stream's
 rows. A fifth complexity of a stream is held at the port with ``cx_ready`` low for
 every stream until the stream's oldest complexity has had its QP issued.
 The controller produces the QP of row r of a stream once it has both the complexity of
