@@ -2,8 +2,9 @@
 # A change after a base-layer release is made as RTL, model and bench patches, applied to a copy of the sources
 # in ECO_SRC with its own design file (never to rtl/, model/ or tb/), and as a gate-level patch on spare cells
 # that eco-layout maps onto the routed database. Release 1.2 (commit c6bc3a2) was the first made this way.
-# Revision 1 of the 850 MHz grade is the change below: ID bits [7:4] read 1. make signoff builds it on the
-# base layout of the 850 MHz grade and signs it off with signoff/cabac_enc_rev1.toml.
+# Revision 1 of the 850 MHz grade is the change below: ID bits [7:4] read 1, signed off with
+# signoff/cabac_enc_rev1.toml. It is built on release 1.8's 850 MHz layout at commit a4db0ea, and its gate list
+# and net bindings do not fit the layouts of release 1.9.
 ECO_SRC ?= $(BUILD)/eco/src
 ECO_PATCHES ?= eco/rev1_id_rtl.patch eco/rev1_id_bench.patch
 ECO_RUN_REPLACE ?=
