@@ -275,6 +275,10 @@ module power_off_tb;
         if (words_seen[2] != 0 || words_seen[3] != 0) begin
           fail("engine 2 or 3 gave a word while VDD_SW was off");
         end
+        // VDD_SW returns: every switched register, latch and memory of both instances starts unknown.
+        // While VDD_SW was off, the twin's switched cells read the crossing nets forced to 0 and could
+        // load known values, which a powered-down domain cannot keep.
+        switched_state_lost();
         switched_outputs_on();
         power_up_sequence();
         expect_read(ADDR_POWER, 32'h7, 32'h4);
