@@ -64,7 +64,10 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_groups.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+# Input port buffers stand within 20 um of their pins before detailed placement (flow/port_buffers.tcl), so
+# that no port net grows long enough to make the hand-off models' hold more than 25 ps pessimistic.
+export PORT_BUFFER_REACH = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_supply.tcl
 
 # SPARE CELLS

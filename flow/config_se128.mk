@@ -8,13 +8,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # by instance path. F0 to F3 stand 33.6 um high, level with C0 to C3.
 export FIFO_MACRO = fakeregfile_128x64
 
-# PORT BUFFERS
-# Input port buffers stand within 40 um of their pins before detailed placement (flow/port_buffers.tcl), so
-# that no port net grows long enough to make the hand-off models' hold over 25 ps pessimistic. The base layouts
-# keep their placement.
-export PORT_BUFFER_REACH = 40
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_se128.tcl
-
 # ROUTED HOLD REPAIR
 # The repair on routed wires reads the fast corner from the one extraction that the clock balance makes, and
 # left the worst hold at 10.9 ps at FF in sign-off where it aimed at 12 ps. The derivative repairs to 15 ps, as
