@@ -296,13 +296,12 @@ clock-tree-stats: $(SRAM_VIEWS) power-ratio
 # From a clean checkout to the GDS and its sign-off in every mode, for each grade of GRADES: both speed grades,
 # the compact derivative and the 128-record derivative. The layouts run one after the other, eight threads
 # each. Then each grade's sign-off run, every own check on the same database and the hand-off views, each read
-# back, run with up to three grades side by side (log in the grade's build folder). Then each base layout's
-# timing models are listed arc by arc against release 1.8's (handoff-changes), the three top-level trials run
-# on the abstracts just written, with their faults test, every hand-off folder's cell names are read, the
-# 128-record derivative's abstract is held to the 850 MHz grade's, and the library of the three blocks is
-# checked. Last, the run writes the files that later builds are held to: the sha256 of every layout's routed
-# netlist, DEF and GDS and the timing models of every layout (release-references). A subset of GRADES that
-# leaves out a trial's, the library's or the references' layout fails. Each run records its figures in
+# back, run with up to three grades side by side (log in the grade's build folder). Then each layout's timing
+# models are compared arc by arc with release 1.9's (handoff-compare), the three top-level trials run on the
+# abstracts just written, with their faults test, every hand-off folder's cell names are read, the 128-record
+# derivative's abstract is held to the 850 MHz grade's, and the library of the three blocks is checked. Last,
+# every layout's routed netlist, DEF and GDS are held to release 1.9's sha256 (base-unchanged). A subset of
+# GRADES that leaves out a trial's or the library's layout fails. Each run records its figures in
 # runs/signoff.csv under its configuration's name. A grade that fails leaves the others to finish, and make
 # signoff then fails.
 GRADES ?= 850mhz 1ghz compact se128
@@ -330,8 +329,8 @@ signoff:
 	if [ $$# -gt 0 ]; then jobs=$$(( $$# < $(SIDE_JOBS) ? $$# : $(SIDE_JOBS) )); \
 	    $(MAKE) --no-print-directory -k -j $$jobs $$threads $$(printf 'signoff-grade-%s ' "$$@") || status=1; \
 	fi; \
-	for grade in $$ready; do case $$grade in se128) ;; *) \
-	    $(MAKE) --no-print-directory GRADE=$$grade handoff-changes || status=1;; esac; done; \
+	for grade in $$ready; do \
+	    $(MAKE) --no-print-directory GRADE=$$grade handoff-compare || status=1; done; \
 	for pair in $(TOP_TRIAL_GRADES); do trial=$${pair%:*}; grade=$${pair#*:}; \
 	    case " $$ready " in *" $$grade "*) \
 	        $(MAKE) --no-print-directory -k TOP_TRIALS=$$trial top-trial top-trial-faults || status=1;; \
@@ -345,9 +344,7 @@ signoff:
 	missing=""; for grade in $(LIBRARY_GRADES); do case " $$ready " in *" $$grade "*) ;; *) missing="$$missing $$grade";; esac; done; \
 	if [ -z "$$missing" ]; then $(MAKE) --no-print-directory gds-library || status=1; \
 	else echo "signoff: no library check without the layouts of$$missing"; status=1; fi; \
-	missing=""; for grade in $(RELEASE_GRADES); do case " $$ready " in *" $$grade "*) ;; *) missing="$$missing $$grade";; esac; done; \
-	if [ -z "$$missing" ]; then $(MAKE) --no-print-directory release-references || status=1; \
-	else echo "signoff: no release references without the layouts of$$missing"; status=1; fi; \
+	$(MAKE) --no-print-directory base-unchanged GRADES="$$ready" || status=1; \
 	exit $$status
 
 signoff-grade-%:
@@ -368,15 +365,15 @@ signoff-grade:
 # tool that wrote them, and make release-models writes them from a finished hand-off. A release that changes a
 # layout lists its models against the previous ones instead (handoff-changes): every arc that moved or changed
 # its table, with no bound, and a failure only for a pin in one model alone or a changed cell name. Release 1.9
-# changed every layout, so its make signoff lists the base layouts against release 1.8's models: the 850 MHz
-# grade's of release 1.3, the 1.0 GHz grade's of release 1.4 and the compact derivative's of release 1.5, which
-# later releases rebuilt byte for byte. Release 1.3 had one grade, so its library names carry no grade.
-HANDOFF_RELEASE.850mhz = 1_3
-HANDOFF_RELEASE.1ghz = 1_4
-HANDOFF_RELEASE.compact = 1_5
+# changed every layout, and its make signoff listed the base layouts' models against release 1.8's (the 850 MHz
+# grade's of release 1.3, the 1.0 GHz grade's of release 1.4 and the compact derivative's of release 1.5) and
+# wrote the references below. Release 1.3 had one grade, so its library names carry no grade.
+HANDOFF_RELEASE.850mhz = 1_9
+HANDOFF_RELEASE.1ghz = 1_9
+HANDOFF_RELEASE.compact = 1_9
+HANDOFF_RELEASE.se128 = 1_9
 HANDOFF_RELEASE = $(HANDOFF_RELEASE.$(GRADE))
-HANDOFF_RELEASE_STEM.850mhz = cabac_enc
-HANDOFF_RELEASE_STEM = $(or $(HANDOFF_RELEASE_STEM.$(GRADE)),$(HANDOFF_STEM))
+HANDOFF_RELEASE_STEM = $(if $(filter 1_3,$(HANDOFF_RELEASE)),cabac_enc,$(HANDOFF_STEM))
 HANDOFF_BASE_DIR = $(BUILD)/handoff_$(HANDOFF_RELEASE)/lib
 HANDOFF_BASE_MODELS = $(foreach stem,$(HANDOFF_MODEL_STEMS),$(HANDOFF_BASE_DIR)/$(HANDOFF_RELEASE_STEM)_$(stem).lib)
 HANDOFF_COMPARE_TABLE = $(HANDOFF_DIR)/compare_$(HANDOFF_RELEASE).txt
@@ -561,8 +558,9 @@ doc/images/cabac_enc_rev1_%.png: $(REV1_DIR)/cabac_enc_rev1_%.png flow/eco_image
 
 # HELD FILES
 # The routed netlist, DEF and GDS of every layout must equal those of the release that last changed it
-# (HELD_RELEASE). make signoff of a release that changes the layouts writes these files and the timing models
-# instead (release-references). Revision 1 is held to its release 1.7 build at the commit that builds it.
+# (HELD_RELEASE). A release that changes the layouts writes these files and the timing models from its make
+# signoff (release-references), as release 1.9's did. Revision 1 is held to its release 1.7 build at the
+# commit that builds it.
 HELD_RELEASE = 1_9
 RELEASE_GRADES = 850mhz 1ghz compact se128
 HELD_SHA256 = runs/release_$(HELD_RELEASE).sha256
