@@ -225,9 +225,9 @@ run that breaks them. A row that nothing in the sign-off run would catch says so
      - ``SE_DEPTH`` sets the pointer widths only. The wrapper is chosen by the design file's
        list of sources, with the same module, instance and port names, and the derivative's
        hand-off views carry the cell name ``cabac_enc_se128``.
-     - ``make base-unchanged`` in ``make signoff``: the three base layouts' routed netlist,
-       DEF and GDS against release 1.6's sha256 and revision 1's against its build at release
-       1.7's sources. ``make GRADE=se128 handoff-names`` reads the cell name in the
+     - ``make base-unchanged`` in ``make signoff``: in release 1.8 the three base layouts'
+       routed netlist, DEF and GDS against release 1.6's sha256 and revision 1's against its
+       build at release 1.7's sources; from release 1.9 every layout's against release 1.9's. ``make GRADE=se128 handoff-names`` reads the cell name in the
        derivative's netlists, LEF, Liberty models and GDS, and ``make gds-library`` checks the
        three blocks' views as one library.
    * - DR-20

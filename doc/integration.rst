@@ -83,8 +83,8 @@ both clocks. These are the block's own margins.
 Both trees are built inside the block. `Clock insertion`_ gives the insertion delay of each tree
 over its registers at SS and FF, and `Mean clock arrival`_ the mean arrival that the port budgets
 count from. The two trees are balanced against each other on the routed layout: the mean arrivals
-of ``ctl_clk`` and ``core_clk`` at their registers differ by about 13 ps at SS and 8 ps at FF, with
-``ctl_clk`` earlier. In ``func_sw_off`` fewer ``core_clk`` registers are counted, because the case analysis
+of ``ctl_clk`` and ``core_clk`` at their registers differ by about 4 ps at SS and at FF, with
+``ctl_clk`` later. In ``func_sw_off`` fewer ``core_clk`` registers are counted, because the case analysis
 on the clamps holds the clock gates of the rate controller's slots for engines 2 and 3 closed. The
 SRAM clock pins are not sinks in these tables.
 
@@ -387,19 +387,20 @@ port by port: the setup and hold required times at every input and the late and 
 every output. The read-back fails where a figure is more than 0.5 ps optimistic or more than 25 ps
 pessimistic.
 
-In the release 1.3 run (``make signoff`` at commit ``7e8af3b``), the worst optimistic figure is
-0.07 ps, late at ``qp_data[17]`` at SS. The worst pessimism of func was:
+In the release 1.9 run (``make signoff`` at commit ``d816439``), no figure of the 850 MHz grade's models is
+optimistic by more than 0.005 ps. The worst pessimism of func was:
 
 ======  ===============================  ================================  ============================  ============================
 Corner  Setup at inputs                  Hold at inputs                    Late at outputs               Early at outputs
 ======  ===============================  ================================  ============================  ============================
-SS      17.7 ps (``s_axi_awvalid``)      22.4 ps (``cx_data[30]``)         0.7 ps (``bs_valid[0]``)      3.8 ps (``qp_data[14]``)
-FF      8.2 ps (``s_axi_arvalid``)       8.7 ps (``cx_data[30]``)          0.4 ps (``scan_out[11]``)     1.7 ps (``qp_data[11]``)
+SS      16.1 ps (``cx_data[30]``)        21.5 ps (``cx_data[30]``)         0.9 ps (``bs_data[95]``)      4.3 ps (``scan_out[8]``)
+FF      8.5 ps (``cx_data[30]``)         11.5 ps (``cx_data[30]``)         0.5 ps (``scan_out[3]``)      2.1 ps (``scan_out[7]``)
 ======  ===============================  ================================  ============================  ============================
 
 func_sw_off was no worse than func in any figure. Part of the pessimism is the near capacitance,
-through the clock pins in setup and early outputs. The AXI valid inputs are pessimistic in the
-router's own model already, before the pin capacitances are changed.
+through the clock pins in setup and early outputs. The hold of the complexity inputs grows with the port net
+between the pin and its buffer, so every layout keeps its input port buffers within 20 um of their pins; at
+40 um ``cx_data[30]`` read 28.0 ps (run record Release 1.9).
 
 The release 1.0 read-back compared the flat required time before the driver's delay with the model's
 behind a driver cell, and counted a later setup required time as pessimistic. The figures in the
@@ -493,6 +494,39 @@ SPEF files, LEF abstract and UPF are release 1.3's, and its four timing models e
 names of its constraints and timing models now carry the grade (``cabac_enc_850mhz_MODE.sdc``,
 ``cabac_enc_850mhz_MODE_CORNER.lib``), and a chip that takes the views again must use the new names.
 
+Release 1.9 is a new base-layer release of every layout: both speed grades and both derivatives. Its RTL
+mends three behaviours at the ports (ERLANGEN-CABAC interface):
+
+- Row rate control: a stream may have four complexities taken on ``cx_*`` whose QPs have not yet left on
+  ``qp_*``, and within that bound no stream's complexities, ``cx_ready`` or QPs wait on another stream's rows. In
+  earlier releases a second early complexity of one stream held up every other stream's complexities and QPs,
+  up to a deadlock where one engine codes two streams. A fifth complexity of one stream holds ``cx_ready`` low
+  for every stream until that stream's oldest QP has left.
+- Resets: ``qp_valid`` is low from the first ``core_clk`` edge that samples ``core_rst_n`` low, as ``se_ready``,
+  ``cx_ready`` and ``bs_valid`` are. Earlier releases could hold it high for that first cycle.
+- Record order: a ROW_END before an engine's first SLICE_START since its reset is a record error, dropped with
+  the engine's IRQ bit set. Earlier releases took it and ended a row of stream 0.
+
+Mode decision and software that keep to the interface need no change. The outline, the signal pins and their
+order, the bumps, the UPF, the scan ports and chain lengths and every port budget are unchanged. Every view of
+release 1.9 is issued anew, and a chip that took an earlier release replaces all of them:
+
+- the GDS, both netlists and both SPEF files, which are a new layout;
+- the LEF abstract, whose outline, pins and pin layers are release 1.8's (the tables of pins and bumps at the end
+  came out unchanged), with the new layout's obstructions;
+- the four Liberty models of each layout, which ``make handoff-changes`` lists arc by arc against release 1.8's
+  (``build/handoff/changes_1_3.txt``, ``build/1ghz/handoff/changes_1_4.txt``,
+  ``build/compact/handoff/changes_1_5.txt``). In every model most arcs moved, and the largest change is the setup
+  constraint of ``cx_data[30]`` (up to 256 ps at SS in the 850 MHz grade and 260 ps in the compact derivative).
+  Every port still meets its budget in sign-off;
+- the SDC of every mode, whose port delays count from the new mean clock arrivals;
+- the scan order within each chain, which the layout decides. Test patterns must be generated again.
+
+ID still reads 0x4341_0004 in every layout, as in every base-layer layout since release 1.0, so software cannot
+tell release 1.9 from an earlier release by ID. A chip that must know needs its own record of the release it
+carries. Revision 1 (below) is a metal-only change of the 850 MHz layout of releases 1.3 to 1.8. It is not made
+on release 1.9, so a chip that takes release 1.9 takes every mask new, with metal revision 0.
+
 Metal revision 1
 ----------------
 
@@ -502,8 +536,10 @@ read the metal revision, 1. ID then reads 0x4341_0014. No other register, port o
 cell, pin, bump or shape from V4 up moves. The base layouts (both grades and the compact derivative) are
 unchanged and keep revision 0, where ID reads 0x4341_0004.
 
-Chip 1 takes revision 1's views from ``build/rev1/handoff``, which ``make signoff`` writes and reads back like
-the base's. Against the base's views (``build/handoff``):
+Revision 1 is built at commit ``a4db0ea`` (release 1.8), where ``make signoff`` writes its views into
+``build/rev1/handoff`` and reads them back like the base's. Its gate list binds net names of that 850 MHz
+layout, so the revision is not made on release 1.9's layout; its flow, patches and checks stay in the tree and
+run at that commit. Against the base's views of that commit (``build/handoff``):
 
 - the GDS, both netlists and both SPEF files carry the new gate and wires. Only the masks V1, M2, V2, M3, V3
   and M4 change (run record Release 1.7, Mask-change report). A chip that already holds the base layout's
@@ -534,19 +570,19 @@ their file and library names (``cabac_enc_1ghz_func.sdc``, ``cabac_enc_1ghz_func
 that a chip cannot take one grade's timing for the other's. Each hand-off SDC states its grade and periods in
 its header. The LEF abstracts of the two grades differ only in their header line.
 
-The 1.0 GHz grade's clock figures differ from the 850 MHz grade's above (run record Release 1.4):
+The 1.0 GHz grade's clock figures differ from the 850 MHz grade's above (run record Release 1.9):
 
 ==================================================  ===============  ===============
 figure                                              850 MHz          1.0 GHz
 ==================================================  ===============  ===============
 ``core_clk``, ``ctl_clk`` periods                   1176, 2352 ps    1000, 2000 ps
-mean ``core_clk`` arrival at SS, FF                 276.4, 162.4 ps  256.4, 153.2 ps
-``ctl_clk`` against ``core_clk`` at SS, FF          13.1, 8.3 ps     1.0, 6.0 ps
-                                                    earlier          earlier
-``ctl_clk`` pin later than ``core_clk``, at most    74.5 ps          65.3 ps
-``ctl_clk`` pin earlier than ``core_clk``, at most  30.6 ps          33.1 ps
-Liberty against flat timing, worst                  0.07 ps          0.01 ps
-optimistic, pessimistic                             22.4 ps          19.5 ps
+mean ``core_clk`` arrival at SS, FF                 280.0, 161.3 ps  262.8, 154.5 ps
+``ctl_clk`` against ``core_clk`` at SS, FF          3.8, 4.2 ps      8.8, 7.5 ps
+                                                    later            earlier
+``ctl_clk`` pin later than ``core_clk``, at most    62.8 ps          60.2 ps
+``ctl_clk`` pin earlier than ``core_clk``, at most  44.7 ps          20.2 ps
+Liberty against flat timing, worst                  0.00 ps          0.05 ps
+optimistic, pessimistic                             21.5 ps          20.4 ps
 ==================================================  ===============  ===============
 
 The port budgets are the same in picoseconds in both grades. The tables at the end (`Tables`_) describe the
@@ -629,20 +665,20 @@ pins then face the channel between the columns, which carries 465 nets of each r
 Figures that differ
 ~~~~~~~~~~~~~~~~~~~
 
-The derivative's clock trees, drop and models are its own (run record Release 1.5, and the derivative's
-tables, written from the release 1.6 sign-off run at commit ``892689c``, whose figures equal release 1.5's):
+The derivative's clock trees, drop and models are its own (release 1.9 run at commit ``d816439``, from which
+the derivative's tables are written):
 
 ==================================================  ===============  ===============
 figure                                              850 MHz          compact
 ==================================================  ===============  ===============
-mean ``core_clk`` arrival at SS, FF                 276.4, 162.4 ps  287.9, 164.9 ps
-``ctl_clk`` against ``core_clk`` at SS, FF          13.1, 8.3 ps     12.3, 4.2 ps
-                                                    earlier          earlier
-``ctl_clk`` pin later than ``core_clk``, at most    74.5 ps          64.2 ps
-``ctl_clk`` pin earlier than ``core_clk``, at most  30.6 ps          20.6 ps
-Liberty against flat timing, worst                  0.07 ps          0.14 ps
-optimistic, pessimistic                             22.4 ps          16.7 ps
-drop at 1x, VDD, VDD_SW, VSS                        0.72, 0.80,      0.90, 1.02,
+mean ``core_clk`` arrival at SS, FF                 280.0, 161.3 ps  266.3, 158.0 ps
+``ctl_clk`` against ``core_clk`` at SS, FF          3.8, 4.2 ps      9.1, 8.8 ps
+                                                    later            earlier
+``ctl_clk`` pin later than ``core_clk``, at most    62.8 ps          64.9 ps
+``ctl_clk`` pin earlier than ``core_clk``, at most  44.7 ps          18.6 ps
+Liberty against flat timing, worst                  0.00 ps          0.03 ps
+optimistic, pessimistic                             21.5 ps          20.4 ps
+drop at 1x, VDD, VDD_SW, VSS                        0.72, 0.85,      0.90, 0.91,
                                                     0.91%            0.89%
 ==================================================  ===============  ===============
 
@@ -684,27 +720,26 @@ What differs for a chip:
 - The SRAM power is 16.8 mW at 1x (10.4 mW on VDD, 6.4 mW on VDD_SW), 1.6 mW more than the 850 MHz grade's, and
   the chip's supply budget should take it.
 
-The derivative's clock trees, drop and models are its own (release 1.8 run at commit ``a4db0ea``). Its
+The derivative's clock trees, drop and models are its own (release 1.9 run at commit ``d816439``). Its
 tables, written by the same script from that run, are committed beside the 850 MHz grade's:
 
 ==================================================  ===============  ===============
 figure                                              850 MHz          128-record
 ==================================================  ===============  ===============
-mean ``core_clk`` arrival at SS, FF                 276.4, 162.4 ps  277.6, 161.6 ps
-``ctl_clk`` against ``core_clk`` at SS, FF          13.1, 8.3 ps     1.7, 0.4 ps
-                                                    earlier          later
-``ctl_clk`` pin later than ``core_clk``, at most    74.5 ps          61.3 ps
-``ctl_clk`` pin earlier than ``core_clk``, at most  30.6 ps          35.7 ps
-Liberty against flat timing, worst                  0.07 ps          0.41 ps
-optimistic, pessimistic                             22.4 ps          17.9 ps
-drop at 1x, VDD, VDD_SW, VSS                        0.72, 0.80,      0.73, 0.83,
-                                                    0.91%            0.93%
+mean ``core_clk`` arrival at SS, FF                 280.0, 161.3 ps  294.2, 168.7 ps
+``ctl_clk`` against ``core_clk`` at SS, FF          3.8, 4.2 ps      15.7, 8.4 ps
+                                                    later            earlier
+``ctl_clk`` pin later than ``core_clk``, at most    62.8 ps          66.5 ps
+``ctl_clk`` pin earlier than ``core_clk``, at most  44.7 ps          18.7 ps
+Liberty against flat timing, worst                  0.00 ps          0.43 ps
+optimistic, pessimistic                             21.5 ps          21.9 ps
+drop at 1x, VDD, VDD_SW, VSS                        0.72, 0.85,      0.73, 0.81,
+                                                    0.91%            0.94%
 ==================================================  ===============  ===============
 
 The skew that the chip may leave between the two clock pins stays above release 1.1's 37.0 ps later and 17.5 ps
-earlier in both blocks, so one clock plan serves either block in the slot. The derivative's input port
-buffers stand within about 40 um of their pins, where the 850 MHz grade's complexity inputs reach up to 74 um
-into the block before their buffer; the models account for both.
+earlier in both blocks, so one clock plan serves either block in the slot. Both keep their input port buffers
+within 20 um of their pins, and the models account for the port nets that remain.
 
 One library for the three blocks
 --------------------------------

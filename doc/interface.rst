@@ -523,9 +523,10 @@ to its taking of SLICE_END, so it can clear before the slice's last word is sent
 power control is set for engines 2 and up while isolation or the domain reset is on or
 the clock is off, and reads 0 for engines 0 and 1.
 
-M is the layout's metal revision. It is 0 in every base-layer layout (the 850 MHz
-grade, the 1.0 GHz grade and the compact derivative), where ID reads 0x4341_0004, and 1
-in revision 1 of the 850 MHz grade, where ID reads 0x4341_0014.
+M is the layout's metal revision. It is 0 in every base-layer layout (both speed grades
+and both derivatives), where ID reads 0x4341_0004. Revision 1, a metal-only change of the
+850 MHz layout of releases 1.3 to 1.8, reads 0x4341_0014 (ERLANGEN-CABAC integration notes, Metal
+revision 1).
 
 Any other address answers SLVERR with read data 0, as does a write to a read-only
 register or to STATS. Status and STATS reads of the core side are taken from the

@@ -24,6 +24,8 @@ Release  Commit       Layouts signed off                      Run time  Run reco
 1.8      ``a4db0ea``  850 MHz, 1.0 GHz, compact derivative,   131 min   Release 1.8: derivative with 128-record
                       128-record derivative, 850 MHz                    SE buffers
                       revision 1
+1.9      ``d816439``  850 MHz, 1.0 GHz, compact derivative,   102 min   Release 1.9: three mends at the ports,
+                      128-record derivative                             every layout laid out again
 =======  ===========  ======================================  ========  ===========================================
 
 Every run in the table ended with **SIGNOFF PASS** for each of its configurations in all three modes (func,
@@ -447,13 +449,90 @@ The lock now holds ``signoff/cabac_enc_se128.limits.toml``, so the sign-off comm
 earlier release's commit. Copy it into the old checkout (``git show 6777996:signoff/cabac_enc_se128.limits.toml >
 signoff/cabac_enc_se128.limits.toml``) as for release 1.7's files.
 
+Release 1.9
+-----------
+
+Release 1.9 mends three defects of the RTL that show at the ports and lays out every layout again: both speed
+grades, the compact derivative and the 128-record derivative. Outline, pins, bumps, UPF, limits and timing
+budgets do not change, and no register, port or feature is added (integration notes, Changes between releases).
+
+- The rate controller keeps a queue of four complexities for each stream, so that no stream's complexities,
+  ``cx_ready`` or QPs wait on another stream's rows. The interface (Row rate control) states the bound of four.
+- ``qp_valid`` is masked with the registered core reset, as ``cx_ready`` is, and is low from the first
+  ``core_clk`` edge inside ``core_rst_n``.
+- A ROW_END before an engine's first SLICE_START since its reset is a record error. The model does the same.
+- ``make port-rules`` (CI) runs one port-level testbench three times, one run a defect. All three runs fail on
+  the sources before the mends and pass after them.
+- The power-off simulation loses the switched state of both instances again when VDD_SW returns, since the
+  isolated twin could load known values while off and differ from the block after power-up.
+- Every layout keeps its input port buffers within 20 um of their pins, so that no port net makes the hand-off
+  models' hold more than 25 ps pessimistic. The 128-record derivative's 40 um of release 1.8 was not enough for
+  the new layouts' complexity inputs.
+- ``make signoff`` lists each base layout's models against release 1.8's with no bound (``make
+  handoff-changes``), and writes the sha256 of every layout's routed netlist, DEF and GDS
+  (``runs/release_1_9.sha256``) and every layout's models (``tools/release_1_9``), to which later builds are
+  held (``make base-unchanged``, ``make handoff-compare``).
+- Revision 1 binds its gates to net names of release 1.8's 850 MHz layout. It is not made on release 1.9, and
+  its targets build it at ``a4db0ea`` (Release 1.7). ID reads 0x4341_0004 in every layout of release 1.9.
+
+Figures of release 1.9
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure comes from the release run at ``d816439``: the sign-off report for setup, hold, area, power, SRAM
+power, drop and skew, and the own checks for the rest. The goals are those of release 1.8.
+
+==========================================  ==============  ==============  ==============  ==============
+Figure                                      850 MHz         1.0 GHz         compact         128-record
+==========================================  ==============  ==============  ==============  ==============
+setup at SS: func and func_sw_off           +64.8 ps        +48.8 ps        +64.4 ps        +74.7 ps
+setup at SS: shift                          +6.42 ns        +6.53 ns        +6.41 ns        +6.43 ns
+hold at FF, at SS (every mode)              +11.8, +28.8    +12.3, +17.7    +13.9, +23.9    +13.6, +29.1
+                                            ps              ps              ps              ps
+synthesized cells, placed cells             51,676, 61,436  52,528, 62,695  51,676, 62,073  52,006, 61,174
+hold buffers                                5,805           5,342           5,871           5,407
+cell area                                   9,437.2 um2     9,514.1 um2     9,470.7 um2     9,411.8 um2
+cell power in sign-off                      8.67 mW         10.14 mW        8.64 mW         8.56 mW
+SRAM power in sign-off                      15.23 mW        15.23 mW        15.23 mW        16.83 mW
+idle to full load at TT                     7.81%           8.20%           7.77%           7.75%
+drop at 1x: VDD, VDD_SW, VSS (%)            0.72, 0.85,     0.73, 0.82,     0.90, 0.91,     0.73, 0.81,
+                                            0.91            0.93            0.89            0.94
+utilization: start, placed, routed (%)      53.4, 55.2,     53.9, 55.5,     61.3, 63.4,     54.4, 56.2,
+                                            57.5            57.9            66.2            58.3
+SLVT routed                                 1.1%            4.0%            1.4%            1.9%
+flop skew in sign-off                       37.1 ps         28.5 ps         32.8 ps         44.6 ps
+mean clock arrival at SS: core, ctl         280.0, 283.8    262.8, 254.0    266.3, 257.2    294.2, 278.5
+                                            ps              ps              ps              ps
+clock pins: ``ctl_clk`` later, earlier      62.8, 44.7 ps   60.2, 20.2 ps   64.9, 18.6 ps   66.5, 18.7 ps
+models: optimistic, pessimistic             0.00, 21.5 ps   0.05, 20.4 ps   0.03, 20.4 ps   0.43, 21.9 ps
+QP latency at the controller                8 cycles        8 cycles        8 cycles        8 cycles
+scan chains, flops                          16, 12,419      16, 12,419      16, 12,419      16, 12,427
+bins per cycle, coverage lines/branches     1.62, 98.1/     1.62, 98.1/     1.62, 98.1/     1.62, 98.1/
+                                            97.3%           97.3%           97.3%           97.3%
+mutants killed: all, control                29/30, 19/20    29/30, 19/20    29/30, 19/20    29/30, 19/20
+==========================================  ==============  ==============  ==============  ==============
+
+Release run
+~~~~~~~~~~~
+
+At ``d816439``, ``make signoff`` gave **SIGNOFF PASS** for both grades and both derivatives with every goal met
+and every own check and hand-off read-back passing on all four layouts. It listed the base layouts' models against
+release 1.8's, ran the three trials, open only on the listed OpenROAD markers, with their faults tests passing,
+found every hand-off folder carrying its own cell name and the derivative's LEF equal to the 850 MHz grade's but
+for its obstructions, passed the library check on the three blocks, and wrote ``runs/release_1_9.sha256`` and
+``tools/release_1_9``. It ended with exit 0 after 102 minutes (run record Release 1.9). Two earlier runs at
+``fcf70cc`` and ``4938707`` were stopped at the faults that the run record gives.
+
+The sign-off command's lock did not change, so earlier releases build as the sections above say. Revision 1
+builds at ``a4db0ea`` and no longer at the head.
+
 Figures by layout
 -----------------
 
 The table below is release 1.7's, with every figure that the README leaves out: corners and modes, release
 1.1's figure where release 1.3 changed it, and revision 1's. Release 1.8's run rebuilt the 850 MHz grade, the
 1.0 GHz grade, the compact derivative and revision 1 to the same files, so their figures stand for release 1.8
-too. The 128-record derivative's are above.
+too, and the 128-record derivative's are in the section Release 1.8. Release 1.9 replaced every layout, and its
+figures are in the section Release 1.9 and the README.
 
 .. list-table::
    :header-rows: 1
@@ -744,21 +823,13 @@ say how to place, power, clock, test and time the block with them.
      - OpenROAD
 
 ``make signoff`` writes the views for the signed-off layout and compares each layout's timing models arc by arc
-with those of the release that last changed that layout (``make handoff-compare``), which they must equal:
-
-==========================  ============================  ==============================================
-Models of                   Compared with                 Table
-==========================  ============================  ==============================================
-850 MHz grade               release 1.3's                 ``build/handoff/compare_1_3.txt``
-1.0 GHz grade               release 1.4's                 ``build/1ghz/handoff/compare_1_4.txt``
-compact derivative          release 1.5's                 ``build/compact/handoff/compare_1_5.txt``
-==========================  ============================  ==============================================
-
-The 128-record derivative has no earlier release, so its models are not compared; its read-back checks them
-against its own flat timing as for every layout. The reference models are kept compressed in ``tools/release_1_3``, ``tools/release_1_4`` and
-``tools/release_1_5``, and ``make release-models`` writes them from a finished hand-off. Until release 1.5 the
-1.0 GHz grade's and the derivative's models were compared with the 850 MHz grade's, where every arc may move,
-and the 1.0 GHz grade's were compared with release 1.4's by hand.
+with those of the release that last changed that layout (``make handoff-compare``), which they must equal. Every
+layout's is release 1.9's, kept compressed in ``tools/release_1_9``: the table goes to
+``build/handoff/compare_1_9.txt`` for the 850 MHz grade and to ``build/GRADE/handoff/compare_1_9.txt`` for the
+others. ``make release-models`` writes such references from a finished hand-off. The release 1.9 run, which
+changed every layout, listed each base layout's models against release 1.8's instead, every moved arc with no
+bound (``make handoff-changes``; run record Release 1.9). Earlier references stay in ``tools/release_1_3``,
+``tools/release_1_4`` and ``tools/release_1_5`` for the commits that use them.
 
 The compact derivative hands off its views in ``build/compact/handoff`` under its own name,
 ``cabac_enc_compact``, in place of ``cabac_enc``, and the 128-record derivative in ``build/se128/handoff`` as

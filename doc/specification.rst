@@ -200,8 +200,8 @@ which adds that much to the utilization. The floorplan check holds every placed 
 counts, the cluster contents and the 24 um reach.
 
 Bits [7:4] of the ID register hold the layout's metal revision, which is 0 in every base-layer
-layout (both speed grades and the compact derivative) and 1 in revision 1 of the 850 MHz grade
-(ERLANGEN-CABAC interface, Registers).
+layout (both speed grades and both derivatives) and 1 in revision 1, a metal-only change of the
+850 MHz layout of releases 1.3 to 1.8 (ERLANGEN-CABAC interface, Registers).
 
 Power domains
 -------------

@@ -86,4 +86,9 @@ Run                                      Stage  WNS    TNS    Hold WNS  Overflow
 ``release_1_8``, compact derivative      sign   +70.4  0      +13.5     0         0    9,282
 ``release_1_8``, 128-record derivative   sign   +57.2  0      +13.3     0         0    9,317
 ``release_1_8``, revision 1              sign   +54.8  0      +12.1     --        0    9,343
+``release_1_9``, second run, 850 MHz     sign   +65.4  0      +12.0     --        0    9,423
+``release_1_9``, 850 MHz grade           sign   +64.8  0      +11.8     --        0    9,437
+``release_1_9``, 1.0 GHz grade           sign   +48.8  0      +12.3     --        0    9,514
+``release_1_9``, compact derivative      sign   +64.4  0      +13.9     --        0    9,471
+``release_1_9``, 128-record derivative   sign   +74.7  0      +13.6     --        0    9,412
 =======================================  =====  =====  =====  ========  ========  ===  ========
